@@ -1,0 +1,265 @@
+Ranging detector specification
+==============================
+
+The ranging detector finds the cable modems that answer an upstream OFDMA initial or fine ranging opportunity and reports each modem's delay, power and frequency offset to the MAC. It takes the ranging zone's subcarriers from the demapper, strips the known QPSK preamble, sums each preamble half over its symbols, transforms both sums into delay profiles, searches the profiles for up to eight arrivals and estimates each one. The chip carries two copies, one per OFDMA channel. Ports, registers and the report word are in the interface page.
+
+The block is one flat level, ``ranging_detector``, in sky130hd with nine SRAM macros. The core runs at 81.92 MHz, eight times the 10.24 MHz DOCSIS master clock, and the registers at 40.96 MHz.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Unit
+     - Function
+     - Clock
+   * - demapper input
+     - Registers the stream, tracks symbol, half and zone, counts subcarriers and symbols, detects malformed zones.
+     - clk, ungated
+   * - zone sequencer
+     - Samples the zone map into the front parameter set at zone start, numbers zones, holds the sums, starts the transform and hands the front set to the back set, decides late, dropped and malformed outcomes.
+     - clk, ungated
+   * - correlator
+     - Strips the preamble and accumulates each bin into its half's sum, read-modify-write, with forwarding.
+     - clk, gated
+   * - transform engines
+     - ``ENGINES`` = 2 (default) or 1. Radix-2 inverse transform of 1,024 points, one butterfly a cycle.
+     - clk, gated each
+   * - power pass
+     - Forms the power of each profile bin, measures the noise window, computes the threshold, then feeds the search window to the tracker one bin a cycle.
+     - clk, gated with the tracker
+   * - peak tracker
+     - Sorted list of eight arrivals with collision windows.
+     - clk, gated with the power pass
+   * - estimator
+     - For each arrival, strongest first: delay interpolation, power and phase.
+     - clk, gated
+   * - report link
+     - Queue of eight reports plus one summary place, valid/ready output.
+     - clk, ungated
+   * - registers
+     - AXI4-Lite slave, registers, interrupt, preamble memory port 0.
+     - s_axi_aclk
+   * - bank ports
+     - One multiplexer per macro port between correlator, engines, power pass and estimator.
+     - clk
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Instance
+     - Macro
+     - Content and ports
+   * - S0, S1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Sum A (first half). Port 0 correlator write, port 1 correlator read and first transform stage read.
+   * - S2, S3
+     - same
+     - Sum B (second half), as S0 and S1.
+   * - P0, P1
+     - same
+     - Profile A. Port 0 transform write, port 1 transform read, power pass and estimator.
+   * - P2, P3
+     - same
+     - Profile B, as P0 and P1.
+   * - preamble memory
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - Port 0 AXI read and write on ``s_axi_aclk``, port 1 correlator read on ``clk``.
+
+A memory word is 16-bit real part in bits [31:16] over 16-bit imaginary part in bits [15:0]. Element e (0 to 1,023) of an array lives in bank parity(e) of its pair (S0 or S1, S2 or S3, P0 or P1, P2 or P3, with parity(e) the exclusive OR of e's ten bits) at word e[9:1]. The two operands of a radix-2 butterfly differ in one bit, so they always lie in different banks.
+
+The macros present read data after the falling edge of their clock and have typical-corner timing only. Every read is registered on the next rising edge before any logic, and the read registers are placed at the macro pins. No macro sees a read and a write of one word in one cycle: the correlator forwards instead (see Correlator), and the preamble write hold keeps the AXI port off the words that the correlator reads.
+
+Zone flow
+---------
+
+Zone start
+~~~~~~~~~~
+
+A zone starts with a subcarrier that has ``dm_valid``, ``dm_first`` and ``dm_zone_start`` high while ``CTRL.ENABLE`` is 1. The zone takes the next sequence number (8 bits, from 0 after a core reset, incremented at every zone start, dropped zones included). The zone sequencer samples the zone map of the zone's kind and ``CTRL.WRAP`` into the front parameter set. If the sums are still held by an earlier zone, the new zone is dropped (see Zone outcomes) and its subcarriers are ignored until the next zone start.
+
+A zone start while a zone is being accumulated ends the earlier zone as malformed and starts the new one.
+
+Correlator
+~~~~~~~~~~
+
+For subcarrier k of a symbol of half h (0 for A, 1 for B), with received value y = I + jQ and preamble bits (s_re, s_im) of bin k, half h, of the zone's kind, let a = 1 − 2·s_re and b = 1 − 2·s_im. The stripped value is
+
+   r = a·I + b·Q,   i = a·Q − b·I
+
+in 18 bits two's complement (from −65,536 to +65,536). With L the zone's log2 symbol count per half (0 to 4), each symbol contributes
+
+   c = (v + 2^L) >> (L + 1)
+
+for v = r and v = i, with >> an arithmetic shift (floor). The first symbol of each half writes sat16(c) into bin k of its sum. Every later symbol of the half writes sat16(sum + c). sat16 limits a value to −32,768 to +32,767. A full-scale input at every symbol count therefore saturates and never wraps.
+
+The sum of half h lives in S0 and S1 (h = 0) or S2 and S3 (h = 1). The correlator reads a bin on port 1 and writes it back some cycles later on port 0. Every pending write to the same word, including one presented to the macro in the cycle of the read, is forwarded into the accumulate, so that zones with one to four subcarriers and symbols back to back accumulate exactly. A flag for each half records that its first symbol was written.
+
+Zone end
+~~~~~~~~
+
+The zone ends with its subcarrier that has ``dm_zone_end`` high. It is malformed, and not transformed, if any of the following holds:
+
+- a half has no symbol;
+- a half has a symbol count other than 2^L;
+- a symbol has a subcarrier count other than N;
+- no subcarrier arrived for 4,096 cycles while the zone was being accumulated (the zone then ends at the 4,096th idle cycle);
+- a new zone started before its end.
+
+Otherwise the zone is accepted. An accepted zone is late when its end comes less than 7,200 cycles (12,300 with one engine) after the end of the previous accepted zone since the last core reset, counted between the cycles in which the two end subcarriers are presented.
+
+Sums and transform start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted zone holds the sums from its end until its transform's first stage has read them. The transform starts once the zone's last accumulate has landed and the back end has finished with the previous zone's profiles. At that moment the front parameter set moves to the back set, so a later zone start never changes a zone that is still in the back end.
+
+Zone outcomes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Outcome
+     - What happens
+   * - accepted
+     - Transformed, searched and estimated. Its reports are queued: the arrivals strongest first with the last one marked, or one no-arrival report. A pending summary goes ahead of them.
+   * - dropped
+     - Started while the sums were held. Counted as dropped, ``IRQ_STATUS[1]`` is set.
+   * - malformed
+     - Counted as malformed, ``IRQ_STATUS[2]`` is set, and the sums are free at once.
+
+Dropped and malformed zones are counted beside the report queue, with the sequence number of the first one since the last summary. Before the first report of the next accepted zone, one summary report carries both counts (each saturating at 255) and that first sequence number, and the counts restart from 0.
+
+Transform
+~~~~~~~~~
+
+Each engine computes a 1,024-point inverse transform by decimation in frequency, in ten stages s = 0 to 9 of 512 butterflies, one butterfly a cycle. Input element k is bin k of the sum for k < N and 0 for k ≥ N. The first stage reads the sum banks and writes the profile banks; the other stages read and write the profile banks in place.
+
+In stage s, with h = 512 >> s, butterfly b (0 to 511, in this order) has group g = b >> (9 − s), offset o = b mod h, operands x at element a = 2h·g + o and y at element a + h, and twiddle index m = o·2^s. With sums and differences of complex values taken part by part:
+
+   x' = (x + y + 1) >> 1
+
+   d = x − y,  p = d · W(m),  y' = sat16((p + 2^15) >> 16)
+
+where the product is complex, p.re = d.re·W.re − d.im·W.im and p.im = d.re·W.im + d.im·W.re, and >> is an arithmetic shift. W(m) = C(m) + j·S(m) with
+
+   C(m) = T[m], S(m) = T[256 − m] for m ≤ 256;  C(m) = −T[512 − m], S(m) = T[m − 256] for m > 256
+
+and T[j] = the integer nearest to 32,767·cos(2πj/1,024) for j = 0 to 256. The sum path cannot overflow; the rotated path saturates.
+
+After stage 9, element e holds delay bin bitrev(e), with bitrev reversing the ten bits of e. Profile A comes from sum A and profile B from sum B. With two engines, engine 0 transforms sum A and engine 1 sum B, each in 5,120 butterfly cycles. With one engine, the engine runs the first stage of sum A, then of sum B, then the other stages of each. Stage s + 1 reads elements that stage s wrote at least 256 cycles earlier, so the butterfly pipeline must be shorter than 256 cycles and stages follow each other with no bubble.
+
+The profiles then stay in 16 bits, and the same scaling is applied to both. With N = 64 and noise of standard deviation 1,024 on each component of each subcarrier, the profile's mean power at bins without an arrival is about 8 (LSB squared), so the noise mean stays above zero for the narrowest zone that the search is meant for.
+
+Power and threshold
+~~~~~~~~~~~~~~~~~~~
+
+The power of delay bin d is p(d) = A.re² + A.im² + B.re² + B.im², with A and B the two profiles at bin d, an unsigned value of 33 bits. Its compressed form is a monotonic 24-bit code:
+
+   cp(0) = 0;  for p > 0, with e = floor(log2 p):  cp(p) = ((e + 1) << 18) | m
+
+where m is the 18 bits after the leading one of p (p >> (e − 18) when e ≥ 18, else p << (18 − e), taken modulo 2^18).
+
+The noise window is the 2^Ln bins (noise_start + k) mod 1,024, k = 0 to 2^Ln − 1. Its mean is the sum of their powers shifted right by Ln. The threshold is (mean · F) >> 8, with F the 16-bit factor, limited to 2^33 − 1. A bin is over the threshold when cp(p) > cp(threshold).
+
+The search window is the bins (search_start + k) mod 1,024 for k = 0 to M − 1, in that order, with M = min(SEARCH length, 1,023 − W). The power pass feeds them to the tracker one a cycle, each with its bin index, cp(p), over-threshold flag, local-maximum flag and collision reference:
+
+- local maximum: p(d) > p(d − 1) and p(d) ≥ p(d + 1), neighbours taken modulo 1,024 (inside or outside the window);
+- collision reference: min(cp(p) + (K << 18), 2^24 − 1), with K the collision shift.
+
+Peak tracker
+~~~~~~~~~~~~
+
+The tracker keeps a list of up to eight entries, each with a bin, a compressed power and a collided flag, sorted by power, strongest first. The list is empty at the start of each zone's search. A bin that is not over the threshold changes nothing. For a bin d over the threshold, with power c:
+
+1. Window test. Entry i is hit when its distance to d is at most W. Without ``WRAP`` the distance is |d − bin_i|; with ``WRAP`` it is the circular distance min(|d − bin_i|, 1,024 − |d − bin_i|). Because M ≤ 1,023 − W and bins come in increasing order modulo 1,024, at most one entry is hit, in both revisions.
+2. A hit entry with power lower than c is replaced: its bin and power become d and c, its collided flag stays, and it moves ahead of every entry with power lower than c. Entries of equal power keep their order.
+3. A hit entry with power c or higher is marked collided when d is a local maximum and its collision reference is at least the entry's power. Otherwise nothing changes.
+4. With no hit, a new entry (not collided) is inserted behind every entry whose power is c or higher. If the list held eight entries, the last one is dropped; if c is not above the last entry's power, the list stays as it was.
+
+The path from the registered bin through the eight power compares, the eight window tests, the insertion select and the entry multiplexers is a one-cycle loop, because each bin's update depends on the list that the previous bin left. The window tests are one module, ``collision_window``, kept as its own hierarchy in synthesis and layout, whose eight one-hot hit outputs are named nets. Revision B changes only its inside. The plain form of the loop is kept as the base tracker. The tracker in the design precomputes the compares against the previous bin's outcome one cycle early and drives the select from duplicated registers, and its reports must equal the base tracker's, cycle for cycle, over the sustained workload.
+
+Estimator
+~~~~~~~~~
+
+For each entry, strongest first, at its bin d, with pm, p0 and pp the powers at d − 1, d and d + 1 (modulo 1,024):
+
+- delay: with num = pp − pm and den = 2·p0 − pm − pp: if den ≤ 0 the fraction f is 0; else if |num| ≥ den, f = 32·sign(num); else f = sign(num)·floor(32·|num| / den). The delay field is (64·d + f) mod 65,536.
+- power: bits [23:8] of cp(p0).
+- phase: with A and B the profiles at d, x0 = B.re·A.re + B.im·A.im and y0 = B.im·A.re − B.re·A.im. If x0 < 0, start from x = −x0, y = −y0, z = 32,768; else x = x0, y = y0, z = 0. Then for i = 0 to 13: if y ≥ 0, x, y, z become x + (y >> i), y − (x >> i), z + A[i]; else x − (y >> i), y + (x >> i), z − A[i], with arithmetic shifts and z modulo 65,536. A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The phase field is z >> 4. Values stay within 36 bits.
+
+The estimator takes at most 60 cycles an arrival and stops while the report queue is full.
+
+Report link
+~~~~~~~~~~~
+
+The queue holds eight reports and one summary place. A zone's reports enter in order, and ``mac_valid`` offers the oldest. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary.
+
+Timeline and budgets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step, cycles after the zone's last subcarrier
+     - two engines
+     - one engine
+   * - last accumulate lands
+     - about 4
+     - about 4
+   * - transform of both sums (5,120 butterfly cycles each, plus pipeline fill)
+     - about 5,150
+     - about 10,270
+   * - noise window (up to 256 bins) and threshold
+     - about 5,420
+     - about 10,540
+   * - search window (up to 1,023 bins)
+     - about 6,450
+     - about 11,570
+   * - estimator, eight arrivals of at most 60 cycles each
+     - about 6,950
+     - about 12,070
+   * - last report leaves, with ``mac_ready`` high (limit)
+     - 7,200
+     - 12,300
+
+The testbench measures the last column on every zone of the sustained workload (the figure ``report_latency``, the worst zone). Zones that end 7,200 cycles apart keep the back end free for each next zone, because the back end needs about 6,950. With one engine, the spacing and the budget are 12,300 cycles; one engine is accepted by the requirements but is not the planned setting.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core
+     - ``clk``
+     - 12.207 ns (81.92 MHz)
+     - 40 ns (25 MHz)
+   * - register
+     - ``s_axi_aclk``
+     - 24.414 ns (40.96 MHz), rising on every other rising edge of ``clk``
+     - 40 ns
+
+Both clocks come from the chip's clock generator, so they are timed as one synchronous pair and their trees are balanced against each other. Uncertainty is 0.37 ns for setup and 50 ps for hold in every mode. Paths from ``s_axi_aclk`` to ``clk`` get one ``clk`` period, and paths from ``clk`` to ``s_axi_aclk`` one ``clk`` period to the next ``s_axi_aclk`` edge. Events from the core to the registers are held for two ``clk`` cycles, so that ``s_axi_aclk`` samples each once.
+
+Each domain has its own active-low reset with a two-stage synchronizer that synchronizes assertion as well as release. The synchronized reset acts on the registers' data inputs, and the unit clock gates are open while it is asserted. ``scan_mode`` bypasses each synchronizer. The effects, minimum lengths and what the other domain sees are in the interface page.
+
+The sign-off modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Every flip-flop is a scan flip-flop. Four chains run on ``clk`` and one on ``s_axi_aclk``, stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. Each unit clock gate is a sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``.
+
+Revision B
+----------
+
+Revision B makes the collision window wrap from bin 1,023 to bin 0 when ``CTRL.WRAP`` is 1, so an early modem whose peak straddles the wrap is counted once. ``WRAP`` travels with the zone map into the front and back parameter sets, on ungated ``clk`` registers, so it changes only between zones and a register reset never reaches a running search. In revision A, ``CTRL.WRAP`` is reserved and both parameter registers have their input tied to 0; they are kept through synthesis. Revision A also keeps the window module's boundary, at least 1.0 ns of placed slack on the tracker loop at the slow corner, and a region of low cell density around the tracker. Revision B is applied as an ECO to revision A's routed database: the ``CTRL.WRAP`` register and its read-back, and the window module's new inside, with the clock tree frozen and at most 250 cells added or moved.
