@@ -522,7 +522,7 @@ def tiny(revision):
     end = case.zone(0, 1, 4, strong, 800, start=case.next_axi + 300)
     end = case.zone(1, 2, 2, strong, 800, end=end + 7200)
     case.set_size(0, 3, 1, cycle=end + 400)
-    end = case.zone(0, 3, 1, strong, 800, end=end + 7200, order="ABAB")
+    end = case.zone(0, 3, 1, strong, 800, end=end + 7200)
     case.set_size(1, 4, 3, cycle=end + 400)
     case.zone(1, 4, 3, strong, 800, end=end + 7200, order="BA")
     return case

@@ -62,9 +62,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     if (csb0_q === 1'b0 && web0_q === 1'b1) dout0 <= #3 mem[addr0_q];
   end
 
+  // a read of the word that port 0 writes in the same cycle gives undefined data
   always @(negedge clk1) begin
-    if (csb1_q === 1'b0) dout1 <= #3 mem[addr1_q];
     if (csb1_q === 1'b0 && csb0_q === 1'b0 && web0_q === 1'b0 && addr0_q === addr1_q)
-      $error("%m: port 0 writes word %0d while port 1 reads it", addr0_q);
+      dout1 <= #3 32'bx;
+    else if (csb1_q === 1'b0)
+      dout1 <= #3 mem[addr1_q];
   end
 endmodule
