@@ -121,7 +121,7 @@ The AXI4-Lite protection signals (``awprot``, ``arprot``) are not present, becau
 Demapper stream
 ---------------
 
-A zone is a sequence of symbols. Each symbol is a run of subcarriers with ``dm_valid`` high, the first of which has ``dm_first`` high. Subcarrier index k counts from 0 at ``dm_first``; the subcarriers of a symbol may be spread over any number of cycles. The first symbol of a zone has ``dm_zone_start`` high on its first subcarrier, together with ``dm_kind``. The zone's last subcarrier has ``dm_zone_end`` high. Every symbol of a zone carries exactly the zone map's subcarrier count N, and each half carries exactly the map's symbol count; the symbols of the two halves may come in any order. A subcarrier outside a zone, and every subcarrier while ``CTRL.ENABLE`` is 0 or the core is in reset, is ignored.
+A zone is a sequence of symbols. Each symbol is a run of subcarriers with ``dm_valid`` high, the first of which has ``dm_first`` high. Subcarrier index k counts from 0 at ``dm_first``; the subcarriers of a symbol may be spread over any number of cycles. The first symbol of a zone has ``dm_zone_start`` high on its first subcarrier, together with ``dm_kind``. The zone's last subcarrier has ``dm_zone_end`` high. Every symbol of a zone carries exactly the zone map's subcarrier count N, and each half carries exactly the map's symbol count; the symbols of the two halves may come in any order. A subcarrier outside a zone is ignored, and so is every subcarrier while the core is in reset. ``CTRL.ENABLE`` is checked at zone start: a zone start while it is 0 is ignored, and a zone that has started completes even if ``ENABLE`` is cleared meanwhile.
 
 The stream obeys two spacing rules, which come from the OFDMA frame: the MAC schedules at most one ranging zone per frame, and a frame of at least six symbols lasts more than 10,000 cycles. A zone's last subcarrier comes at least 7,200 cycles after the previous zone's last subcarrier (12,300 with one transform engine), and a zone's first subcarrier comes at least 600 cycles after the previous zone's last subcarrier (1,100 with one engine), because zones lie in different OFDMA symbols, which are at least 20 us (1,638 cycles) apart while the demapper sends at most 1,024 subcarriers of a symbol. A zone that breaks the first rule is processed and flagged late. One that breaks the second may be dropped (see Zone outcomes in the specification).
 

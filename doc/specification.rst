@@ -117,7 +117,7 @@ Otherwise the zone is accepted. An accepted zone is late when its end comes less
 Sums and transform start
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted zone holds the sums from its end until its transform's first stage has read them. The transform starts once the zone's last accumulate has landed and the back end has finished with the previous zone's profiles. At that moment the front parameter set moves to the back set, so a later zone start never changes a zone that is still in the back end.
+An accepted zone holds the sums from its end until its transform's first stage has read them. The transform starts once the zone's last accumulate has landed and the back end has finished with the previous zone's profiles, which is when the previous zone's last report has entered the queue. At that moment the front parameter set moves to the back set, so a later zone start never changes a zone that is still in the back end.
 
 Zone outcomes
 ~~~~~~~~~~~~~
@@ -156,7 +156,7 @@ and T[j] = the integer nearest to 32,767·cos(2πj/1,024) for j = 0 to 256. The 
 
 After stage 9, element e holds delay bin bitrev(e), with bitrev reversing the ten bits of e. Profile A comes from sum A and profile B from sum B. With two engines, engine 0 transforms sum A and engine 1 sum B, each in 5,120 butterfly cycles. With one engine, the engine runs the first stage of sum A, then of sum B, then the other stages of each. Stage s + 1 reads elements that stage s wrote at least 256 cycles earlier, so the butterfly pipeline must be shorter than 256 cycles and stages follow each other with no bubble.
 
-The profiles then stay in 16 bits, and the same scaling is applied to both. With N = 64 and noise of standard deviation 1,024 on each component of each subcarrier, the profile's mean power at bins without an arrival is about 8 (LSB squared), so the noise mean stays above zero for the narrowest zone that the search is meant for.
+The profiles then stay in 16 bits, and the same scaling is applied to both. With N = 64 and noise of standard deviation 1,024 on each component of each subcarrier, the profile's mean power at bins without an arrival is about 120 (LSB squared, from the reference model over 1,000 zones), so the noise mean stays well above zero for the narrowest zone that the search is meant for.
 
 Power and threshold
 ~~~~~~~~~~~~~~~~~~~
@@ -200,7 +200,23 @@ The estimator takes at most 60 cycles an arrival and stops while the report queu
 Report link
 ~~~~~~~~~~~
 
-The queue holds eight reports and one summary place. A zone's reports enter in order, and ``mac_valid`` offers the oldest. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary.
+The queue holds eight arrival and no-arrival reports, and a ninth place takes only a summary. A zone's reports enter in order, and ``mac_valid`` offers the oldest. The estimator stops with a report computed but not queued while eight reports wait, so a ``mac_ready`` stall holds the back end, and with it the sums of a zone that waits for the transform. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary.
+
+Boundary rules
+~~~~~~~~~~~~~~
+
+These rules settle the cases where two events meet or a count reaches its limit.
+
+- ``CTRL.ENABLE`` is read at zone start only. A start marker while it is 0, inside a running zone, begins an ordinary symbol of that zone.
+- A dropped zone does not sample the front set, so the parameters of the zone that holds the sums stay as they were.
+- A zone is late only when its end comes strictly less than the spacing after the previous accepted zone's end. The first accepted zone after a core reset is never late.
+- The idle limit ends a zone as malformed when 4,096 cycles pass with no subcarrier. A subcarrier in the 4,096th cycle keeps the zone alive.
+- A symbol of more than 1,024 subcarriers makes its zone malformed.
+- A register write takes effect one ``s_axi_aclk`` edge after both its address and data have been accepted. A zone whose first subcarrier is taken at that edge or earlier samples the old value.
+- A kind counts as busy for the preamble write hold from its zone's first subcarrier until its last accumulate has landed, after a malformed end too. A held preamble write with ``wstrb[0]`` at 0 changes no memory.
+- The tracker list is cleared at the start of each zone's search. A search length of 0 gives one no-arrival report.
+- The summary enters the queue one cycle ahead of the zone's first report. A dropped or malformed zone announced in that same cycle counts toward the next summary, and a dropped and a malformed zone announced together are counted under the sequence number given with them.
+- The clear bits of ``IRQ_STATUS`` follow the byte strobes like every other write.
 
 Timeline and budgets
 --------------------
@@ -258,6 +274,34 @@ Both clocks come from the chip's clock generator, so they are timed as one synch
 Each domain has its own active-low reset with a two-stage synchronizer that synchronizes assertion as well as release. The synchronized reset acts on the registers' data inputs, and the unit clock gates are open while it is asserted. ``scan_mode`` bypasses each synchronizer. The effects, minimum lengths and what the other domain sees are in the interface page.
 
 The sign-off modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Every flip-flop is a scan flip-flop. Four chains run on ``clk`` and one on ``s_axi_aclk``, stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. Each unit clock gate is a sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline follows from the macros and the first synthesis. Eight 512x32 macros of 683.1 by 416.54 um and the 1024x8 macro of 455.3 by 446.46 um cover 2,479,581 um². With 261,273 um² of synthesized cells, 45% utilization asks for a core of 6.09 mm². The macros stand in two columns with a face channel of 100 um below and above each macro, so the west column of five macros needs 2,113 + 6 × 100 = 2,713 um of height, plus twelve spare rows. With the aspect ratio (height over width) capped at 1.2, the core is 2,288 by 2,747 um and the starting utilization 43.6%. The die adds 25.3 um on the west and east, which is the side channel of the flush macros, and 10.9 um on the south and north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Place
+     - Content, south to north
+   * - west column
+     - preamble memory, S0, S1, P0, P1, mirrored so that the port-0 control face looks into the core
+   * - east column
+     - S2, S3, P2, P3, then the keep-out
+   * - centre, west half
+     - demapper input and correlator, low, where the ``dm_`` pins enter; engine 0 beside S0 to P1
+   * - centre, east half
+     - engine 1 beside S2 to P3
+   * - centre, upper
+     - power pass, tracker and estimator, between the profile banks
+   * - centre, south
+     - registers, report link output registers, clock and reset entry
+   * - north-east corner
+     - keep-out of 6% of the outline for the chip's sample-clock PLL, with a hard placement blockage and routing obstructions on met1 to met5
+
+Each macro's top edge lies about 0.8 um above a multiple of 6.9 um, on the row grid. Soft blockages keep the placer out of the channel mouths. The ``dm_`` pins are on the west edge at the channel between the preamble memory and S0; the ``mac_``, ``s_axi_``, ``irq``, ``scan_``, clock and reset pins are on the south edge. Signals route on met1 to met4. The grid has met1 rails, met4 straps (vertical) and met5 straps (horizontal), met5 straps over the macros joined to their met4 rings, and block pins on met5 at the west and east edges only, where the chip's grid joins it. Static drop must stay within 3% per rail at the typical corner with the workload's power and 6 mW per 512x32 macro and 3 mW for the 1024x8.
 
 Revision B
 ----------
