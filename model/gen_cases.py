@@ -382,6 +382,8 @@ def collisions(revision):
     base = rm.ZONE_BASE
     case.write(base + rm.SEARCH, 10 | (1024 << 16), cycle=end + 400)
     case.write(base + rm.WINDOW, 4 | (2 << 8))
+    if revision == "B":
+        case.control(enable=1, wrap=1)
     ends = modems((10.0, 27, 0.3), (3.0, 25, -0.7), (7.0, 29, 1.9), (400.25, 24, 0.0))
     end = case.zone(0, 1024, 0, ends, sigma, end=end + 7200)
 
@@ -396,6 +398,8 @@ def collisions(revision):
 
 
 def early(revision):
+    if revision == "B":
+        return early_wrap(revision)
     case = Case("early", 505, revision)
     case.control(enable=1, wrap=1, cycle=16)
     case.read(rm.CTRL)
@@ -414,6 +418,68 @@ def early(revision):
     case.write(rm.ZONE_BASE + rm.SEARCH, 900 | (1019 << 16), cycle=end + 400)
     end = case.zone(0, 512, 0, modems((-0.2, 23, -2.0), (2.0, 21, 0.8), (500.0, 20, 0.0)), sigma,
                     end=end + 7200)
+    return case
+
+
+def early_wrap(revision):
+    case = Case("early", 505, revision)
+    setup = dict(subcarriers=512, log2_symbols=0, search_start=1000, search_length=1024, noise_start=600,
+                 noise_log2=8, factor=12 * 256, window=4, shift=2)
+    sigma = 384
+
+    def modems(*triples, log2_symbols=0):
+        return [Modem(delay, amplitude_for(snr, sigma, 512, log2_symbols), offset)
+                for delay, snr, offset in triples]
+
+    # a read-modify-write that clears ENABLE keeps WRAP, and so does the one that sets it again
+    case.control(enable=1, wrap=1, cycle=16)
+    case.read(rm.CTRL)
+    case.write(rm.CTRL, 0x2)
+    case.read(rm.CTRL)
+    case.program(0, **setup)
+    case.load(case.preamble_writes(0, 512))
+
+    # ignored, with ENABLE at 0
+    start = case.next_axi + 300
+    case.zone(0, 512, 0, modems((600.0, 24, 0.0)), sigma, start=start)
+    case.read(rm.CTRL, cycle=start + 1400)
+    case.write(rm.CTRL, 0x3)
+    case.read(rm.CTRL)
+
+    # the longest window, 1,000 to 994, with arrivals at both ends and an early modem across the wrap
+    start = case.next_axi + 300
+    end = case.zone(0, 512, 0, modems((-0.5, 24, 0.6), (200.0, 22, -0.4), (1000.0, 22, 1.3), (994.0, 22, -2.1)),
+                    sigma, start=start)
+
+    # WRAP cleared, then set, while a zone runs
+    length = case.zone_length(512, 0)
+    start = end + 7200 - length + 1
+    end = case.zone(0, 512, 0, modems((-0.4, 24, 1.1), (350.0, 22, 0.2)), sigma, start=start)
+    case.control(enable=1, wrap=0, cycle=start + 500)
+    start = end + 7200 - length + 1
+    end = case.zone(0, 512, 0, modems((-0.6, 24, -2.0), (300.0, 21, 0.8)), sigma, start=start)
+    case.control(enable=1, wrap=1, cycle=start + 500)
+
+    # a register reset while a zone runs with WRAP set
+    start = end + 7200 - length + 1
+    end = case.zone(0, 512, 0, modems((-0.5, 23, 2.2), (450.0, 21, -1.0)), sigma, start=start)
+    case.axi_reset(start + 500, 4)
+    case.read(rm.CTRL)
+    case.control(enable=1, wrap=1, cycle=end + 300)
+    case.program(0, **setup)
+
+    # WRAP cleared after a zone's end, and the next zone runs while the first is searched
+    start = end + 7200 - length + 1
+    end = case.zone(0, 512, 0, modems((-0.5, 24, -0.3), (520.0, 22, 1.7)), sigma, start=start)
+    case.set_size(0, 512, 2, cycle=start + 500)
+    case.control(enable=1, wrap=0, cycle=end + 300)
+    case.read(rm.CTRL)
+    case.zone(0, 512, 2, modems((-0.5, 22, 0.4), (150.0, 21, 1.0), log2_symbols=2), sigma, end=end + 7200,
+              gap=300)
+    case.notes.append("last zone starts %d cycles after the one before ends"
+                      % (7200 - case.zone_length(512, 2, 300) + 1))
+    case.requires = ["hit_across_wrap"]
+    case.sensitive_to = ["wrap_live", "wrap_front", "wrap_not_read"]
     return case
 
 

@@ -230,6 +230,8 @@ def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap
     hits = [entry for entry in entries if distance(d, entry.bin, wrap) <= window]
     if len(hits) > 1:
         raise ModelError("bin %d hits %d entries" % (d, len(hits)))
+    if hits and distance(d, hits[0].bin, 0) > window:
+        coverage["hit_across_wrap"] += 1
     if hits:
         entry = hits[0]
         if entry.power < power:
@@ -518,6 +520,7 @@ class Model:
 
         self.sequence = 0
         self.zone = None
+        self.front_wrap = 0
         self.last_accept_end = None
         self.dropped = 0
         self.malformed = 0
@@ -633,6 +636,8 @@ class Model:
             return self.preamble[word]
         if address == STATUS:
             return self.status(time)
+        if address == CTRL and "wrap_not_read" in self.faults:
+            return self.regs[address] & 0x1
         return self.regs[address] & self.register_mask(address)
 
     def write_register(self, time, address, data, strobe):
@@ -727,6 +732,7 @@ class Model:
                                "outcome": "dropped"})
             return
         self.zone = Zone(sequence, kind, time, self.sample(kind))
+        self.front_wrap = self.zone.params["wrap"]
 
     def accumulate(self, time, i, q, first, half):
         zone = self.zone
@@ -790,6 +796,8 @@ class Model:
         words, _ = zone_reports(sums[0], sums[1], zone.params, zone.sequence, zone.kind,
                                 late, self.faults, self.coverage)
         job = Job(zone, time, words)
+        job.sums = sums
+        job.late = late
         self.sums_holder = job
         self.jobs.append(job)
         self.zones.append({"sequence": zone.sequence, "kind": zone.kind, "start": zone.start,
@@ -834,6 +842,23 @@ class Model:
         self.at(job.sums_free, P_BACK, self.on_sums_free, job, self.generation)
         done = self.timing.search_done(time, job.zone.params, self.engines, self.faults)
         self.at(done + self.timing.per_report, P_BACK, self.on_report, job, 0, self.generation)
+        if self.faults & {"wrap_live", "wrap_front"}:
+            transform = self.timing.transform + (5120 if self.engines == 1 else 0)
+            search = time + transform + (1 << job.zone.params["noise_log2"])
+            self.at(search, P_BACK, self.on_search, job, self.generation)
+
+    # faults in which the search takes the wrap bit from the register or from the front set
+    def on_search(self, time, job, generation):
+        if generation != self.generation:
+            return
+        if "wrap_live" in self.faults:
+            wrap = (self.regs[CTRL] >> 1) & 1 if self.revision == "B" else 0
+        else:
+            wrap = self.front_wrap
+        zone = job.zone
+        params = dict(zone.params, wrap=wrap)
+        job.words, _ = zone_reports(job.sums[0], job.sums[1], params, zone.sequence, zone.kind, job.late,
+                                    self.faults)
 
     def on_sums_free(self, time, job, generation):
         if generation != self.generation:

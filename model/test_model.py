@@ -245,6 +245,22 @@ def test_tracker_wrap():
     assert state(entries) == [(1, 20, 0)]
 
 
+def test_tracker_wrap_coverage():
+    coverage = rm.Counter()
+    entries = []
+    rm.tracker_step(entries, 1023, 10, True, True, 10, 4, 1, coverage)
+    rm.tracker_step(entries, 2, 20, True, True, 20, 4, 1, coverage)
+    assert state(entries) == [(2, 20, 0)]
+    assert coverage["hit_across_wrap"] == 1
+
+
+def test_wrap_not_read():
+    model = rm.Model(revision="B", faults=("wrap_not_read",))
+    model.write_register(0, rm.CTRL, 3, 0x1)
+    assert model.read_register(0, rm.CTRL) == 1
+    assert model.sample(0)["wrap"] == 1
+
+
 def test_tracker_two_hits():
     entries = [rm.Entry(2, 50), rm.Entry(1019, 40)]
     try:
