@@ -122,7 +122,8 @@ sim-poppy: $(SIM_RUNS)
 SIM_TRACKER := rtl/peak_tracker.sv
 SIM_TRACKER_BASE ?= rtl/base/peak_tracker.sv
 SIM_MATCH := $(SIM_DIR)/match
-SIM_MATCH_CASES ?= sustained $(filter-out sustained,$(notdir $(wildcard tests/cases/*)))
+SIM_CASES ?= tests/cases
+SIM_MATCH_CASES ?= sustained $(filter-out sustained,$(notdir $(patsubst %/stim.mem,%,$(wildcard $(SIM_CASES)/*/stim.mem))))
 
 sim-cycle-match: $(SIM_RTL) $(SIM_SOURCES) $(SIM_TRACKER_BASE)
 	@grep -qx '$(SIM_TRACKER)' $(SIM_RTL) || { echo "$(SIM_RTL) does not list $(SIM_TRACKER)"; exit 1; }
@@ -133,7 +134,7 @@ sim-cycle-match: $(SIM_RTL) $(SIM_SOURCES) $(SIM_TRACKER_BASE)
 	@differ=0; \
 	for case in $(SIM_MATCH_CASES); do \
 	  for build in tracker base; do \
-	    $(SIM_MATCH)/$$build/bench +verilator+seed+1 +case=$$case +trace +keep_going +period_ns=$(SIM_PERIOD) \
+	    $(SIM_MATCH)/$$build/bench +verilator+seed+1 +cases=$(SIM_CASES) +case=$$case +trace +keep_going +period_ns=$(SIM_PERIOD) \
 	      > $(SIM_MATCH)/$$build.$$case.log 2>&1; \
 	    grep '^TRACE ' $(SIM_MATCH)/$$build.$$case.log > $(SIM_MATCH)/$$build.$$case.trace; \
 	  done; \
