@@ -1,0 +1,106 @@
+source flow/common.tcl
+source_settings floorplan place
+read_stage scan_swap
+read_constraints func
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+proc module_cells {name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $name.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "no cell in $name"
+    }
+    return $found
+}
+
+proc macro_box {name} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $name.* [$inst getName]]} {
+            return [$inst getBBox]
+        }
+    }
+    error "no macro in $name"
+}
+
+# cells of a module kept inside a box; other cells may share it
+proc guide {name box} {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set cells [module_cells $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "guide %s: %d cells in %.1f %.1f %.1f %.1f" $name [llength $cells] {*}$box]
+}
+
+# engines beside their banks, the strip starting at the side channel
+foreach entry $engine_guides {
+    lassign $entry name side banks
+    set y0 1e9
+    set y1 -1e9
+    foreach bank $banks {
+        set box [macro_box $bank]
+        set y0 [expr {min($y0, [um [$box yMin]])}]
+        set y1 [expr {max($y1, [um [$box yMax]])}]
+        set face [um [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]]
+    }
+    if {$side eq "west"} {
+        set x0 [expr {$face + $side_channel}]
+        set x1 [expr {$x0 + $engine_guide_width}]
+    } else {
+        set x1 [expr {$face - $side_channel}]
+        set x0 [expr {$x1 - $engine_guide_width}]
+    }
+    guide $name [list $x0 $y0 $x1 $y1]
+}
+
+# a first placement finds where the tracker settles
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+set x 0.0
+set y 0.0
+set area 0.0
+set cells [module_cells $tracker_module]
+foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {$x + [um [$box xCenter]]}]
+    set y [expr {$y + [um [$box yCenter]]}]
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set x [expr {$x / [llength $cells]}]
+set y [expr {$y / [llength $cells]}]
+
+# the tracker in a square around that place, at low density, which leaves room for the rev B window logic
+set side [expr {sqrt($area / $tracker_fill)}]
+set core [$block getCoreArea]
+set x0 [expr {max([um [$core xMin]], $x - $side / 2)}]
+set y0 [expr {max([um [$core yMin]], $y - $side / 2)}]
+set x1 [expr {$x0 + $side}]
+set y1 [expr {$y0 + $side}]
+guide $tracker_module [list $x0 $y0 $x1 $y1]
+set density_cap [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [expr {round(100 * $tracker_max_density)}]]
+puts [format "tracker: %.0f um2 of cells, region %.1f um square" $area $side]
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+    }
+}
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# the legaliser takes a partial blockage for a full one, so the cap goes once the cells have settled; the
+# region keeps the tracker where it is
+odb::dbBlockage_destroy $density_cap
+
+write_stage global_place

@@ -1,0 +1,390 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+BUFFER = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)")
+SCAN_FLOP = re.compile(r"__s(e)?df")
+
+
+def split_list(text):
+    """The elements of a Tcl list, braces kept off, nested lists as text."""
+    items, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                items.append(word)
+                word = ""
+        elif char.isspace() and not depth:
+            if word:
+                items.append(word)
+            word = ""
+        else:
+            word += char
+    if word:
+        items.append(word)
+    return items
+
+
+def read_settings(folder):
+    values = {}
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith(".tcl"):
+            continue
+        text = open(os.path.join(folder, name)).read()
+        for match in re.finditer(r"^set (\w+) ", text, re.M):
+            rest = text[match.end():]
+            if rest.startswith("{"):
+                depth = 0
+                for end, char in enumerate(rest):
+                    depth += {"{": 1, "}": -1}.get(char, 0)
+                    if depth == 0:
+                        break
+                values[match.group(1)] = split_list(rest[1:end])
+            else:
+                values[match.group(1)] = rest.split()[0]
+    return values
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+class Layout:
+    def __init__(self, path):
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.special = []
+        self.nets = {}
+        self.net_of = {}
+        section = None
+        statement = ""
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    self.dbu = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                    self.die = numbers
+                elif words[0] == "ROW":
+                    x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                    self.rows.append((x, y, x + count * step))
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                    section = words[0]
+                    statement = ""
+                continue
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            getattr(self, "_" + section.lower())(statement.strip())
+            statement = ""
+
+    def _components(self, text):
+        match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            self.components[name] = (master, status, int(x), int(y), orient)
+
+    def _pins(self, text):
+        name = text.split()[1]
+        ports = []
+        for match in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
+            layer = match.group(1)
+            x0, y0, x1, y1, x, y = (int(v) for v in match.groups()[1:])
+            ports.append((layer, x + x0, y + y0, x + x1, y + y1))
+        self.pins[name] = ports
+
+    def _blockages(self, text):
+        match = re.match(r"- (LAYER (\S+)|PLACEMENT)( \+ SOFT)? RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if match:
+            kind = match.group(2) or ("soft" if match.group(3) else "placement")
+            self.blockages.append((kind, tuple(int(match.group(i)) for i in range(4, 8))))
+
+    def _specialnets(self, text):
+        # wires are paths, extended by half their width at the ends; a via stands at one point, and
+        # a via stack's fill on the layers between belongs to the via
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) (\( (\S+) (\S+) \)|\S+)", text):
+            layer, width, shape, x0, y0, end, x1, y1 = match.groups()
+            if not end.startswith("(") or shape == "DRCFILL":
+                self.special.append(("via", None, None, None, None))
+                continue
+            x0, y0, half = int(x0), int(y0), int(width) // 2
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            self.special.append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+
+    def _nets(self, text):
+        name = text.split()[1]
+        terminals = re.findall(r"\( (\S+) (\S+) \)", text)
+        self.nets[name] = terminals
+        for terminal in terminals:
+            self.net_of[terminal] = name
+
+
+class Check:
+    def __init__(self, report):
+        self.report = report
+        self.failed = 0
+
+    def __call__(self, name, ok, detail=""):
+        line = f"{'PASS' if ok else 'FAIL'}  {name}" + (f": {detail}" if detail else "")
+        print(line)
+        self.report.write(line + "\n")
+        if not ok:
+            self.failed += 1
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    kit = os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef")
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/lef")
+    sizes = read_sizes([os.path.join(platform, "sky130_fd_sc_hd_merged.lef")]
+                       + [os.path.join(kit, m + ".lef") for m in settings["macro_masters"]])
+    layout = Layout(args.def_path)
+    dbu = layout.dbu
+    check = Check(open(args.report, "w"))
+
+    # outline
+    die = layout.die
+    core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + round(2.72 * dbu))
+    core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
+    low, high = (float(v) for v in settings["aspect_ratio_range"])
+    check("aspect ratio", low <= core_height / core_width <= high + 1e-3, f"{core_height / core_width:.3f}")
+
+    # utilization of cells, taps and macros over the core
+    used = 0.0
+    for master, *_ in layout.components.values():
+        width, height = sizes[master]
+        used += width * height
+    utilization = used / (core_width * core_height)
+    check("placed utilization", utilization <= float(settings["placed_utilization_limit"]),
+          f"{100 * utilization:.1f}% of the core, limit {100 * float(settings['placed_utilization_limit']):.0f}%")
+
+    # macros: order, orientation, flush with the core, channels, grid
+    def macro(name):
+        found = [c for c, v in layout.components.items()
+                 if v[0] in settings["macro_masters"] and re.match(re.escape(name) + r"[./\\]", c)]
+        return found[0] if len(found) == 1 else None
+
+    boxes = {}
+    face = float(settings["face_channel"])
+    grid, offset, tolerance = (float(settings[k]) for k in ("macro_grid", "macro_top_offset", "macro_top_tolerance"))
+    for side, orient in (("west", "FN"), ("east", "N")):
+        names = settings[side + "_column"]
+        previous_top = core[1]
+        for name in names:
+            instance = macro(name)
+            if instance is None:
+                check(f"macro {name}", False, "no single instance of the SRAM masters")
+                continue
+            master, status, x, y, placed = layout.components[instance]
+            width, height = sizes[master]
+            box = (x, y, x + round(width * dbu), y + round(height * dbu))
+            boxes[name] = box
+            flush = box[0] == core[0] if side == "west" else box[2] == core[2]
+            top = box[3] / dbu
+            deviation = top - offset - round((top - offset) / grid) * grid
+            problems = []
+            if placed != orient:
+                problems.append(f"orientation {placed}, not {orient}")
+            if status != "FIXED":
+                problems.append(f"status {status}")
+            if not flush:
+                problems.append(f"not flush with the core's {side} edge")
+            if (box[1] - previous_top) / dbu < face - 1e-3:
+                problems.append(f"channel below {(box[1] - previous_top) / dbu:.1f} um")
+            if (x - core[0]) % round(0.46 * dbu) or (y - core[1]) % round(2.72 * dbu):
+                problems.append("off the placement grid")
+            if abs(deviation) > tolerance + 1e-6:
+                problems.append(f"top edge {deviation:+.2f} um from a grid line plus {offset}")
+            check(f"macro {name}", not problems, "; ".join(problems) or f"{placed} at ({x / dbu:.2f}, {y / dbu:.2f}), top {deviation:+.2f}")
+            previous_top = box[3]
+        boxes[side + " top"] = previous_top
+    for one, first in boxes.items():
+        for other, second in boxes.items():
+            if isinstance(first, tuple) and isinstance(second, tuple) and one < other and overlaps(first, second):
+                check("macro overlap", False, f"{one} and {other}")
+
+    # keep-out: the hard blockage at the north-east corner, blocked on every layer, empty
+    corner = [b for kind, b in layout.blockages if kind == "placement" and b[2] == die[2] and b[3] == die[3]]
+    if len(corner) != 1:
+        check("keep-out", False, "no single hard placement blockage at the north-east corner")
+    else:
+        keepout = corner[0]
+        share = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / ((die[2] - die[0]) * (die[3] - die[1]))
+        target = float(settings["keepout_share"])
+        check("keep-out size", abs(share - target) < 0.005, f"{100 * share:.2f}% of the outline, target {100 * target:.0f}%")
+        layers = {kind for kind, b in layout.blockages if b == keepout and kind not in ("placement", "soft")}
+        missing = [layer for layer in settings["keepout_layers"] if layer not in layers]
+        check("keep-out routing blockages", not missing, "missing on " + " ".join(missing) if missing else " ".join(sorted(layers)))
+        inside = []
+        for name, (master, status, x, y, orient) in layout.components.items():
+            width, height = sizes[master]
+            if overlaps((x, y, x + round(width * dbu), y + round(height * dbu)), keepout):
+                inside.append(name)
+        rows = [r for r in layout.rows if overlaps((r[0], r[1], r[2], r[1] + round(2.72 * dbu)), keepout)]
+        wires = [s for s in layout.special if s[1] is not None and overlaps(s[1:], keepout)]
+        check("keep-out empty", not inside and not rows and not wires,
+              f"{len(inside)} cells {inside[:3]}, {len(rows)} rows, {len(wires)} supply wires")
+        if boxes.get("east top") is not None:
+            check("channel under the keep-out", (keepout[1] - boxes["east top"]) / dbu >= face - 1e-3,
+                  f"{(keepout[1] - boxes['east top']) / dbu:.1f} um")
+    west_top = boxes.get("west top")
+    if west_top is not None:
+        check("channel above the west column", (core[3] - west_top) / dbu >= face - 1e-3, f"{(core[3] - west_top) / dbu:.1f} um")
+
+    # pins: the demapper at the west edge beside the channel above the preamble memory, the rest south,
+    # supplies on the top layer at the west and east edges
+    west_patterns = settings["west_pins"] if isinstance(settings["west_pins"], list) else [settings["west_pins"]]
+    low = boxes[settings["west_column"][0]][3] if settings["west_column"][0] in boxes else None
+    high = boxes[settings["west_column"][1]][1] if settings["west_column"][1] in boxes else None
+    wrong = []
+    for name, ports in layout.pins.items():
+        if not ports:
+            wrong.append(f"{name} unplaced")
+            continue
+        for layer, x0, y0, x1, y1 in ports:
+            if name in ("VDD", "VSS"):
+                if layer != settings["pin_layer"] or not (x0 <= die[0] or x1 >= die[2]):
+                    wrong.append(f"{name} at ({x0 / dbu:.1f}, {y0 / dbu:.1f}) on {layer}")
+            elif any(re.fullmatch(p.replace("*", ".*"), re.sub(r"\\?\[.*", "", name)) for p in west_patterns):
+                if x0 > die[0] or low is None or not (low <= y0 and y1 <= high):
+                    wrong.append(f"{name} off the west channel")
+            elif y0 > die[1]:
+                wrong.append(f"{name} off the south edge")
+    check("pin sides", not wrong, f"{len(wrong)} misplaced: {wrong[:5]}" if wrong else f"{len(layout.pins)} pins")
+
+    # routing layers: signals to met4, supplies on the rails and the top two layers
+    check("signal layers", settings["signal_layers"] == "met1-met4", settings["signal_layers"])
+    supply_layers = {s[0] for s in layout.special if s[0] != "via"}
+    allowed = {settings["rail_layer"], *settings["strap_layers"]}
+    check("supply layers", supply_layers <= allowed, " ".join(sorted(supply_layers)))
+
+    # chains
+    def driver(net, skip=()):
+        for instance, pin in layout.nets.get(net, []):
+            if instance == "PIN" or instance in skip:
+                continue
+            if pin in ("X", "Y", "Q", "Q_N", "GCLK", "LO", "HI"):
+                return instance, pin
+        return None
+
+    def source(net, depth=0):
+        """The port that a net comes from through buffers and inverters."""
+        for instance, pin in layout.nets.get(net, []):
+            if instance == "PIN":
+                return pin
+        found = driver(net)
+        if found is None or depth > 64 or not BUFFER.search(layout.components[found[0]][0]):
+            return None
+        return source(layout.net_of.get((found[0], "A")), depth + 1)
+
+    def upstream(net):
+        """The cell that drives a net through buffers."""
+        for _ in range(16):
+            found = driver(net) if net else None
+            if found is None or not BUFFER.search(layout.components[found[0]][0]) or "inv" in layout.components[found[0]][0]:
+                return found[0] if found else None
+            net = layout.net_of.get((found[0], "A"))
+        return None
+
+    def through_buffers(net, target):
+        """Whether a net is the target net or is driven from it through buffers."""
+        for _ in range(16):
+            if net is None:
+                return False
+            if net == target:
+                return True
+            found = driver(net)
+            if found is None or not BUFFER.search(layout.components[found[0]][0]) or "inv" in layout.components[found[0]][0]:
+                return False
+            net = layout.net_of.get((found[0], "A"))
+        return False
+
+    asynchronous = settings["asynchronous_inputs"]
+    flops = {name for name, v in layout.components.items() if SCAN_FLOP.search(v[0])}
+    chains = defaultdict(list)
+    for line in open(args.chains):
+        index, position, clock, name = line.split()
+        chains[int(index)].append((int(position), clock, name))
+    seen = defaultdict(int)
+    expected = {int(index): clock for clock, index in (chain.split() for chain in settings["chains"])}
+    for index, members in sorted(chains.items()):
+        members.sort()
+        names = [m[2] for m in members]
+        problems = []
+        if {m[1] for m in members} != {expected.get(index)}:
+            problems.append(f"clocks {sorted({m[1] for m in members})}, not {expected.get(index)}")
+        start = layout.net_of.get(("PIN", f"scan_in[{index}]"))
+        if start is None or not through_buffers(layout.net_of.get((names[0], "SCD")), start):
+            problems.append("scan_in does not reach the first flop")
+        breaks = 0
+        for before, after in zip(names, names[1:]):
+            if upstream(layout.net_of.get((after, "SCD"))) != before:
+                breaks += 1
+        if breaks:
+            problems.append(f"{breaks} links broken")
+        if upstream(layout.net_of.get(("PIN", f"scan_out[{index}]"))) != names[-1]:
+            problems.append("scan_out is not driven from the last flop")
+        d_net = layout.net_of.get((names[-1], "D"))
+        if d_net is not None and source(d_net) in asynchronous:
+            problems.append(f"ends on a synchronizer's first stage, {names[-1]}")
+        for name in names:
+            seen[name] += 1
+        check(f"chain {index}", not problems, "; ".join(problems) or f"{len(names)} flops on {members[0][1]}")
+    missing = sorted(flops - set(seen))
+    doubled = sorted(n for n, c in seen.items() if c > 1)
+    check("chains cover every scan flop once", not missing and not doubled and set(expected) == set(chains),
+          f"{len(missing)} missing {missing[:3]}, {len(doubled)} twice, chains {sorted(chains)}")
+    core_lengths = [len(chains[i]) for i, clock in expected.items() if clock == "clk" and i in chains]
+    if core_lengths:
+        check("chain balance", max(core_lengths) <= 1.05 * min(core_lengths), f"clk chains of {core_lengths}")
+    enables = [name for name in flops if source(layout.net_of.get((name, "SCE"))) != settings["scan_enable"]]
+    check("scan enables", not enables, f"{len(enables)} flops off {settings['scan_enable']}: {enables[:3]}")
+
+    print(f"{check.failed} of the checks failed" if check.failed else "all checks passed")
+    sys.exit(1 if check.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
