@@ -48,7 +48,7 @@ $(SIM_DIR)/runs.txt: design.json
 $(SIM_DIR)/verilator/bench: tools/sim.mk $(SIM_RTL) $(SIM_SOURCES)
 	$(call sim_verilate,$(SIM_RTL),$(SIM_DIR)/verilator)
 
-.PHONY: sim-build sim-runs sim-run sim-poppy sim-cycle-match
+.PHONY: sim-build sim-runs sim-run sim-four-state-runs sim-cycle-match
 
 sim-build: $(SIM_DIR)/verilator/bench
 
@@ -90,7 +90,7 @@ sim-run: $(SIM_DIR)/verilator/bench
 # the same runs in Poppy, four states from an unknown start
 SIM_POPPY_FLAGS := --top $(SIM_TOP) --timescale 1ns/1ps --threads 1 --seed 1 --cache $(SIM_DIR)/poppy/cache
 
-sim-poppy: $(SIM_RUNS)
+sim-four-state-runs: $(SIM_RUNS)
 	@mkdir -p $(SIM_DIR)/poppy/logs
 	@failed=0; \
 	while IFS= read -r args; do \
