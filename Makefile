@@ -1,0 +1,102 @@
+# ranging detector: model, testbench, layout and sign-off, from the repository root
+SHELL := /bin/bash
+TOP := ranging_detector
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FLOW := $(MAKE) --no-print-directory -f flow/Makefile
+
+include tools/sim.mk
+
+.PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
+  layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb
+
+# what CI runs on every landing
+test: model cases-check sim cycle-match sim-revb signoff-function layout equiv signoff-early placed-check
+
+# reference model
+model:
+	python3 model/test_model.py
+
+# the committed cases equal what their generator writes now
+cases:
+	python3 model/gen_cases.py
+	python3 model/gen_cases.py --revision B --out tests/cases/revb
+	python3 model/gen_twiddle.py
+
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases > build/cases/log.txt
+	python3 model/gen_cases.py --revision B --out build/cases/revb > build/cases/log_revb.txt
+	diff -r tests/cases build/cases --exclude 'log*.txt'
+	python3 model/gen_twiddle.py --output build/cases/twiddle_rom.sv
+	cmp rtl/twiddle_rom.sv build/cases/twiddle_rom.sv
+
+# testbench
+sim: sim-runs
+
+sim-four-state: sim-four-state-runs
+
+cycle-match: sim-cycle-match
+
+# sign-off's function group on the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# layout through legal placement, with the floorplan and scan targets held to the settings
+layout:
+	$(FLOW) place
+
+place: layout
+
+synthesis:
+	$(FLOW) synthesis
+
+counts:
+	$(FLOW) counts
+
+equiv:
+	$(FLOW) equiv
+
+placed-check:
+	$(FLOW) check check-bad
+
+picture:
+	$(FLOW) picture
+
+signoff-early: layout
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/legal_place/$(TOP).def
+
+# the whole sign-off of a routed layout
+signoff:
+	$(FLOW) final
+	signoff run $(SIGNOFF_CONFIG)
+
+# revision B: the frozen RTL with eco/revb.patch applied to a copy, and its cases
+ECO_DIR := build/eco
+ECO_RTL := $(ECO_DIR)/rtl
+ECO_CASES := tests/cases/revb
+ECO_SIM := $(MAKE) --no-print-directory SIM_DIR=$(ECO_DIR)/tb SIM_RTL=$(ECO_RTL)/files.f SIM_CASES=$(ECO_CASES)
+
+eco-rtl: $(ECO_RTL)/files.f
+
+$(ECO_RTL)/files.f: eco/revb.patch $(wildcard rtl/*.sv rtl/*.f rtl/base/*.sv)
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL)
+	patch -p1 -d $(ECO_DIR) --fuzz=0 --no-backup-if-mismatch --quiet < eco/revb.patch
+	sed -i 's#^rtl/#$(ECO_RTL)/#' $(ECO_RTL)/files.f $(ECO_RTL)/back_end.f
+
+# the runs of the revision B design file, which must name every case
+$(ECO_DIR)/runs.txt: designs/ranging_detector_revb.json
+	@mkdir -p $(ECO_DIR)
+	python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' $< > $@
+	@for case in $(notdir $(patsubst %/stim.mem,%,$(wildcard $(ECO_CASES)/*/stim.mem))); do \
+	  grep -q -- "+case=$$case\( \|$$\)" $@ || { echo "$< runs no +case=$$case"; rm -f $@; exit 1; }; \
+	done
+
+sim-revb: eco-rtl $(ECO_DIR)/runs.txt
+	$(ECO_SIM) SIM_RUNS=$(ECO_DIR)/runs.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(ECO_CASES)" sim-runs
+
+cycle-match-revb: eco-rtl
+	$(ECO_SIM) SIM_TRACKER=$(ECO_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(ECO_RTL)/base/peak_tracker.sv sim-cycle-match
+
+clean:
+	rm -rf build/*
