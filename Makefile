@@ -7,7 +7,8 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 include tools/sim.mk
 
 .PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
-  layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb
+  layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb \
+  scan-flush reset-xcheck
 
 # what CI runs on every landing
 test: model cases-check sim cycle-match sim-revb signoff-function layout equiv signoff-early placed-check
@@ -65,9 +66,15 @@ picture:
 signoff-early: layout
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/legal_place/$(TOP).def
 
+# the routed netlist: every scan chain flushed end to end, and no unknown control output after the resets
+scan-flush: gate-scan-flush gate-scan-flush-bad
+
+reset-xcheck: gate-reset-xcheck gate-reset-xcheck-bad
+
 # the whole sign-off of a routed layout
 signoff:
 	$(FLOW) final
+	$(MAKE) --no-print-directory scan-flush reset-xcheck
 	signoff run $(SIGNOFF_CONFIG)
 
 # revision B: the frozen RTL with eco/revb.patch applied to a copy, and its cases
