@@ -152,3 +152,67 @@ sim-cycle-match: $(SIM_RTL) $(SIM_SOURCES) $(SIM_TRACKER_BASE)
 	  fi; \
 	done; \
 	[ $$differ -eq 0 ]
+
+# the routed netlist in the four-state simulator: scan flush and reset check
+GATE_FLOW ?= build/flow
+GATE_DIR := build/gate_sim
+GATE_NETLIST := $(GATE_DIR)/netlist.v
+GATE_CHAINS := $(GATE_FLOW)/scan_stitch/chains.txt
+GATE_POPPY = poppy sim --top $(1) --timescale 1ns/1ps --threads 1 --seed 1 --cache $(GATE_DIR)/cache -nospecify \
+  $(SIM_CELL_FLAGS) $(2) $(SIM_MODELS) tb/$(1).sv
+
+# logic cells of the final layout, written by laypnr
+$(GATE_NETLIST): $(GATE_FLOW)/final/done scripts/gate_netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(GATE_FLOW) FLOW_THREADS=2 GATE_NETLIST=$@ laypnr -threads 2 -no_splash -exit scripts/gate_netlist.tcl \
+	  > $(GATE_DIR)/netlist.log 2>&1 || { tail -5 $(GATE_DIR)/netlist.log; echo "netlist failed, see $(GATE_DIR)/netlist.log"; exit 1; }
+
+.PHONY: gate-scan-flush gate-scan-flush-bad gate-reset-xcheck gate-reset-xcheck-bad
+
+# $(1) netlist, $(2) log
+define gate_scan_flush
+python3 scripts/scan_flush.py --chains $(GATE_CHAINS) --netlist $(1) --log $(2) -- $(call GATE_POPPY,scan_flush_tb,$(1))
+endef
+
+gate-scan-flush: $(GATE_NETLIST) $(GATE_CHAINS)
+	$(call gate_scan_flush,$(GATE_NETLIST),$(GATE_DIR)/scan_flush.log)
+
+# the flush must fail, one shift short, when chain 2 skips its flop at position 600
+GATE_SKIPPED = $(shell awk '$$1 == 2 && $$2 == 600 { print $$4 }' $(GATE_CHAINS))
+GATE_SKIP_FROM = $(shell awk '$$1 == 2 && $$2 == 601 { print $$4 }' $(GATE_CHAINS))
+gate-scan-flush-bad: $(GATE_NETLIST) $(GATE_CHAINS)
+	@mkdir -p $(GATE_DIR)/bad
+	python3 scripts/netlist_fault.py $(GATE_NETLIST) $(GATE_DIR)/bad/scan.v --connect '$(GATE_SKIP_FROM)/SCD=$(GATE_SKIPPED)/SCD'
+	! $(call gate_scan_flush,$(GATE_DIR)/bad/scan.v,$(GATE_DIR)/bad/scan_flush.log)
+	awk '/^CHAIN 2 / { found = 1; short = $$10 == $$4 - 1 && $$11 == "FAILED" } END { exit !(found && short) }' \
+	  $(GATE_DIR)/bad/scan_flush.log
+
+# $(1) netlist, $(2) log folder; both phases of the reset edges against s_axi_aclk
+define gate_reset_xcheck
+mkdir -p $(2); \
+failed=0; \
+for phase in 0 1; do \
+  log=$(2)/phase$$phase.log; \
+  start=$$(date +%s.%N); \
+  $(call GATE_POPPY,reset_xcheck_tb,$(1)) +phase=$$phase > $$log 2>&1; \
+  code=$$?; \
+  wall=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
+  if [ $$code -eq 0 ] && grep -q '^RESET XCHECK PASS$$' $$log && ! grep -q 'FAIL' $$log; then verdict=pass; \
+  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+  echo "reset xcheck, phase $$phase: $$verdict, exit code $$code, wall $$wall s," \
+    "$$(grep -h '^resets low\|^watched' $$log | tr '\n' ' ')"; \
+  [ $$verdict = pass ] || grep -h -m 4 'FAIL\|rror' $$log | sed 's/^/    /'; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+gate-reset-xcheck: $(GATE_NETLIST)
+	@$(call gate_reset_xcheck,$(GATE_NETLIST),$(GATE_DIR)/reset_xcheck)
+
+# the check must fail when arready's register never leaves its unknown start
+GATE_HELD_FLOP := u_axi.s_axi_arready$$_DFF_P_
+gate-reset-xcheck-bad: $(GATE_NETLIST)
+	@mkdir -p $(GATE_DIR)/bad
+	python3 scripts/netlist_fault.py $(GATE_NETLIST) $(GATE_DIR)/bad/reset.v --connect '$(GATE_HELD_FLOP)/D=$(GATE_HELD_FLOP)/Q'
+	@! ( $(call gate_reset_xcheck,$(GATE_DIR)/bad/reset.v,$(GATE_DIR)/bad/reset_xcheck) )
+	grep -h -m 1 'arready .* are 00x000 during the register reset' $(GATE_DIR)/bad/reset_xcheck/phase0.log
