@@ -8,7 +8,7 @@ include tools/sim.mk
 
 .PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
   layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb \
-  scan-flush reset-xcheck
+  scan-flush reset-xcheck routed-check
 
 # what CI runs on every landing
 test: model cases-check sim cycle-match sim-revb signoff-function layout equiv signoff-early placed-check
@@ -71,10 +71,25 @@ scan-flush: gate-scan-flush gate-scan-flush-bad
 
 reset-xcheck: gate-reset-xcheck gate-reset-xcheck-bad
 
+# the floorplan and scan targets on the routed layout: the keep-out free of signal wires too, and
+# signals on met1 to met4; the check must fail on a wire moved into the keep-out and one lifted to met5
+ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains build/flow/scan_stitch/chains.txt --routed
+
+routed-check:
+	$(FLOW) final
+	@mkdir -p build/check_routed
+	$(ROUTED_CHECK) --def build/flow/final/$(TOP).def --report build/check_routed/report.txt
+	sed -e '0,/+ ROUTED met3 ( [0-9]* [0-9]* ) ( [0-9]* \* )/s//+ ROUTED met3 ( 2000000 2500000 ) ( 2021160 * )/' \
+	  -e '0,/NEW met4 ( [0-9]* [0-9]* ) ( \* [0-9]* )/s//NEW met5 ( 1000000 1000000 ) ( * 1010000 )/' \
+	  build/flow/final/$(TOP).def > build/check_routed/bad.def
+	! $(ROUTED_CHECK) --def build/check_routed/bad.def --report build/check_routed/bad.txt > /dev/null
+	grep 'FAIL  keep-out empty: .* 1 signal wires' build/check_routed/bad.txt
+	grep 'FAIL  signal wires: .* met5' build/check_routed/bad.txt
+
 # the whole sign-off of a routed layout
 signoff:
 	$(FLOW) final
-	$(MAKE) --no-print-directory scan-flush reset-xcheck
+	$(MAKE) --no-print-directory scan-flush reset-xcheck routed-check
 	signoff run $(SIGNOFF_CONFIG)
 
 # revision B: the frozen RTL with eco/revb.patch applied to a copy, and its cases

@@ -7,7 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
-BUFFER = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)")
+FILLER = re.compile(r"__(fill|decap)_")
+BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)")
 SCAN_FLOP = re.compile(r"__s(e)?df")
 
 
@@ -77,6 +78,7 @@ class Layout:
         self.pins = {}
         self.blockages = []
         self.special = []
+        self.signal = []
         self.nets = {}
         self.net_of = {}
         section = None
@@ -143,10 +145,25 @@ class Layout:
 
     def _nets(self, text):
         name = text.split()[1]
-        terminals = re.findall(r"\( (\S+) (\S+) \)", text)
+        head = re.split(r"\+ (?:ROUTED|FIXED|COVER|USE|SOURCE|WEIGHT)", text, maxsplit=1)[0]
+        terminals = re.findall(r"\( (\S+) (\S+) \)", head)
         self.nets[name] = terminals
         for terminal in terminals:
             self.net_of[terminal] = name
+
+        # routed segments: each point after the first extends the path, and * repeats a coordinate
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+)(.*?)(?= NEW |$|;)", text):
+            layer, path = match.groups()
+            previous = None
+            for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", path.split(" RECT ")[0]):
+                x, y = point.groups()
+                if not re.fullmatch(r"-?\d+|\*", x) or not re.fullmatch(r"-?\d+|\*", y):
+                    continue
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                if previous is not None:
+                    self.signal.append((layer, min(previous[0], x), min(previous[1], y), max(previous[0], x), max(previous[1], y)))
+                previous = (x, y)
 
 
 class Check:
@@ -172,6 +189,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--routed", action="store_true", help="the layout is routed: hold its signal wires too")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -194,6 +212,9 @@ def main():
     # utilization of cells, taps and macros over the core
     used = 0.0
     for master, *_ in layout.components.values():
+        # fill and decap come after routing and take the free space
+        if FILLER.search(master):
+            continue
         width, height = sizes[master]
         used += width * height
     utilization = used / (core_width * core_height)
@@ -264,8 +285,10 @@ def main():
                 inside.append(name)
         rows = [r for r in layout.rows if overlaps((r[0], r[1], r[2], r[1] + round(2.72 * dbu)), keepout)]
         wires = [s for s in layout.special if s[1] is not None and overlaps(s[1:], keepout)]
-        check("keep-out empty", not inside and not rows and not wires,
-              f"{len(inside)} cells {inside[:3]}, {len(rows)} rows, {len(wires)} supply wires")
+        signal_wires = [w for w in layout.signal if overlaps((w[1], w[2], w[3] + 1, w[4] + 1), keepout)]
+        check("keep-out empty", not inside and not rows and not wires and not signal_wires,
+              f"{len(inside)} cells {inside[:3]}, {len(rows)} rows, {len(wires)} supply wires, "
+              f"{len(signal_wires)} signal wires")
         if boxes.get("east top") is not None:
             check("channel under the keep-out", (keepout[1] - boxes["east top"]) / dbu >= face - 1e-3,
                   f"{(keepout[1] - boxes['east top']) / dbu:.1f} um")
@@ -296,6 +319,11 @@ def main():
 
     # routing layers: signals to met4, supplies on the rails and the top two layers
     check("signal layers", settings["signal_layers"] == "met1-met4", settings["signal_layers"])
+    if args.routed:
+        used = {w[0] for w in layout.signal}
+        allowed_signal = {"li1", "met1", "met2", "met3", "met4"}
+        check("signal wires", bool(used) and used <= allowed_signal,
+              f"{len(layout.signal)} segments on {' '.join(sorted(used)) or 'no layer'}")
     supply_layers = {s[0] for s in layout.special if s[0] != "via"}
     allowed = {settings["rail_layer"], *settings["strap_layers"]}
     check("supply layers", supply_layers <= allowed, " ".join(sorted(supply_layers)))
@@ -320,11 +348,14 @@ def main():
         return source(layout.net_of.get((found[0], "A")), depth + 1)
 
     def upstream(net):
-        """The cell that drives a net through buffers."""
-        for _ in range(16):
+        """The cell that drives a net through buffers and pairs of inverters, which repair adds."""
+        inverted = False
+        for _ in range(32):
             found = driver(net) if net else None
-            if found is None or not BUFFER.search(layout.components[found[0]][0]) or "inv" in layout.components[found[0]][0]:
-                return found[0] if found else None
+            if found is None or not BUFFER.search(layout.components[found[0]][0]):
+                return found[0] if found and not inverted else None
+            if "inv" in layout.components[found[0]][0]:
+                inverted = not inverted
             net = layout.net_of.get((found[0], "A"))
         return None
 
