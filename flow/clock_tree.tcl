@@ -35,8 +35,9 @@ proc arrival_gap {} {
     return $worst
 }
 set port [get_ports $waiting_clock]
-set port_box [[[ord::get_db_block] findBTerm $waiting_clock] getBBox]
-set location [list [expr {[$port_box xCenter] / 1000.0}] [expr {[$port_box yCenter] / 1000.0 + 5.0}]]
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm $waiting_clock] getBBox]
+set location [list [expr {double([$port_box xCenter]) / $dbu}] [expr {double([$port_box yCenter]) / $dbu + 5.0}]]
 set gap [arrival_gap]
 set added 0
 while {$gap > 0} {
