@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+001-scan-port-budgets,2026-12-23,uncommitted,placed (stand-in),-,-,-,-,-,-
+002-first-placement,2026-12-23,uncommitted,placed timing,-0.040,-0.040,0.242,-,-,332933
+003-checks-seen-failing,2026-12-23,uncommitted,placed timing,-,-,-,-,-,-
+004-placement,2026-12-23,uncommitted,placed timing,0.179,0.000,0.248,-,-,319256
+005-first-routed-layout,2026-12-23,uncommitted,sign-off (routed),1.063,0.000,0.077,0,0,358521
+006-signoff-misses,2026-12-23,uncommitted,sign-off (routed),1.181,0.000,0.107,0,0,371635

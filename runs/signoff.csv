@@ -1,0 +1,15 @@
+name,figure,value
+ranging_detector,bench_report_latency,6522
+ranging_detector,cell_area_um2,371635
+ranging_detector,core_area_um2,6.2857e+06
+ranging_detector,die_area_um2,6.4756e+06
+ranging_detector,excepted_endpoints,691
+ranging_detector,exceptions,8
+ranging_detector,hold_slack_ns,0.106926
+ranging_detector,max_delays_ns,76.621
+ranging_detector,period_ns,12.207
+ranging_detector,power_mw,119.95
+ranging_detector,setup_slack_ns,1.1808
+ranging_detector,synth_cells,28796
+ranging_detector,timed_endpoints,21093
+ranging_detector,wire_length_um,2.76825e+06
