@@ -155,7 +155,7 @@ runs/congestion.png: $(B)/global_route/done flow/congestion_picture.tcl flow/set
 
 # the placed layout for the README
 picture: $(B)/legal_place/done
-	PICTURE_DEF=$(B)/legal_place/$(TOP).def PICTURE_PNG=doc/layout_placed.png PICTURE_RESOLUTION=2.5 \
+	PICTURE_DEF=$(B)/legal_place/$(TOP).def PICTURE_PNG=doc/layout_placed.png PICTURE_RESOLUTION=2 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(B)/picture.log 2>&1 \
 	  || { tail -5 $(B)/picture.log; exit 1; }
 

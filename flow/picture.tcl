@@ -9,4 +9,4 @@ read_def $::env(PICTURE_DEF)
 
 # cells and macros without the supply grid
 save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {{Nets/Power} false} \
-    -display_option {{Nets/Ground} false} $::env(PICTURE_PNG)
+    -display_option {{Nets/Ground} false} -display_option {{Instances/Physical/Welltap} false} $::env(PICTURE_PNG)
