@@ -44,7 +44,7 @@ First round
      - With wrap, arrivals at bins 2 and 1,019 and a window of 4: bin 1,022 lies in both windows and is written into two entries.
      - serious
      - The search length is at most 1,023 − W and the search runs in increasing bin order modulo 1,024, so at most one window holds a new bin in both revisions.
-     - ``collisions`` (longest window with arrivals at both ends, clipping of a longer setting); the revision B run is open
+     - ``collisions`` (longest window with arrivals at both ends, clipping of a longer setting), and its revision B run with ``WRAP`` set
    * - 7
      - Flat synthesis lets the revision B patch reach the select and every entry, about 1,300 cells against the 250 allowed.
      - serious
@@ -54,12 +54,12 @@ First round
      - A wrap bit read straight from the register changes under a running search when the register domain is reset.
      - serious
      - The bit travels with the zone map into the front and back parameter sets on ungated core registers.
-     - revision B bench run, open
+     - revision B ``early`` run (``make sim-revb``): ``WRAP`` set, cleared and reset around running zones
    * - 9
      - If one engine synthesizes nearer the planned size, the size rule would adopt it against the 7,200-cycle goal and a floorplan built for two.
      - serious
      - Two engines stay. Both counts go to the first synthesis record, and the goal and floorplan would change before one engine is adopted.
-     - first synthesis record in runs/
+     - runs/004 (28,530 cells with two engines, 23,013 with one)
    * - 10
      - A two-subcarrier zone with symbols back to back reads bin 0 in the cycle its first write is presented.
      - moderate
@@ -117,4 +117,4 @@ Second round
      - In revision B the wrap bit reads 0, so a read-modify-write of another control bit clears it.
      - moderate
      - In revision B, ``CTRL.WRAP`` reads back as written. The ECO includes the read-back.
-     - revision B bench run, open
+     - revision B ``early`` run (``make sim-revb``): read-modify-writes of ``CTRL`` keep ``WRAP``

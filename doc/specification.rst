@@ -303,6 +303,11 @@ The outline follows from the macros and the first synthesis. Eight 512x32 macros
 
 Each macro's top edge lies about 0.8 um above a multiple of 6.9 um, on the row grid. Soft blockages keep the placer out of the channel mouths. The ``dm_`` pins are on the west edge at the channel between the preamble memory and S0; the ``mac_``, ``s_axi_``, ``irq``, ``scan_``, clock and reset pins are on the south edge. Signals route on met1 to met4. The grid has met1 rails, met4 straps (vertical) and met5 straps (horizontal), met5 straps over the macros joined to their met4 rings, and block pins on met5 at the west and east edges only, where the chip's grid joins it. Static drop must stay within 3% per rail at the typical corner with the workload's power and 6 mW per 512x32 macro and 3 mW for the 1024x8.
 
+RTL freeze
+----------
+
+The revision A RTL is frozen at commit ba36710, where the testbench's twelve runs pass, coverage meets its bars without exclusions and the whole sign-off of the routed layout passes. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, given in its commit message and its run record. Revision B changes the RTL only through its patch in ``eco/``.
+
 Revision B
 ----------
 
