@@ -5,3 +5,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 004-placement,2026-12-23,uncommitted,placed timing,0.179,0.000,0.248,-,-,319256
 005-first-routed-layout,2026-12-23,uncommitted,sign-off (routed),1.063,0.000,0.077,0,0,358521
 006-signoff-misses,2026-12-23,uncommitted,sign-off (routed),1.181,0.000,0.107,0,0,371635
+007-function-checks-and-ci,2026-12-23,af51f16,function checks and CI,-,-,-,-,-,-
