@@ -88,7 +88,7 @@ routed-check:
 
 # the whole sign-off of a routed layout
 signoff:
-	$(FLOW) final
+	$(FLOW) route
 	$(MAKE) --no-print-directory scan-flush reset-xcheck routed-check
 	signoff run $(SIGNOFF_CONFIG)
 
