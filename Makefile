@@ -8,6 +8,7 @@ include tools/sim.mk
 
 .PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
   layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb \
+  eco eco-files signoff-revb-eco \
   scan-flush reset-xcheck routed-check
 
 # what CI runs on every landing
@@ -119,6 +120,40 @@ sim-revb: eco-rtl $(ECO_DIR)/runs.txt
 
 cycle-match-revb: eco-rtl
 	$(ECO_SIM) SIM_TRACKER=$(ECO_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(ECO_RTL)/base/peak_tracker.sv sim-cycle-match
+
+# the ECO on a copy of revision A's routed database: synthesis of the patched RTL, the patch, its GDS, its
+# counts against the start and its proof against the patched RTL
+include tools/eco.mk
+ECO_FINAL := $(ECO_FINAL_DIR)
+ECO_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+
+eco: eco-rtl
+	$(FLOW) final
+	$(MAKE) --no-print-directory eco-files
+
+eco-files: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/counts.txt $(ECO_EQUIV_DIR)/done
+
+$(ECO_DIR)/start/done: build/flow/final/done
+	rm -rf $(@D) $(ECO_DIR)/views && mkdir -p $(@D)
+	cp build/flow/final/$(TOP).odb build/flow/final/$(TOP).def $(@D)/
+	cp -r build/flow/views $(ECO_DIR)/views
+	touch $@
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/done flow/stream.py
+	klayout -zz -r flow/stream.py -rd layout_def=$(ECO_FINAL)/$(TOP).def -rd out=$@ \
+	  -rd lefs="$(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(ECO_SRAMS),$(abspath $(ECO_DIR))/views/$(m).lef)" \
+	  -rd gds="$(ECO_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(ECO_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)" \
+	  -rd tech=$(ECO_PLATFORM)/sky130hd.lyt > $(ECO_FINAL)/stream.log 2>&1 || { tail -5 $(ECO_FINAL)/stream.log; exit 1; }
+	@tail -3 $(ECO_FINAL)/stream.log
+
+# cells added or moved may not pass 250
+$(ECO_FINAL)/counts.txt: $(ECO_FINAL)/done scripts/eco_counts.py
+	python3 scripts/eco_counts.py --start $(ECO_DIR)/start/$(TOP).def --final $(ECO_FINAL)/$(TOP).def --report $@.new
+	mv $@.new $@
+
+# sign-off of the ECO's layout: the frozen table, the proof and timing
+signoff-revb-eco: eco
+	signoff run signoff/ranging_detector_revb.toml --only frozen,equiv,slack --out build/signoff/revb_eco
 
 clean:
 	rm -rf build/*

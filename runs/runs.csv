@@ -6,3 +6,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005-first-routed-layout,2026-12-23,uncommitted,sign-off (routed),1.063,0.000,0.077,0,0,358521
 006-signoff-misses,2026-12-23,uncommitted,sign-off (routed),1.181,0.000,0.107,0,0,371635
 007-function-checks-and-ci,2026-12-23,af51f16,function checks and CI,-,-,-,-,-,-
+008-eco-rehearsal,2026-12-23,uncommitted,ECO on routed rev A (frozen equiv slack),1.183,0.000,0.107,0,-,373188

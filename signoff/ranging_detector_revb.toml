@@ -4,9 +4,22 @@ related_clocks = [["clk", "s_axi_aclk"]]
 # the flat layout with nine SRAMs takes its tools past their default time-outs
 patience = 2
 
-# the layout files and the frozen table follow the ECO on the routed revision A database
 [files]
 synth = "build/eco/synthesis/ranging_detector.v"
+def = "build/eco/final/ranging_detector.def"
+gds = "build/eco/final/ranging_detector.gds"
+
+# the ECO on revision A's routed database changes the logic and the netlist, so only these are held
+[frozen]
+start = "build/flow/final/ranging_detector.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "u_axi.ctrl_wrap$_DFFE_PP_",
+  "back_wrap$_DFF_P__8450", "front_wrap$_DFF_P__8451",
+  "rebuffer7195", "u_axi._0729_", "u_axi._0734_", "u_axi._0742_", "u_axi._0743_", "u_axi._0745_",
+  "u_axi._0747_", "u_axi._0750_", "u_axi._0752_", "u_axi._0753_", "u_axi._0754_", "u_axi._0755_",
+]
+reason = "CTRL.WRAP is the one new flop, a new sink on an existing s_axi_aclk leaf; the tie cells held the wrap registers' inputs at 0 in revision A, and the other gates formed the old read-back of CTRL bit 1, which no longer drive anything"
 
 [[mode]]
 name = "func"
