@@ -49,7 +49,7 @@ First round
      - Flat synthesis lets the revision B patch reach the select and every entry, about 1,300 cells against the 250 allowed.
      - serious
      - The window tests are one module kept as its own hierarchy with named one-hot outputs, and the ECO is rehearsed on the first routed database.
-     - ECO rehearsal run, open
+     - ECO rehearsal on the first routed database, runs/008: 222 cells added, none moved
    * - 8
      - A wrap bit read straight from the register changes under a running search when the register domain is reset.
      - serious
