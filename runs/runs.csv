@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007-function-checks-and-ci,2026-12-23,af51f16,function checks and CI,-,-,-,-,-,-
 008-eco-rehearsal,2026-12-23,uncommitted,ECO on routed rev A (frozen equiv slack),1.183,0.000,0.107,0,-,373188
 009-clean-signoff,2026-12-23,0f7fe00,sign-off PASS (routed; clean make signoff),1.181,0.000,0.107,0,0,371635
+010-revb-signoff,2026-12-23,4754ed8,sign-off PASS revision B (ECO on run 006's database),1.183,0.000,0.107,0,0,373188

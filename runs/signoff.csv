@@ -13,3 +13,18 @@ ranging_detector,setup_slack_ns,1.1808
 ranging_detector,synth_cells,28796
 ranging_detector,timed_endpoints,21093
 ranging_detector,wire_length_um,2.76825e+06
+ranging_detector_revb,bench_report_latency,6522
+ranging_detector_revb,cell_area_um2,373188
+ranging_detector_revb,core_area_um2,6.2857e+06
+ranging_detector_revb,die_area_um2,6.4756e+06
+ranging_detector_revb,eco_cells_changed,219
+ranging_detector_revb,excepted_endpoints,693
+ranging_detector_revb,exceptions,8
+ranging_detector_revb,hold_slack_ns,0.106823
+ranging_detector_revb,max_delays_ns,76.621
+ranging_detector_revb,period_ns,12.207
+ranging_detector_revb,power_mw,119.964
+ranging_detector_revb,setup_slack_ns,1.1826
+ranging_detector_revb,synth_cells,28833
+ranging_detector_revb,timed_endpoints,21101
+ranging_detector_revb,wire_length_um,2.79412e+06

@@ -6,7 +6,7 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-Revision A is signed off: `make signoff` from a clean checkout gave SIGNOFF PASS (run 009, commit 0f7fe00, 45 minutes). Revision B, the ECO, is not signed off. Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Revision A is signed off: `make signoff` from a clean checkout gave SIGNOFF PASS (run 009, commit 0f7fe00, 45 minutes). Revision B, applied as an ECO to revision A's routed database, is signed off too: its whole sign-off gave SIGNOFF PASS (run 010, commit 4754ed8), run by hand because `make signoff` does not cover it yet. Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target (requirements) | Limit | Revision A | Run, commit |
 | --- | --- | --- | --- |
@@ -25,13 +25,13 @@ Revision A is signed off: `make signoff` from a clean checkout gave SIGNOFF PASS
 | layers | signals met1 to met4, power met4 and met5 | as required | routed floorplan check, 0f7fe00 |
 | static IR drop | 3% per rail | 0.13% (2.3 mV) at 119.9 mW † | 009, 0f7fe00 |
 | DRC, LVS, antennas | clean | 0, 0, 0 | 009, 0f7fe00 |
-| revision B ECO | at most 250 cells, clock tree frozen, signed off | 222 cells added, none moved, clock tree unchanged but for the new flop's sink; netlist proved equal to the patched RTL; sign-off's frozen, equiv and slack checks pass (setup +1.183 ns, hold +0.107 ns, tracker loop 1.431 ns) | 008, 61004ef |
+| revision B ECO | at most 250 cells, clock tree frozen, signed off | 219 cells added (222 with 3 antenna diodes), none moved, clock tree unchanged but for the new flop's sink; SIGNOFF PASS, setup +1.183 ns, hold +0.107 ns, tracker loop 1.431 ns † | 008, 010, 4754ed8 |
 
 ## Status
 
-Closed: the specification and its review, the reference model and cases, the full-size RTL of revision A with both tracker forms (frozen at ba36710), the testbench (twelve runs, passing in two-state and four-state simulation), the flow from synthesis to GDS, the scan flush and the reset check of the routed netlist, and the whole sign-off of revision A. Revision B's RTL patch passes its own twelve runs and its cycle match.
+Closed: the specification and its review, the reference model and cases, the full-size RTL of revision A with both tracker forms (frozen at ba36710), the testbench (twelve runs, passing in two-state and four-state simulation), the flow from synthesis to GDS, the scan flush and the reset check of the routed netlist, the whole sign-off of revision A, and revision B's patch, ECO and whole sign-off.
 
-Open: the whole sign-off of revision B (its ECO, frozen table, proof and timing pass; DRC, LVS, power, IR drop, gatesim and the rest have not run on it); the hand-off views (LEF abstract, Liberty timing models, SDC and netlists by revision) as make targets; `make signoff` does not yet cover revision B. Each SRAM path, the SRAM power and the IR drop rest on typical-only SRAM views.
+Open: `make signoff` rebuilding and signing off revision B from a clean checkout (its sign-off so far was run by hand on the build folder's ECO database); the hand-off views (LEF abstract, Liberty timing models, SDC and netlists by revision) as make targets. Each SRAM path, the SRAM power and the IR drop rest on typical-only SRAM views.
 
 ## Use
 
