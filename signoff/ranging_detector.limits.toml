@@ -77,3 +77,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_report_latency"
 max = 7200
+
+[[goal]]
+figure = "die_area_um2"
+max = 6300000
