@@ -74,7 +74,8 @@ reset-xcheck: gate-reset-xcheck gate-reset-xcheck-bad
 
 # the floorplan and scan targets on the routed layout: the keep-out free of signal wires too, and
 # signals on met1 to met4; the check must fail on a wire moved into the keep-out and one lifted to met5
-ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains build/flow/scan_stitch/chains.txt --routed
+ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains build/flow/scan_stitch/chains.txt --routed \
+  --floorplan build/flow/floorplan/$(TOP).def
 
 routed-check:
 	$(FLOW) final

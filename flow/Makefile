@@ -109,20 +109,24 @@ $(B)/placed_timing/done: $(B)/stamps/placed_timing
 # floorplan and scan targets held against the placed design
 $(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flow/settings/*.tcl)
 	@mkdir -p $(@D)
-	python3 scripts/check_floorplan.py --def $(B)/legal_place/$(TOP).def --settings flow/settings \
-	  --chains $(B)/scan_stitch/chains.txt --report $(@D)/report.txt
+	python3 scripts/check_floorplan.py --def $(B)/legal_place/$(TOP).def --floorplan $(B)/floorplan/$(TOP).def \
+	  --settings flow/settings --chains $(B)/scan_stitch/chains.txt --report $(@D)/report.txt
 	@touch $@
 
-# the check must fail on a west macro turned the wrong way and a tap moved into the keep-out
+# the check must fail on a west macro turned the wrong way, a tap moved into the keep-out, and a floorplan
+# whose netlist lacks 3,000 cells, which starts below 45%
 check-bad: $(B)/legal_place/done
 	@mkdir -p $(B)/check
 	sed -e '/ u_sum_bank0.u_macro sky130_sram/s/) FN ;/) N ;/' \
 	  -e 's/\(TAP_TAPCELL_ROW_0_0 .* FIXED\) ( [0-9]* [0-9]* )/\1 ( 2000000 2700000 )/' \
 	  $(B)/legal_place/$(TOP).def > $(B)/check/bad.def
-	! python3 scripts/check_floorplan.py --def $(B)/check/bad.def --settings flow/settings \
-	  --chains $(B)/scan_stitch/chains.txt --report $(B)/check/bad.txt > /dev/null
+	awk '/^COMPONENTS/ {inside = 1} inside && /^ *- .*sky130_fd_sc_hd__/ && !/tapvpwrvgnd/ && dropped < 3000 {dropped++; next} {print}' \
+	  $(B)/floorplan/$(TOP).def > $(B)/check/bad_floorplan.def
+	! python3 scripts/check_floorplan.py --def $(B)/check/bad.def --floorplan $(B)/check/bad_floorplan.def \
+	  --settings flow/settings --chains $(B)/scan_stitch/chains.txt --report $(B)/check/bad.txt > /dev/null
 	grep 'FAIL  macro u_sum_bank0' $(B)/check/bad.txt
 	grep 'FAIL  keep-out empty' $(B)/check/bad.txt
+	grep 'FAIL  starting utilization' $(B)/check/bad.txt
 
 # the layout streamed with the cells' and SRAMs' own GDS
 GDS_INPUTS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \

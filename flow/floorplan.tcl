@@ -62,12 +62,10 @@ set column_height [expr {$column_height + $column_spare_rows * $row_height}]
 if {$core_height < $column_height} {
     set core_height $column_height
 }
-set core_width [expr {$core_area / $core_height}]
-if {$core_height / $core_width > [lindex $aspect_ratio_range 1]} {
-    set core_width [expr {$core_height / [lindex $aspect_ratio_range 1]}]
-}
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# rows first, then the width, so that rounding never takes the aspect past its limit
+set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
+set core_width [expr {max($core_area / $core_height, $core_height / [lindex $aspect_ratio_range 1])}]
+set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
 set die_width [expr {$core_width + 2 * $side_channel}]
 set die_height [expr {$core_height + 2 * $edge_margin}]
 set core_x0 $side_channel

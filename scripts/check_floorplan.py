@@ -75,6 +75,7 @@ class Layout:
     def __init__(self, path):
         self.rows = []
         self.components = {}
+        self.unplaced = {}
         self.pins = {}
         self.blockages = []
         self.special = []
@@ -114,6 +115,9 @@ class Layout:
         if match:
             name, master, status, x, y, orient = match.groups()
             self.components[name] = (master, status, int(x), int(y), orient)
+        elif re.match(r"- \S+ \S+ .*\+ UNPLACED", text) or re.fullmatch(r"- \S+ \S+ ;", text):
+            name, master = text.split()[1:3]
+            self.unplaced[name] = master
 
     def _pins(self, text):
         name = text.split()[1]
@@ -189,6 +193,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--floorplan", help="the floorplan stage's DEF, whose cells and macros give the starting utilization")
     parser.add_argument("--routed", action="store_true", help="the layout is routed: hold its signal wires too")
     args = parser.parse_args()
 
@@ -207,7 +212,20 @@ def main():
             max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + round(2.72 * dbu))
     core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
     low, high = (float(v) for v in settings["aspect_ratio_range"])
-    check("aspect ratio", low <= core_height / core_width <= high + 1e-3, f"{core_height / core_width:.3f}")
+    check("aspect ratio", low <= core_height / core_width <= high + 1e-9, f"{core_height / core_width:.4f}")
+
+    # starting utilization: the synthesized cells and the macros over the core, which may fall short of the
+    # target only by the rounding to whole rows and sites; at the aspect limit a row more of height widens the core too
+    if args.floorplan:
+        start = Layout(args.floorplan)
+        masters = [v[0] for v in start.components.values()] + list(start.unplaced.values())
+        start_area = sum(sizes[master][0] * sizes[master][1] for master in masters if master != settings["tap_master"])
+        target = float(settings["utilization"])
+        rounding = target * (2 * 2.72 / core_height + 0.46 / core_width)
+        starting = start_area / (core_width * core_height)
+        check("starting utilization", target - rounding - 1e-9 <= starting <= target + 1e-9,
+              f"{100 * starting:.2f}% of the core, target {100 * target:.0f}% less at most "
+              f"{100 * rounding:.2f} points of rounding")
 
     # utilization of cells, taps and macros over the core
     used = 0.0

@@ -95,28 +95,27 @@ sources.VDD = [
     ["met5", 2.00, 2322.88], ["met5", 2.00, 2350.08], ["met5", 2.00, 2377.28], ["met5", 2.00, 2404.48],
     ["met5", 2.00, 2431.68], ["met5", 2.00, 2458.88], ["met5", 2.00, 2486.08], ["met5", 2.00, 2513.28],
     ["met5", 2.00, 2540.48], ["met5", 2.00, 2567.68], ["met5", 2.00, 2594.88], ["met5", 2.00, 2622.08],
-    ["met5", 2.00, 2649.28], ["met5", 2.00, 2676.48], ["met5", 2.00, 2703.68], ["met5", 2.00, 2730.88],
-    ["met5", 2.00, 2758.08], ["met5", 2336.64, 38.08], ["met5", 2336.64, 65.28], ["met5", 2336.64, 92.48],
-    ["met5", 2336.64, 119.68], ["met5", 2336.64, 146.88], ["met5", 2336.64, 174.08], ["met5", 2336.64, 201.28],
-    ["met5", 2336.64, 228.48], ["met5", 2336.64, 255.68], ["met5", 2336.64, 282.88], ["met5", 2336.64, 310.08],
-    ["met5", 2336.64, 337.28], ["met5", 2336.64, 364.48], ["met5", 2336.64, 391.68], ["met5", 2336.64, 418.88],
-    ["met5", 2336.64, 446.08], ["met5", 2336.64, 473.28], ["met5", 2336.64, 500.48], ["met5", 2336.64, 527.68],
-    ["met5", 2336.64, 554.88], ["met5", 2336.64, 582.08], ["met5", 2336.64, 609.28], ["met5", 2336.64, 636.48],
-    ["met5", 2336.64, 663.68], ["met5", 2336.64, 690.88], ["met5", 2336.64, 718.08], ["met5", 2336.64, 745.28],
-    ["met5", 2336.64, 772.48], ["met5", 2336.64, 799.68], ["met5", 2336.64, 826.88], ["met5", 2336.64, 854.08],
-    ["met5", 2336.64, 881.28], ["met5", 2336.64, 908.48], ["met5", 2336.64, 935.68], ["met5", 2336.64, 962.88],
-    ["met5", 2336.64, 990.08], ["met5", 2336.64, 1017.28], ["met5", 2336.64, 1044.48], ["met5", 2336.64, 1071.68],
-    ["met5", 2336.64, 1098.88], ["met5", 2336.64, 1126.08], ["met5", 2336.64, 1153.28], ["met5", 2336.64, 1180.48],
-    ["met5", 2336.64, 1207.68], ["met5", 2336.64, 1234.88], ["met5", 2336.64, 1262.08], ["met5", 2336.64, 1289.28],
-    ["met5", 2336.64, 1316.48], ["met5", 2336.64, 1343.68], ["met5", 2336.64, 1370.88], ["met5", 2336.64, 1398.08],
-    ["met5", 2336.64, 1425.28], ["met5", 2336.64, 1452.48], ["met5", 2336.64, 1479.68], ["met5", 2336.64, 1506.88],
-    ["met5", 2336.64, 1534.08], ["met5", 2336.64, 1561.28], ["met5", 2336.64, 1588.48], ["met5", 2336.64, 1615.68],
-    ["met5", 2336.64, 1642.88], ["met5", 2336.64, 1670.08], ["met5", 2336.64, 1697.28], ["met5", 2336.64, 1724.48],
-    ["met5", 2336.64, 1751.68], ["met5", 2336.64, 1778.88], ["met5", 2336.64, 1806.08], ["met5", 2336.64, 1833.28],
-    ["met5", 2336.64, 1860.48], ["met5", 2336.64, 1887.68], ["met5", 2336.64, 1914.88], ["met5", 2336.64, 1942.08],
-    ["met5", 2336.64, 1969.28], ["met5", 2336.64, 1996.48], ["met5", 2336.64, 2023.68], ["met5", 2336.64, 2050.88],
-    ["met5", 2336.64, 2078.08], ["met5", 2336.64, 2105.28], ["met5", 2336.64, 2132.48], ["met5", 2336.64, 2159.68],
-    ["met5", 2336.64, 2186.88], ["met5", 2336.64, 2214.08],
+    ["met5", 2.00, 2649.28], ["met5", 2.00, 2676.48], ["met5", 2.00, 2703.68], ["met5", 2303.98, 38.08],
+    ["met5", 2303.98, 65.28], ["met5", 2303.98, 92.48], ["met5", 2303.98, 119.68], ["met5", 2303.98, 146.88],
+    ["met5", 2303.98, 174.08], ["met5", 2303.98, 201.28], ["met5", 2303.98, 228.48], ["met5", 2303.98, 255.68],
+    ["met5", 2303.98, 282.88], ["met5", 2303.98, 310.08], ["met5", 2303.98, 337.28], ["met5", 2303.98, 364.48],
+    ["met5", 2303.98, 391.68], ["met5", 2303.98, 418.88], ["met5", 2303.98, 446.08], ["met5", 2303.98, 473.28],
+    ["met5", 2303.98, 500.48], ["met5", 2303.98, 527.68], ["met5", 2303.98, 554.88], ["met5", 2303.98, 582.08],
+    ["met5", 2303.98, 609.28], ["met5", 2303.98, 636.48], ["met5", 2303.98, 663.68], ["met5", 2303.98, 690.88],
+    ["met5", 2303.98, 718.08], ["met5", 2303.98, 745.28], ["met5", 2303.98, 772.48], ["met5", 2303.98, 799.68],
+    ["met5", 2303.98, 826.88], ["met5", 2303.98, 854.08], ["met5", 2303.98, 881.28], ["met5", 2303.98, 908.48],
+    ["met5", 2303.98, 935.68], ["met5", 2303.98, 962.88], ["met5", 2303.98, 990.08], ["met5", 2303.98, 1017.28],
+    ["met5", 2303.98, 1044.48], ["met5", 2303.98, 1071.68], ["met5", 2303.98, 1098.88], ["met5", 2303.98, 1126.08],
+    ["met5", 2303.98, 1153.28], ["met5", 2303.98, 1180.48], ["met5", 2303.98, 1207.68], ["met5", 2303.98, 1234.88],
+    ["met5", 2303.98, 1262.08], ["met5", 2303.98, 1289.28], ["met5", 2303.98, 1316.48], ["met5", 2303.98, 1343.68],
+    ["met5", 2303.98, 1370.88], ["met5", 2303.98, 1398.08], ["met5", 2303.98, 1425.28], ["met5", 2303.98, 1452.48],
+    ["met5", 2303.98, 1479.68], ["met5", 2303.98, 1506.88], ["met5", 2303.98, 1534.08], ["met5", 2303.98, 1561.28],
+    ["met5", 2303.98, 1588.48], ["met5", 2303.98, 1615.68], ["met5", 2303.98, 1642.88], ["met5", 2303.98, 1670.08],
+    ["met5", 2303.98, 1697.28], ["met5", 2303.98, 1724.48], ["met5", 2303.98, 1751.68], ["met5", 2303.98, 1778.88],
+    ["met5", 2303.98, 1806.08], ["met5", 2303.98, 1833.28], ["met5", 2303.98, 1860.48], ["met5", 2303.98, 1887.68],
+    ["met5", 2303.98, 1914.88], ["met5", 2303.98, 1942.08], ["met5", 2303.98, 1969.28], ["met5", 2303.98, 1996.48],
+    ["met5", 2303.98, 2023.68], ["met5", 2303.98, 2050.88], ["met5", 2303.98, 2078.08], ["met5", 2303.98, 2105.28],
+    ["met5", 2303.98, 2132.48], ["met5", 2303.98, 2159.68], ["met5", 2303.98, 2186.88],
 ]
 sources.VSS = [
     ["met5", 2.00, 24.48], ["met5", 2.00, 51.68], ["met5", 2.00, 78.88], ["met5", 2.00, 106.08],
@@ -144,27 +143,27 @@ sources.VSS = [
     ["met5", 2.00, 2418.08], ["met5", 2.00, 2445.28], ["met5", 2.00, 2472.48], ["met5", 2.00, 2499.68],
     ["met5", 2.00, 2526.88], ["met5", 2.00, 2554.08], ["met5", 2.00, 2581.28], ["met5", 2.00, 2608.48],
     ["met5", 2.00, 2635.68], ["met5", 2.00, 2662.88], ["met5", 2.00, 2690.08], ["met5", 2.00, 2717.28],
-    ["met5", 2.00, 2744.48], ["met5", 2336.64, 24.48], ["met5", 2336.64, 51.68], ["met5", 2336.64, 78.88],
-    ["met5", 2336.64, 106.08], ["met5", 2336.64, 133.28], ["met5", 2336.64, 160.48], ["met5", 2336.64, 187.68],
-    ["met5", 2336.64, 214.88], ["met5", 2336.64, 242.08], ["met5", 2336.64, 269.28], ["met5", 2336.64, 296.48],
-    ["met5", 2336.64, 323.68], ["met5", 2336.64, 350.88], ["met5", 2336.64, 378.08], ["met5", 2336.64, 405.28],
-    ["met5", 2336.64, 432.48], ["met5", 2336.64, 459.68], ["met5", 2336.64, 486.88], ["met5", 2336.64, 514.08],
-    ["met5", 2336.64, 541.28], ["met5", 2336.64, 568.48], ["met5", 2336.64, 595.68], ["met5", 2336.64, 622.88],
-    ["met5", 2336.64, 650.08], ["met5", 2336.64, 677.28], ["met5", 2336.64, 704.48], ["met5", 2336.64, 731.68],
-    ["met5", 2336.64, 758.88], ["met5", 2336.64, 786.08], ["met5", 2336.64, 813.28], ["met5", 2336.64, 840.48],
-    ["met5", 2336.64, 867.68], ["met5", 2336.64, 894.88], ["met5", 2336.64, 922.08], ["met5", 2336.64, 949.28],
-    ["met5", 2336.64, 976.48], ["met5", 2336.64, 1003.68], ["met5", 2336.64, 1030.88], ["met5", 2336.64, 1058.08],
-    ["met5", 2336.64, 1085.28], ["met5", 2336.64, 1112.48], ["met5", 2336.64, 1139.68], ["met5", 2336.64, 1166.88],
-    ["met5", 2336.64, 1194.08], ["met5", 2336.64, 1221.28], ["met5", 2336.64, 1248.48], ["met5", 2336.64, 1275.68],
-    ["met5", 2336.64, 1302.88], ["met5", 2336.64, 1330.08], ["met5", 2336.64, 1357.28], ["met5", 2336.64, 1384.48],
-    ["met5", 2336.64, 1411.68], ["met5", 2336.64, 1438.88], ["met5", 2336.64, 1466.08], ["met5", 2336.64, 1493.28],
-    ["met5", 2336.64, 1520.48], ["met5", 2336.64, 1547.68], ["met5", 2336.64, 1574.88], ["met5", 2336.64, 1602.08],
-    ["met5", 2336.64, 1629.28], ["met5", 2336.64, 1656.48], ["met5", 2336.64, 1683.68], ["met5", 2336.64, 1710.88],
-    ["met5", 2336.64, 1738.08], ["met5", 2336.64, 1765.28], ["met5", 2336.64, 1792.48], ["met5", 2336.64, 1819.68],
-    ["met5", 2336.64, 1846.88], ["met5", 2336.64, 1874.08], ["met5", 2336.64, 1901.28], ["met5", 2336.64, 1928.48],
-    ["met5", 2336.64, 1955.68], ["met5", 2336.64, 1982.88], ["met5", 2336.64, 2010.08], ["met5", 2336.64, 2037.28],
-    ["met5", 2336.64, 2064.48], ["met5", 2336.64, 2091.68], ["met5", 2336.64, 2118.88], ["met5", 2336.64, 2146.08],
-    ["met5", 2336.64, 2173.28], ["met5", 2336.64, 2200.48], ["met5", 2336.64, 2227.68],
+    ["met5", 2303.98, 24.48], ["met5", 2303.98, 51.68], ["met5", 2303.98, 78.88], ["met5", 2303.98, 106.08],
+    ["met5", 2303.98, 133.28], ["met5", 2303.98, 160.48], ["met5", 2303.98, 187.68], ["met5", 2303.98, 214.88],
+    ["met5", 2303.98, 242.08], ["met5", 2303.98, 269.28], ["met5", 2303.98, 296.48], ["met5", 2303.98, 323.68],
+    ["met5", 2303.98, 350.88], ["met5", 2303.98, 378.08], ["met5", 2303.98, 405.28], ["met5", 2303.98, 432.48],
+    ["met5", 2303.98, 459.68], ["met5", 2303.98, 486.88], ["met5", 2303.98, 514.08], ["met5", 2303.98, 541.28],
+    ["met5", 2303.98, 568.48], ["met5", 2303.98, 595.68], ["met5", 2303.98, 622.88], ["met5", 2303.98, 650.08],
+    ["met5", 2303.98, 677.28], ["met5", 2303.98, 704.48], ["met5", 2303.98, 731.68], ["met5", 2303.98, 758.88],
+    ["met5", 2303.98, 786.08], ["met5", 2303.98, 813.28], ["met5", 2303.98, 840.48], ["met5", 2303.98, 867.68],
+    ["met5", 2303.98, 894.88], ["met5", 2303.98, 922.08], ["met5", 2303.98, 949.28], ["met5", 2303.98, 976.48],
+    ["met5", 2303.98, 1003.68], ["met5", 2303.98, 1030.88], ["met5", 2303.98, 1058.08], ["met5", 2303.98, 1085.28],
+    ["met5", 2303.98, 1112.48], ["met5", 2303.98, 1139.68], ["met5", 2303.98, 1166.88], ["met5", 2303.98, 1194.08],
+    ["met5", 2303.98, 1221.28], ["met5", 2303.98, 1248.48], ["met5", 2303.98, 1275.68], ["met5", 2303.98, 1302.88],
+    ["met5", 2303.98, 1330.08], ["met5", 2303.98, 1357.28], ["met5", 2303.98, 1384.48], ["met5", 2303.98, 1411.68],
+    ["met5", 2303.98, 1438.88], ["met5", 2303.98, 1466.08], ["met5", 2303.98, 1493.28], ["met5", 2303.98, 1520.48],
+    ["met5", 2303.98, 1547.68], ["met5", 2303.98, 1574.88], ["met5", 2303.98, 1602.08], ["met5", 2303.98, 1629.28],
+    ["met5", 2303.98, 1656.48], ["met5", 2303.98, 1683.68], ["met5", 2303.98, 1710.88], ["met5", 2303.98, 1738.08],
+    ["met5", 2303.98, 1765.28], ["met5", 2303.98, 1792.48], ["met5", 2303.98, 1819.68], ["met5", 2303.98, 1846.88],
+    ["met5", 2303.98, 1874.08], ["met5", 2303.98, 1901.28], ["met5", 2303.98, 1928.48], ["met5", 2303.98, 1955.68],
+    ["met5", 2303.98, 1982.88], ["met5", 2303.98, 2010.08], ["met5", 2303.98, 2037.28], ["met5", 2303.98, 2064.48],
+    ["met5", 2303.98, 2091.68], ["met5", 2303.98, 2118.88], ["met5", 2303.98, 2146.08], ["met5", 2303.98, 2173.28],
+    ["met5", 2303.98, 2200.48],
 ]
 
 # at most 250 cells added or moved by the ECO (requirements, revision B)

@@ -11,7 +11,7 @@ set edge_margin 10.88
 set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set west_column {u_preamble u_sum_bank0 u_sum_bank1 u_prof_bank0 u_prof_bank1}
 set east_column {u_sum_bank2 u_sum_bank3 u_prof_bank2 u_prof_bank3}
-set face_channel 100.0
+set face_channel 92.0
 set mouth_depth 150.0
 set macro_grid 6.9
 set macro_top_offset 0.8
