@@ -1,0 +1,8 @@
+# laypnr's own options for the hand-off views, on top of those of the layout steps
+source tools/layout_hooks.tcl
+
+# the abstract keeps the shapes of every layer within 10 um of the outline, where the top's wires reach the pins,
+# and closes the rest of each layer that the block uses
+proc abstract_options {} {
+    list -edge_detail 10
+}
