@@ -1,12 +1,58 @@
 Integration notes
 =================
 
-The chip carries two copies of ``ranging_detector``, one per OFDMA channel. Each copy is a flat hard block with its nine SRAM macros inside, and the copies share nothing but their clocks and the register bus.
+The chip carries two copies of ``ranging_detector``, one per OFDMA channel. Each copy is a flat hard block in sky130hd with its nine SRAM macros inside, and the copies share nothing but their clock generator and the register bus. Revision A and revision B have the same outline, pins and grid, and the same clock tree but for one added register, so a chip can take either without a change to its floorplan.
+
+Outline and pins
+----------------
+
+The outline is 2,305.98 by 2,728.16 um, as derived in the specification's Floorplan section, and the abstract takes its size from the routed layout. The block sits with its west edge toward the demapper and its south edge toward the MAC and the register bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 34
+
+   * - Pins
+     - Edge
+     - Layer
+     - Clock
+   * - ``dm_*``
+     - west
+     - met3
+     - ``clk``
+   * - ``mac_*``
+     - south
+     - met2
+     - ``clk``
+   * - ``s_axi_*``, ``irq``
+     - south
+     - met2
+     - ``s_axi_aclk``
+   * - ``clk``, ``s_axi_aclk``, ``rst_n``, ``s_axi_aresetn``
+     - south
+     - met2
+     -
+   * - ``scan_en``, ``scan_mode``
+     - south
+     - met2
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - met2
+     - ``clk`` (chains 0 to 3), ``s_axi_aclk`` (chain 4)
+   * - ``VDD``, ``VSS``
+     - west and east
+     - met5
+     -
+
+The ``dm_`` pins stand at the channel between the preamble memory and S0. Signals inside the block use met1 to met4, and met5 carries the block's own power straps, so the chip can route nothing across the block.
+
+The north-east corner, about 6% of the outline, is kept free of cells and of routing on met1 to met5 for the chip's sample-clock PLL. The abstract obstructs it on met1 to met5 up to the block's north and east edges.
 
 Clocks
 ------
 
-``clk`` (81.92 MHz) and ``s_axi_aclk`` (40.96 MHz) must come from the chip's clock generator with ``s_axi_aclk`` rising on every other rising edge of ``clk``. The block times paths between them as a synchronous pair, so the chip's clock trees must keep the two roots aligned within the block's skew budget, and the block's own trees are balanced against each other. Both clocks run at 40 ns in scan shift.
+``clk`` (81.92 MHz) and ``s_axi_aclk`` (40.96 MHz) must come from the chip's one clock generator, with ``s_axi_aclk`` rising on every other rising edge of ``clk``. The block times the paths between them as a synchronous pair, with both clocks taken at its ports at the same instant, so any offset between the two at the block's ports comes off the slack of the paths between the domains. The block's own trees are balanced against each other. Both clocks run at 40 ns in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +61,7 @@ Clocks
    * - Item
      - Value
    * - core clock
-     - 12.207 ns, setup uncertainty 0.37 ns, hold 50 ps
+     - 12.207 ns, setup uncertainty 0.37 ns, hold uncertainty 50 ps
    * - register clock
      - 24.414 ns, same uncertainties
    * - scan shift
@@ -24,11 +70,13 @@ Clocks
      - sky130_fd_sc_hd__buf_4 on every input
    * - output load assumed
      - 10 fF on every output
+   * - on-chip variation
+     - 5% on cells and wires, 10% on the SRAMs, early and late
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers, so the chip's timing of a port path adds the block's budget to its own.
+Budgets count from the mean clock arrival at the block's registers, so the chip's timing of a port path adds the block's budget to its own. The timing models carry the block's clock insertion delays.
 
 .. list-table::
    :header-rows: 1
@@ -38,37 +86,114 @@ Budgets count from the mean clock arrival at the block's registers, so the chip'
      - Clock
      - Budget outside the block (func)
    * - ``dm_*``
-     - clk
-     - input 4.9 ns; the demapper sits next to the west edge
+     - ``clk``
+     - input 4.9 ns
    * - ``mac_*``
-     - clk
-     - input and output 6.1 ns; the MAC is across the die
+     - ``clk``
+     - input and output 6.1 ns
    * - ``s_axi_*``, ``irq``
-     - s_axi_aclk
+     - ``s_axi_aclk``
      - input and output 11 ns
    * - all ports in scan shift
      - both
      - 16 ns
    * - ``rst_n``, ``s_axi_aresetn``
      - none
-     - asynchronous; each enters a two-stage synchronizer
+     - asynchronous, each entering a two-stage synchronizer
 
 Resets
 ------
 
-Each reset may be asserted and released at any time and must stay low for at least four cycles of its own clock with that clock running. Both are synchronized in assertion and release inside the block. Their effects are in the interface page.
+Each reset is active low, may be asserted and released at any time, and is synchronized in assertion and release inside the block. It must stay low for at least the length below with its clock running. Their effects are given in the interface page's Resets section.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects shift in every scan flip-flop and opens every unit clock gate. Chains 0 to 3 run on ``clk`` and chain 4 on ``s_axi_aclk``, from ``scan_in[n]`` to ``scan_out[n]``. The chip's test controller must hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+   * - ``s_axi_aresetn`` alone
+     - 4 ``s_axi_aclk`` cycles
+   * - both together
+     - 4 ``s_axi_aclk`` cycles
 
-Physical
---------
+Modes and scan
+--------------
 
-Pins of the demapper stream are on the west edge, and those of the MAC link, the register bus, the interrupt, scan, clocks and resets on the south edge, so the block should sit with its west edge toward the demapper and its south edge toward the MAC and the register bus. The north-east corner of the block, about 6% of its outline, is kept free of cells and of routing on met1 to met5 for the chip's sample-clock PLL. Signals inside the block use met1 to met4. Supplies VDD and VSS are block pins on met5 at the west and east edges only, where the chip's met5 grid must join them. The block's static drop budget is 3% per rail at the typical corner with the workload's power; the chip's own drop adds to it.
+The block has two modes, ``func`` with ``scan_en`` and ``scan_mode`` at 0, and ``shift`` with both at 1. The chip's test controller must hold both at 0 in functional operation. Every flip-flop is a scan flip-flop on one of five chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 3 run on ``clk`` and chain 4 on ``s_axi_aclk``. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects shift in every scan flip-flop and opens every unit clock gate. The chain lengths are in the README's table.
+
+Power
+-----
+
+The block is fed only at its met5 pins on the west and east edges. Each pin is the end of a horizontal met5 strap of the block's grid, 1.6 um wide and 4 um deep, and the straps of each supply repeat every 27.2 um. The east edge has no pins beside the keep-out. The chip's met5 grid must join every pin on both edges, because the block's drop analysis takes each pin as a source.
+
+The block's share of the static drop is 3% per rail at the typical corner, from its pins to its cells and macros, with the workload's power and 6 mW for each 512x32 SRAM and 3 mW for the 1024x8 (specification, Floorplan). The figure is in the README's table. The drop of the chip's own grid up to the pins comes on top of it.
+
+Metal fill and density
+----------------------
+
+The block's rows are filled with decap and filler cells, but its layout holds no metal fill, and the sign-off's density rules were not run on it. Fill and density over the block's area, the SRAMs included, are left to the chip's fill and checks. The keep-out is empty of metal in the block's layout.
+
+Revisions
+---------
+
+Revision B adds the wrap of the collision window (specification, Revision B). Software tells the two apart by writing 1 to ``CTRL.WRAP`` and reading ``CTRL`` back. Revision A reads 0 in that bit and revision B reads 1 (interface page, Registers). The write should keep ``CTRL.ENABLE`` as wanted, and software should then write ``WRAP`` to the value that it means to use, since in revision B it takes effect at the next zone start.
 
 Hand-off views
 --------------
 
-The GDS, LEF abstract, gate netlist, Liberty timing model and SPEF of each revision are built by ``make`` from the repository. They are not yet released.
+``make views`` builds the views of both revisions in ``build/views/reva`` and ``build/views/revb`` from the routed databases, revision A's from the layout flow and revision B's from the ECO, and rebuilds nothing of the layout. Each view is written again when its database changes. The views are not yet released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content and source
+   * - ``ranging_detector.gds``
+     - The layout, streamed from the routed DEF with the kit's cell and SRAM layouts, with the pin shapes copied to the drawing datatype so that the top's wires reach them.
+   * - ``ranging_detector.lef``
+     - Abstract with the pins, their antenna data, the supplies on met5 and the obstructions. Every layer that the block uses is closed over the whole block, but within 10 um of the outline the block's own shapes stand instead, so that the pins can be reached. The keep-out is closed on met1 to met5.
+   * - ``ranging_detector_<corner>.lib``
+     - Timing model for functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own from the routed layout with that corner's extraction and the functional constraints without the input drivers.
+   * - ``ranging_detector.v``, ``ranging_detector.pg.v``
+     - The netlist without supplies, taps, decaps and filler cells, for timing and simulation, and the netlist with every cell and its supply connections (the SRAMs' ``vccd1`` and ``vssd1`` included) for LVS.
+   * - ``ranging_detector.<corner>.spef``
+     - Parasitics at each corner, extracted with the kit's sky130A RC rules (max at ss, nom at tt, min at ff).
+   * - ``ranging_detector.func.sdc``, ``ranging_detector.shift.sdc``
+     - The block's constraints for each mode with every value resolved, so that they stand without the sign-off command's helpers. The port budgets are input and output delays against the clock pin of the register whose arrival is nearest the mean, so these files time the flat netlist with its own parasitics, not the model.
+
+The views rest on these and have these limits:
+
+- Every path through an SRAM is timed with the SRAMs' typical-corner views at all three corners, derated by 10%, because the kit has no other. This holds for the models and for every slack in the README's table that passes through an SRAM.
+- A model's input checks hold the block's derates. Its clock-to-output arcs do not, and take the chip's cell derate like any cell, which must be the block's 5% for the model to agree with the flat layout.
+- A model gives each input pin its whole port net as one capacitance. The read-back's largest differences are at the most heavily loaded input, whose setup reads pessimistic and hold optimistic through the model, and its report gives the difference at each port.
+- The models hold no power and no shift mode. The block's power is in the README's table.
+- The abstract is a plain rectangle. It has no overlap shape for the keep-out, so a chip that places the PLL inside the block's outline must allow that overlap itself.
+- Within 10 um of the outline the abstract's obstructions hold the block's own wires up to each pin, so they overlap the pin shapes on the pins' layers. No top-level route to the pins has been tried with it.
+- The constraints were written at the slow corner, where the register nearest the mean arrival was chosen. They name pins inside the block and serve only with its flat netlist.
+- The GDS and the netlist with supplies are written but not read back.
+
+Read-back
+---------
+
+``make views-check`` reads each view of both revisions back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - View
+     - Read back
+     - Passes where
+   * - abstract
+     - Read into a fresh database and compared with the block's DEF: outline, pin names and count, each pin's layers and edges, the supplies, and the core and the keep-out closed on met1 to met5.
+     - every item agrees
+   * - timing models
+     - The ports' worst slacks through each model against the flat layout at the same corner, under the same port constraints without budgets (input setup and hold, clock to output late and early).
+     - every port within 25 ps
+   * - constraints
+     - The netlist timed at the slow corner with each written file alone, against the slack at every endpoint with the project's constraints and the sign-off helpers, and in functional mode against the flow's final figures.
+     - every endpoint within 1 ps

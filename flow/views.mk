@@ -1,0 +1,118 @@
+# hand-off views of both revisions and their read-back, from the project's root: make -f flow/views.mk views|check
+# revision A comes from the flow's routed database and revision B from the ECO's, and both are only read here
+TOP := ranging_detector
+VIEWS := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+FLOW_SDC := flow/constraints/ranging_detector.sdc
+PORTS_SDC := flow/constraints/ranging_detector_ports.sdc
+SCRIPTS := flow/common.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
+CHECK := python3 scripts/check_views.py
+
+include tools/pnr.mk
+
+# the models' read-back passes where every port's slack through the model is within this of the flat layout's,
+# which allows for the model's one capacitance standing for each input's whole port net; the written constraints
+# must time every endpoint as the flow's do, within a picosecond
+MODEL_TOLERANCE := 0.025
+SDC_TOLERANCE := 0.001
+
+.PHONY: views check
+.DELETE_ON_ERROR:
+
+# the functional constraints without the input drivers, for the timing models
+$(VIEWS)/model.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	! grep -q set_driving_cell $@
+
+# $(1) revision, $(2) its build folder
+define revision
+
+# GDS, streamed by the flow with the cells' and SRAMs' layouts and the pin shapes on the drawing layer
+$(VIEWS)/$(1)/$(TOP).gds: $(2)/final/$(TOP).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP).pg.v &: $(2)/final/$(TOP).odb flow/views.tcl $(SCRIPTS)
+	$$(call run_views,views,$(2),$(VIEWS)/$(1)/log/layout.log,VIEWS_OUT=$(VIEWS)/$(1))
+
+# extraction and timing model, one session a corner
+$(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).%.spef: $(2)/final/$(TOP).odb $(VIEWS)/model.sdc flow/views_corner.tcl \
+  $(SCRIPTS)
+	$$(call run_views,views_corner,$(2),$(VIEWS)/$(1)/log/$$*.log,VIEWS_OUT=$(VIEWS)/$(1) VIEW_CORNER=$$* \
+	  FLOW_SDC=$(VIEWS)/model.sdc)
+
+# each mode's constraints with every value resolved, and the flow's slack at each endpoint
+$(VIEWS)/$(1)/$(TOP).%.sdc $(VIEWS)/$(1)/check/%.flow.slacks: $(VIEWS)/$(1)/$(TOP).ss_100C_1v60.spef \
+  $(2)/final/$(TOP).odb $(FLOW_SDC) /opt/signoff/sdc.tcl flow/views_sdc.tcl $(SCRIPTS)
+	$$(call run_views,views_sdc,$(2),$(VIEWS)/$(1)/log/$$*.log,VIEWS_OUT=$(VIEWS)/$(1) VIEW_MODE=$$*)
+
+$(1)_VIEWS := $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP).pg.v \
+  $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(c).lib $(VIEWS)/$(1)/$(TOP).$(c).spef) \
+  $(foreach m,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP).$(m).sdc)
+
+# the abstract in a fresh database against the DEF; the check must fail on a pin moved to another edge and a
+# supply pin lowered to met4
+$(VIEWS)/$(1)/check/lef.txt: $(VIEWS)/$(1)/$(TOP).lef $(2)/final/$(TOP).def flow/check_lef_view.tcl scripts/check_views.py
+	$$(call run_views,check_lef_view,$(2),$(VIEWS)/$(1)/log/check_lef.log,VIEW_LEF=$$< VIEW_DUMP=$$(@D)/lef.dump)
+	$(CHECK) lef --dump $$(@D)/lef.dump --def $(2)/final/$(TOP).def --report $$@.new
+	sed -e '/^  PIN clk$$$$/,/^  END clk$$$$/s/^\( *RECT \).*/\10 100 0.485 100.14 ;/' \
+	  -e '/^  PIN VDD$$$$/,/^  END VDD$$$$/s/LAYER met5 ;/LAYER met4 ;/' $$< > $$(@D)/bad.lef
+	$$(call run_views,check_lef_view,$(2),$(VIEWS)/$(1)/log/check_bad_lef.log,VIEW_LEF=$$(@D)/bad.lef VIEW_DUMP=$$(@D)/bad_lef.dump)
+	! $(CHECK) lef --dump $$(@D)/bad_lef.dump --def $(2)/final/$(TOP).def --report $$(@D)/bad_lef.txt > /dev/null
+	grep 'FAIL  pin layers and edges: 2 differ: VDD .*clk (met2 west against met2 south)' $$(@D)/bad_lef.txt
+	grep 'FAIL  supply VDD' $$(@D)/bad_lef.txt
+	mv $$@.new $$@
+
+# each model against the flat layout at its corner, port by port under the same port constraints
+$(VIEWS)/$(1)/check/%.flat.slacks: $(2)/final/$(TOP).odb $(VIEWS)/$(1)/$(TOP).%.spef $(PORTS_SDC) \
+  flow/check_model_view.tcl $(SCRIPTS)
+	$$(call run_views,check_model_view,$(2),$(VIEWS)/$(1)/log/check_$$*_flat.log,VIEWS_OUT=$(VIEWS)/$(1) \
+	  VIEW_CORNER=$$* VIEW_SIDE=flat)
+$(VIEWS)/$(1)/check/%.model.slacks: $(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).v $(PORTS_SDC) \
+  flow/check_model_view.tcl $(SCRIPTS)
+	$$(call run_views,check_model_view,$(2),$(VIEWS)/$(1)/log/check_$$*_model.log,VIEWS_OUT=$(VIEWS)/$(1) \
+	  VIEW_CORNER=$$* VIEW_SIDE=model)
+
+# the check must fail on the fast model compared with the slow layout
+$(VIEWS)/$(1)/check/models.txt: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/$(c).flat.slacks \
+  $(VIEWS)/$(1)/check/$(c).model.slacks) scripts/check_views.py
+	$(CHECK) models --corners $(VIEW_CORNERS) --flat $(foreach c,$(VIEW_CORNERS),$$(@D)/$(c).flat.slacks) \
+	  --model $(foreach c,$(VIEW_CORNERS),$$(@D)/$(c).model.slacks) --tolerance $(MODEL_TOLERANCE) --report $$@.new
+	! $(CHECK) models --corners ss_100C_1v60 --flat $$(@D)/ss_100C_1v60.flat.slacks \
+	  --model $$(@D)/ff_n40C_1v95.model.slacks --tolerance $(MODEL_TOLERANCE) --report $$(@D)/bad_models.txt > /dev/null
+	grep 'FAIL  ss_100C_1v60 model against the flat layout' $$(@D)/bad_models.txt
+	mv $$@.new $$@
+
+# the netlist timed with each written SDC alone against the flow's slack at every endpoint, and functional mode
+# against the flow's final figures; the check must fail on the functional SDC without the core clock's tree
+$(VIEWS)/$(1)/check/%.netlist.slacks: $(VIEWS)/$(1)/$(TOP).%.sdc $(VIEWS)/$(1)/$(TOP).v \
+  $(VIEWS)/$(1)/$(TOP).ss_100C_1v60.spef flow/check_sdc_view.tcl $(SCRIPTS)
+	$$(call run_views,check_sdc_view,$(2),$(VIEWS)/$(1)/log/check_$$*_sdc.log,VIEWS_OUT=$(VIEWS)/$(1) \
+	  VIEW_SDC=$$< VIEW_SLACKS=$$@)
+
+$(VIEWS)/$(1)/check/constraints.txt: $(foreach m,$(VIEW_MODES),$(VIEWS)/$(1)/check/$(m).flow.slacks \
+  $(VIEWS)/$(1)/check/$(m).netlist.slacks) $(2)/final/figures.func.txt scripts/check_views.py
+	$(CHECK) constraints --modes $(VIEW_MODES) --flow $(foreach m,$(VIEW_MODES),$$(@D)/$(m).flow.slacks) \
+	  --netlist $(foreach m,$(VIEW_MODES),$$(@D)/$(m).netlist.slacks) --figures $(2)/final/figures.func.txt \
+	  --tolerance $(SDC_TOLERANCE) --report $$@.new
+	sed -e '/^set_propagated_clock \[get_clocks {clk}\]$$$$/d' $(VIEWS)/$(1)/$(TOP).func.sdc > $$(@D)/bad_func.sdc
+	! cmp -s $$(@D)/bad_func.sdc $(VIEWS)/$(1)/$(TOP).func.sdc
+	$$(call run_views,check_sdc_view,$(2),$(VIEWS)/$(1)/log/check_bad_sdc.log,VIEWS_OUT=$(VIEWS)/$(1) \
+	  VIEW_SDC=$$(@D)/bad_func.sdc VIEW_SLACKS=$$(@D)/bad_func.netlist.slacks)
+	! $(CHECK) constraints --modes func --flow $$(@D)/func.flow.slacks --netlist $$(@D)/bad_func.netlist.slacks \
+	  --tolerance $(SDC_TOLERANCE) --report $$(@D)/bad_constraints.txt > /dev/null
+	grep 'FAIL  func slack at every endpoint' $$(@D)/bad_constraints.txt
+	mv $$@.new $$@
+
+$(1)_CHECKS := $(foreach c,lef models constraints,$(VIEWS)/$(1)/check/$(c).txt)
+endef
+
+$(eval $(call revision,reva,build/flow))
+$(eval $(call revision,revb,build/eco))
+
+views: $(reva_VIEWS) $(revb_VIEWS)
+
+check: $(reva_CHECKS) $(revb_CHECKS)
+	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
