@@ -275,10 +275,21 @@ Each domain has its own active-low reset with a two-stage synchronizer that sync
 
 The sign-off modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Every flip-flop is a scan flip-flop. Four chains run on ``clk`` and one on ``s_axi_aclk``, stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. Each unit clock gate is a sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+Both clock ports enter on the south edge, ``clk`` about 280 um west of the core's centre line. A buffer at the ``clk`` port drives a trunk straight north to a second buffer halfway and on to the root buffer, which stands at the centre of the registers and SRAM clock pins that ``clk`` reaches without a clock gate. The root drives the five unit clock gates and an H-tree. Each gate is placed at the centre of its own registers (688 in each engine, 423 in the correlator, 932 in the power pass with the tracker, 719 in the estimator), so that its tree starts among them, and the tree builder builds the tree below it. The H-tree halves the ungated sinks' region north and south, then west and east, then north and south, with a buffer at each node, into eight taps. Each of the 1,286 ungated registers and SRAM clock pins joins the tap whose region holds it, and the tree builder builds the leaf tree below each tap. The trunk and the H-tree are sky130_fd_sc_hd__clkbuf_16 and the leaf trees clkbuf_4 to clkbuf_16.
+
+The gated trees are deeper than the taps' because their registers spread over up to 2.2 mm of the core. Delay cells (clkbuf_2) ahead of each tap and each gate bring the mean arrival of its sinks up to the latest group's, one cell at a time while the gap shrinks. Leaf buffers whose registers lie along a face channel drive long wires, so each leaf whose sinks see more than 0.18 ns of slew at the slow corner, with placement parasitics, is replaced by the next larger buffer, which holds sign-off's 150 ps at the typical corner.
+
+``s_axi_aclk`` reaches 281 sinks (the register block's flops and the preamble memory's port 0), which lie at the south centre. Its tree is built from its port, and delay cells at its root bring its mean arrival to ``clk``'s at both the slow and the fast corner. The two trees meet in the paths between the register block and the parameter sets, which are timed as one synchronous pair. The figures of each structure, before and after, are in the run records.
+
 Floorplan
 ---------
 
-The outline follows from the macros and the first synthesis. Eight 512x32 macros of 683.1 by 416.54 um and the 1024x8 macro of 455.3 by 446.46 um cover 2,479,581 um². With 261,273 um² of synthesized cells, 45% utilization asks for a core of 6.09 mm². The macros stand in two columns with a face channel of 100 um below and above each macro, so the west column of five macros needs 2,113 + 6 × 100 = 2,713 um of height, plus twelve spare rows. With the aspect ratio (height over width) capped at 1.2, the core is 2,288 by 2,747 um and the starting utilization 43.6%. The die adds 25.3 um on the west and east, which is the side channel of the flush macros, and 10.9 um on the south and north.
+The outline follows from the macros and the synthesized netlist. Eight 512x32 macros of 683.1 by 416.54 um and the 1024x8 macro of 455.3 by 446.46 um cover 2,479,581 um², and the synthesized cells of the frozen RTL 262,562 um², so 45% utilization asks for a core of 6,093,651 um². The height is taken first: the larger of the height that this area gives at an aspect ratio (height over width) of 1.2 and the height that the west column needs, rounded up to whole rows of 2.72 um. The width is then the larger of the area over that height and the height over 1.2, rounded up to whole sites of 0.46 um, so the rounding never takes the aspect past 1.2. The core is 2,255.38 by 2,706.40 um (995 rows, aspect 1.2000) and the starting utilization 44.92%. The die adds 25.3 um on the west and east, which is the side channel of the flush macros, and 10.88 um on the south and north, so it is 2,305.98 by 2,728.16 um, 6,291,084 um², within the limit of 6,300,000 um².
+
+The macros stand in two columns with a face channel below and above each macro. The west column holds 2,112.62 um of macros, and twelve spare rows (32.64 um) let the macro rows be chosen so that every top edge lies near its grid line, so its six face channels can be at most (2,706.40 − 2,112.62 − 32.64) / 6 = 93.52 um wide. They are 92 um. The busiest channel, between S0 and S1, used 71 met3 and 135 met1 tracks across its mouth in the routed layout with 100 um channels (run 011), against 135 and 270 tracks in 92 um.
 
 .. list-table::
    :header-rows: 1
