@@ -1,7 +1,7 @@
 SIM_DIR := build/tb
 SIM_RTL ?= rtl/files.f
 SIM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv
-SIM_BENCH := tb/ranging_detector_tb.sv
+SIM_BENCH := tb/ranging_detector_probes.sv tb/ranging_detector_tb.sv
 SIM_TOP := ranging_detector_tb
 SIM_RUNS ?= $(SIM_DIR)/runs.txt
 SIM_PERIOD ?= 12.207
