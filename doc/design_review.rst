@@ -118,3 +118,78 @@ Second round
      - moderate
      - In revision B, ``CTRL.WRAP`` reads back as written. The ECO includes the read-back.
      - revision B ``early`` run (``make sim-revb``): read-modify-writes of ``CTRL`` keep ``WRAP``
+
+Outline at 45%
+--------------
+
+The outline was redrawn from 45% starting utilization with the die at most 6,300,000 um². Rows 19 to 21 came from a review of that change against the requirements, the plan and the landed floorplan; rows 22 to 30 from a second review, given only the requirements and the specification's clocking, floorplan and power sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 19
+     - The west column holds 2,112.62 um of macros, and the 45% core is 2,703.68 um high once rounded to rows. Face channels of 94 um with twelve spare rows need 2,709.26 um, and the die grows to 6,311,172 um², over the limit; at 95 um without spare rows P0's top edge lands 1.82 um off its grid line.
+     - serious
+     - Face channels are 92 um with spare rows, the most the column allows; the specification derives the bound (93.52 um at the 2,706.40 um core that the synthesized netlist gives).
+     - floorplan check (channels of at least 92 um, top edges within 0.6 um of their grid lines); run 011
+   * - 20
+     - With the area setting the height, the width is taken from the unrounded height and the height is then rounded up a row: at 261,640 um² of cells the core is 2,253.08 x 2,706.40 um, aspect 1.2012.
+     - moderate
+     - The height is rounded to rows first, and the width is the larger of area over height and height over 1.2, rounded up to sites.
+     - floorplan check, which holds the aspect to 1.2 exactly and the starting utilization to 45% less the rounding; it fails on run 009's outline (aspect 1.2007, 43.63%)
+   * - 21
+     - The signed-off die of run 009 is 6,475,602 um², over the new limit, and revision B includes the same limits; the ECO's cell count was taken on the old database.
+     - moderate
+     - Revision A is rebuilt from the frozen RTL on the new outline, the ECO is rehearsed and counted on the new routed database, and both revisions are signed off again from one clean run.
+     - run 013 (the ECO's count and both revisions' sign-off)
+   * - 22
+     - Macro top edges must lie within a tolerance of a 6.9 um grid line while macro bottoms sit on 2.72 um rows: at ±0.5 um in the core's frame the west column needs 18 extra rows, more than the twelve spare rows stated.
+     - moderate
+     - The rule is taken in die coordinates with a tolerance of 0.6 um, and the floorplan chooses each macro's row by script; the west column uses the 15 free rows of the 995-row core, with top edges at most 0.40 um off. The specification states the frame and tolerance.
+     - floorplan log (each macro's row and top offset) and the floorplan check; run 011
+   * - 23
+     - The die cannot grow by one row: 996 rows at aspect 1.2 give 6,303,636 um². The margin is 8,918 um².
+     - moderate
+     - Stated in the specification. Any later need for height is taken from the 25.3 um side channels, not from the goal.
+     - die area against the goal in each whole sign-off
+   * - 24
+     - The channel between the preamble memory and S0 also carries the demapper's 37 nets, so by pin count it carries more than S0 to S1, which the specification named as busiest.
+     - minor
+     - Measured instead of counted: every face channel's tracks are counted on the routed layouts. The preamble channel used 34 met1 and 31 met3 tracks, S0 to S1 135 and 71, because the demapper's nets cross the channel's mouth and not its length.
+     - ``scripts/channel_tracks.py`` on runs 009 and 012; run 011
+   * - 25
+     - Each bank's port 1 clock and address pins lie on the far, die-edge side after mirroring, up to 654 um from the core, on the path of a half-cycle read.
+     - moderate
+     - The SRAM clock pins are sinks of the clock taps by location, and the read paths are timed at sign-off with the macros' typical-only views (estimates).
+     - sign-off setup at ss (SRAM paths marked as estimates)
+   * - 26
+     - Static IR drop is checked at the typical corner, while the requirements put the targets at ss, 1.60 V, 100 C.
+     - moderate
+     - Sign-off's drop is taken at ss_100C_1v60 with that corner's power, against 3% of 1.60 V.
+     - sign-off's ir check, run 013
+   * - 27
+     - The keep-out is not dimensioned, and a 6% square above P3's channel does not fit.
+     - minor
+     - The keep-out is 6% of the die, a rectangle from the east column's inner side channel to the die's north-east corner, its edges midway between straps; the specification gives it in die coordinates.
+     - floorplan check (keep-out size, empty, channel of at least 92 um under it)
+   * - 28
+     - Utilization has no stated denominator: over the placeable area (keep-out taken off) the start is 47.7%.
+     - minor
+     - Utilization is cells and macros over the whole core, keep-out included, in the specification and in the floorplan check.
+     - floorplan check
+   * - 29
+     - Rows in the face channels put met1 rails on 2 of every 8 met1 tracks, so 92 um gives about 202 usable met1 tracks, not 270.
+     - minor
+     - The channel figures are given against usable tracks (the router's adjusted capacity); the busiest channel uses 143 of 216.
+     - run 011
+   * - 30
+     - Each inner face has about 107 met4 pins that escape vertically where met4 straps also run.
+     - minor
+     - No change: the routed layouts have no overflow, no router violation and no DRC error around the faces.
+     - sign-off routing and drc checks, run 013
