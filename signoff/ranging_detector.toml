@@ -48,9 +48,11 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAMs' Liberty limits the slew on address and mask pins to 0.04 ns, which no cell of the kit meets; the constraints' 1.0 ns limit holds these pins"
 
-# the chip's grid joins the block only at its met5 pins on the west and east edges
+# the chip's grid joins the block only at its met5 pins on the west and east edges; the drop is taken at the
+# slow corner, where the requirements put every target
 # sources from scripts/power_sources.py on the routed DEF
 [power]
+corner = "ss_100C_1v60"
 sources.VDD = [
     ["met5", 2.00, 38.08], ["met5", 2.00, 65.28], ["met5", 2.00, 92.48], ["met5", 2.00, 119.68],
     ["met5", 2.00, 146.88], ["met5", 2.00, 174.08], ["met5", 2.00, 201.28], ["met5", 2.00, 228.48],
