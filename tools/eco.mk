@@ -1,6 +1,6 @@
 # revision B by gatesyn, laypnr and eqcheck: the patched RTL's synthesis, the ECO on revision A's routed
-# database, and the proof of its netlist against the patched RTL; the including make file sets ECO_DIR and
-# ECO_RTL
+# database, the proof of its netlist against the patched RTL and its clock report; the including make file sets
+# ECO_DIR and ECO_RTL
 ECO_SDC := flow/constraints/ranging_detector.sdc
 ECO_THREADS ?= 4
 ECO_ENGINES ?= 2
@@ -28,7 +28,7 @@ $(ECO_SYNTH_DIR)/done: $(ECO_RTL)/files.f tools/synth.tcl tools/synth_revb.tcl e
 # the ECO on the copy of revision A's routed database
 $(ECO_FINAL_DIR)/done: $(ECO_DIR)/start/done $(ECO_SYNTH_DIR)/done eco/revb.tcl flow/common.tcl tools/layout_hooks.tcl \
   $(wildcard flow/settings/*.tcl)
-	@mkdir -p $(@D)
+	@rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_BUILD=build/flow FLOW_THREADS=$(ECO_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl ECO_BUILD=$(ECO_DIR) \
 	  laypnr -threads $(ECO_THREADS) -no_splash -exit eco/revb.tcl > $(@D)/log.txt 2>&1 \
 	  || { grep -E 'ERROR|Error' $(@D)/log.txt | tail -5; echo "ECO failed, see $(@D)/log.txt"; exit 1; }
@@ -50,3 +50,10 @@ $(ECO_EQUIV_DIR)/done: $(ECO_FINAL_DIR)/done tools/eqcheck_job.yaml flow/netlist
 	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; code=$$?; tail -5 eqcheck.log; \
 	  if [ $$code -ne 0 ]; then echo "eqcheck ended with $$code, see $(ECO_EQUIV_DIR)/eqcheck.log"; exit 1; fi
 	@touch $@
+
+# the clock report of the ECO's layout, by revision A's script; the stem is the corner
+$(ECO_DIR)/clocks/%.summary.txt: $(ECO_FINAL_DIR)/done scripts/clock_report.tcl flow/common.tcl $(ECO_SDC)
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(ECO_DIR) FLOW_THREADS=$(ECO_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl CLOCK_CORNER=$* \
+	  laypnr -threads $(ECO_THREADS) -no_splash -exit scripts/clock_report.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(@D)/$*.log | tail -5; echo "clock report failed, see $(@D)/$*.log"; exit 1; }
