@@ -74,25 +74,43 @@ reset-xcheck: gate-reset-xcheck gate-reset-xcheck-bad
 
 # the floorplan and scan targets on the routed layout: the keep-out free of signal wires too, and
 # signals on met1 to met4; the check must fail on a wire moved into the keep-out and one lifted to met5
-ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains build/flow/scan_stitch/chains.txt --routed \
+ROUTED_DEF := build/flow/final/$(TOP).def
+ROUTED_CHAINS := build/flow/scan_stitch/chains.txt
+ROUTED_DIR := build/check_routed
+ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains $(ROUTED_CHAINS) --routed \
   --floorplan build/flow/floorplan/$(TOP).def
+
+.PHONY: routed-layout-check signoff-reva signoff-revb eco-checks eco-layout-checks eco-clock-check \
+  eco-clock-check-bad eco-frozen-except-bad
 
 routed-check:
 	$(FLOW) final
-	@mkdir -p build/check_routed
-	$(ROUTED_CHECK) --def build/flow/final/$(TOP).def --report build/check_routed/report.txt
+	$(MAKE) --no-print-directory routed-layout-check
+
+routed-layout-check:
+	@mkdir -p $(ROUTED_DIR)
+	$(ROUTED_CHECK) --def $(ROUTED_DEF) --report $(ROUTED_DIR)/report.txt
 	sed -e '0,/+ ROUTED met3 ( [0-9]* [0-9]* ) ( [0-9]* \* )/s//+ ROUTED met3 ( 2000000 2500000 ) ( 2021160 * )/' \
 	  -e '0,/NEW met4 ( [0-9]* [0-9]* ) ( \* [0-9]* )/s//NEW met5 ( 1000000 1000000 ) ( * 1010000 )/' \
-	  build/flow/final/$(TOP).def > build/check_routed/bad.def
-	! $(ROUTED_CHECK) --def build/check_routed/bad.def --report build/check_routed/bad.txt > /dev/null
-	grep 'FAIL  keep-out empty: .* 1 signal wires' build/check_routed/bad.txt
-	grep 'FAIL  signal wires: .* met5' build/check_routed/bad.txt
+	  $(ROUTED_DEF) > $(ROUTED_DIR)/bad.def
+	! $(ROUTED_CHECK) --def $(ROUTED_DIR)/bad.def --report $(ROUTED_DIR)/bad.txt > /dev/null
+	grep 'FAIL  keep-out empty: .* 1 signal wires' $(ROUTED_DIR)/bad.txt
+	grep 'FAIL  signal wires: .* met5' $(ROUTED_DIR)/bad.txt
 
-# the whole sign-off of a routed layout
+# the whole sign-off of both revisions, one after the other, each after its own checks
 signoff:
+	$(MAKE) --no-print-directory signoff-reva
+	$(MAKE) --no-print-directory signoff-revb
+
+signoff-reva:
 	$(FLOW) route
 	$(MAKE) --no-print-directory scan-flush reset-xcheck routed-check
 	signoff run $(SIGNOFF_CONFIG)
+
+signoff-revb:
+	$(FLOW) final clocks
+	$(MAKE) --no-print-directory eco-checks
+	signoff run $(ECO_SIGNOFF_CONFIG)
 
 # revision B: the frozen RTL with eco/revb.patch applied to a copy, and its cases
 ECO_DIR := build/eco
@@ -123,16 +141,20 @@ cycle-match-revb: eco-rtl
 	$(ECO_SIM) SIM_TRACKER=$(ECO_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(ECO_RTL)/base/peak_tracker.sv sim-cycle-match
 
 # the ECO on a copy of revision A's routed database: synthesis of the patched RTL, the patch, its GDS, its
-# counts against the start and its proof against the patched RTL
+# counts against the start, its proof against the patched RTL and the frozen table's exceptions
 include tools/eco.mk
 ECO_FINAL := $(ECO_FINAL_DIR)
 ECO_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+ECO_SIGNOFF_CONFIG := signoff/ranging_detector_revb.toml
 
 eco: eco-rtl
 	$(FLOW) final
 	$(MAKE) --no-print-directory eco-files
 
-eco-files: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/counts.txt $(ECO_EQUIV_DIR)/done
+eco-files: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/counts.txt $(ECO_EQUIV_DIR)/done $(ECO_FINAL)/frozen_except.toml
+
+# the checks of revision B's layout that sign-off does not make, once revision A's clock report is there
+eco-checks: eco-files eco-frozen-except-bad eco-clock-check eco-clock-check-bad eco-layout-checks
 
 $(ECO_DIR)/start/done: build/flow/final/done
 	rm -rf $(@D) $(ECO_DIR)/views && mkdir -p $(@D)
@@ -152,9 +174,53 @@ $(ECO_FINAL)/counts.txt: $(ECO_FINAL)/done scripts/eco_counts.py
 	python3 scripts/eco_counts.py --start $(ECO_DIR)/start/$(TOP).def --final $(ECO_FINAL)/$(TOP).def --report $@.new
 	mv $@.new $@
 
+# the frozen table's exceptions, which sign-off includes from the build folder: what the ECO's record says it
+# removed, added as a flop or changed, held against the counts; a record short of one removed cell must fail
+$(ECO_FINAL)/frozen_except.toml: $(ECO_FINAL)/counts.txt scripts/frozen_except.py
+	python3 scripts/frozen_except.py --record $(ECO_FINAL)/patch.txt --counts $(ECO_FINAL)/counts.txt --out $@
+
+eco-frozen-except-bad: $(ECO_FINAL)/counts.txt
+	@mkdir -p $(ECO_DIR)/bad_record
+	sed '0,/^removed /{//d}' $(ECO_FINAL)/patch.txt > $(ECO_DIR)/bad_record/patch.txt
+	! python3 scripts/frozen_except.py --record $(ECO_DIR)/bad_record/patch.txt --counts $(ECO_FINAL)/counts.txt \
+	  --out $(ECO_DIR)/bad_record/frozen_except.toml > $(ECO_DIR)/bad_record/log.txt
+	grep 'removed in the layouts, not in the record' $(ECO_DIR)/bad_record/log.txt
+
+# the clock report before and after the ECO: at every corner the same sinks but one more on s_axi_aclk for each
+# new flop, and every figure within 10 ps; the comparison must fail on a changed setup skew
+ECO_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_CLOCKS := $(foreach corner,$(ECO_CLOCK_CORNERS),$(ECO_DIR)/clocks/$(corner).summary.txt)
+ECO_CLOCK_COMPARE = python3 scripts/clock_compare.py --before build/flow/clocks --corners $(ECO_CLOCK_CORNERS) \
+  --new-sinks s_axi_aclk=$$(grep -c '^clock_sink_added ' $(ECO_FINAL)/counts.txt)
+
+eco-clock-check: build/flow/clocks/done $(ECO_CLOCKS) $(ECO_FINAL)/counts.txt
+	$(ECO_CLOCK_COMPARE) --after $(ECO_DIR)/clocks
+
+eco-clock-check-bad: build/flow/clocks/done $(ECO_CLOCKS) $(ECO_FINAL)/counts.txt
+	@rm -rf $(ECO_DIR)/bad_clocks && mkdir -p $(ECO_DIR)/bad_clocks
+	cp $(ECO_CLOCKS) $(ECO_DIR)/bad_clocks/
+	sed -i '/ clk /s/setup skew [0-9.]* ns/setup skew 9.999 ns/' $(ECO_DIR)/bad_clocks/$(firstword $(ECO_CLOCK_CORNERS)).summary.txt
+	! $(ECO_CLOCK_COMPARE) --after $(ECO_DIR)/bad_clocks > $(ECO_DIR)/bad_clocks/log.txt
+	grep 'FAIL .* clk: .*setup skew' $(ECO_DIR)/bad_clocks/log.txt
+
+# the scan flush, the reset check and the routed floorplan check on the ECO's netlist, chains and DEF
+ECO_LAYOUT = $(MAKE) --no-print-directory GATE_FLOW=$(ECO_DIR) GATE_DIR=$(ECO_DIR)/gate_sim GATE_CHAINS=$(ECO_FINAL)/chains.txt \
+  ROUTED_DEF=$(ECO_FINAL)/$(TOP).def ROUTED_CHAINS=$(ECO_FINAL)/chains.txt ROUTED_DIR=$(ECO_DIR)/check_routed
+
+eco-layout-checks: eco-files
+	$(ECO_LAYOUT) scan-flush reset-xcheck routed-layout-check
+
 # sign-off of the ECO's layout: the frozen table, the proof and timing
 signoff-revb-eco: eco
-	signoff run signoff/ranging_detector_revb.toml --only frozen,equiv,slack --out build/signoff/revb_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,slack --out build/signoff/revb_eco
 
 clean:
 	rm -rf build/*
+
+# hand-off views of both revisions, and their read-back
+.PHONY: views views-check
+views:
+	$(MAKE) --no-print-directory -f flow/views.mk views
+
+views-check:
+	$(MAKE) --no-print-directory -f flow/views.mk check

@@ -11,7 +11,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set original [dict create]
 foreach inst [$block getInsts] {
-    dict set original [$inst getName] 1
+    dict set original [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set original_nets [dict create]
 foreach net [$block getNets] {
@@ -1114,6 +1114,19 @@ foreach gone $removed {
 }
 foreach link $stitched {
     puts $file "stitched [join $link { }]"
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original $name]} {
+        continue
+    }
+    lassign [dict get $original $name] master x y
+    if {[[$inst getMaster] getName] ne $master} {
+        puts $file "resized $name $master [[$inst getMaster] getName]"
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+        puts $file "moved $name $x $y [join [$inst getLocation] { }]"
+    }
 }
 foreach match $matches {
     puts $file "matched $match"

@@ -1,4 +1,5 @@
-include = "signoff/ranging_detector.limits.toml"
+# the frozen table's exceptions are written from the ECO's record by scripts/frozen_except.py (make eco-files)
+include = ["signoff/ranging_detector.limits.toml", "build/eco/final/frozen_except.toml"]
 design = "designs/ranging_detector_revb.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 # the flat layout with nine SRAMs takes its tools past their default time-outs
@@ -13,13 +14,7 @@ gds = "build/eco/final/ranging_detector.gds"
 [frozen]
 start = "build/flow/final/ranging_detector.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-  "u_axi.ctrl_wrap$_DFFE_PP_",
-  "back_wrap$_DFF_P__8450", "front_wrap$_DFF_P__8451",
-  "rebuffer7195", "u_axi._0729_", "u_axi._0734_", "u_axi._0742_", "u_axi._0743_", "u_axi._0745_",
-  "u_axi._0747_", "u_axi._0750_", "u_axi._0752_", "u_axi._0753_", "u_axi._0754_", "u_axi._0755_",
-]
-reason = "CTRL.WRAP is the one new flop, a new sink on an existing s_axi_aclk leaf; the tie cells held the wrap registers' inputs at 0 in revision A, and the other gates formed the old read-back of CTRL bit 1, which no longer drive anything"
+reason = "each exception comes from the ECO's record. CTRL.WRAP is the one new flop, a new sink on an existing s_axi_aclk leaf. The other cells were left driving nothing by the patch and removed: the tie cells that held the wrap registers' inputs at 0 in revision A, and the old read-back of CTRL bit 1 with its buffers"
 
 [[mode]]
 name = "func"
@@ -70,6 +65,7 @@ reason = "scan chains are stitched after the first global placement; functional 
 # the chip's grid joins the block only at its met5 pins on the west and east edges
 # sources from scripts/power_sources.py on the routed DEF
 [power]
+corner = "ss_100C_1v60"
 sources.VDD = [
     ["met5", 2.00, 38.08], ["met5", 2.00, 65.28], ["met5", 2.00, 92.48], ["met5", 2.00, 119.68],
     ["met5", 2.00, 146.88], ["met5", 2.00, 174.08], ["met5", 2.00, 201.28], ["met5", 2.00, 228.48],
