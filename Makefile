@@ -80,7 +80,7 @@ ROUTED_DIR := build/check_routed
 ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains $(ROUTED_CHAINS) --routed \
   --floorplan build/flow/floorplan/$(TOP).def
 
-.PHONY: routed-layout-check signoff-reva signoff-revb eco-checks eco-layout-checks eco-clock-check \
+.PHONY: release routed-layout-check signoff-reva signoff-revb eco-checks eco-layout-checks eco-clock-check \
   eco-clock-check-bad eco-frozen-except-bad
 
 routed-check:
@@ -97,7 +97,11 @@ routed-layout-check:
 	grep 'FAIL  keep-out empty: .* 1 signal wires' $(ROUTED_DIR)/bad.txt
 	grep 'FAIL  signal wires: .* met5' $(ROUTED_DIR)/bad.txt
 
-# the whole sign-off of both revisions, one after the other, each after its own checks
+# the whole sign-off of both revisions, one after the other, each after its own checks; a release run adds
+# the release bars, under which nothing may be pending
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 signoff:
 	$(MAKE) --no-print-directory signoff-reva
 	$(MAKE) --no-print-directory signoff-revb
@@ -105,12 +109,12 @@ signoff:
 signoff-reva:
 	$(FLOW) route
 	$(MAKE) --no-print-directory scan-flush reset-xcheck routed-check
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-revb:
 	$(FLOW) final clocks
 	$(MAKE) --no-print-directory eco-checks
-	signoff run $(ECO_SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # revision B: the frozen RTL with eco/revb.patch applied to a copy, and its cases
 ECO_DIR := build/eco
