@@ -9,3 +9,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008-eco-rehearsal,2026-12-23,uncommitted,ECO on routed rev A (frozen equiv slack),1.183,0.000,0.107,0,-,373188
 009-clean-signoff,2026-12-23,0f7fe00,sign-off PASS (routed; clean make signoff),1.181,0.000,0.107,0,0,371635
 010-revb-signoff,2026-12-23,4754ed8,sign-off PASS revision B (ECO on run 006's database),1.183,0.000,0.107,0,0,373188
+011-outline-45,2026-12-23,d3a1c1f,routed (stock tree; flow timing),0.367,0.000,0.533,0,0,-
+012-clock-structure,2026-12-23,a6fcb48,routed (designed clock structure; sign-off slack),0.880,0.000,0.049,0,0,-
+013-eco-on-45,2026-12-23,a6fcb48,ECO on routed rev A (ECO's own timing),0.425,0.000,0.265,0,0,-
