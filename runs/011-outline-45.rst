@@ -72,6 +72,6 @@ Channel demand
 
 The east column's busiest channel, S3 to P2, used 118 met1 and 59 met3 tracks. A 92 um channel has 270 met1 and 135 met3 tracks, or 216 and 121 after the global router's layer adjustments, so the busiest channel keeps 81 met1 and 50 met3 tracks at the adjusted capacity. The demapper's nets enter the preamble channel at the west edge and turn north at once, so that channel is far below S0 to S1 although it holds more pins. No channel needs more than 92 um, and no macro or spare row was moved.
 
-The same count on run 012's routed layout (92 um channels, designed clock structure) gives 158 met1 and 80 met3 tracks in S0 to S1, the busiest, which leaves 58 and 41 at the adjusted capacity. Global routing of that layout has no overflow and detailed routing no violation.
+The same count on run 012's routed layout (92 um channels, designed clock structure) gives 151 met1 and 80 met3 tracks in S0 to S1, the busiest, which leaves 65 and 41 at the adjusted capacity. Global routing of that layout has no overflow and detailed routing no violation.
 
 Not checked here: the channel demand of revision B, whose ECO adds about 220 cells near the tracker, away from the faces.
