@@ -6,3 +6,8 @@ source tools/layout_hooks.tcl
 proc abstract_options {} {
     list -edge_detail 10
 }
+
+# opens, dead ends and rings that the router's own check finds by metal, as a count
+proc open_wires {} {
+    check_wiring -verbose
+}
