@@ -227,4 +227,4 @@ views:
 	$(MAKE) --no-print-directory -f flow/views.mk views
 
 views-check:
-	$(MAKE) --no-print-directory -f flow/views.mk check
+	$(MAKE) --no-print-directory -f flow/views.mk check views-route-check

@@ -73,6 +73,8 @@ Clocks
    * - on-chip variation
      - 5% on cells and wires, 10% on the SRAMs, early and late
 
+The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. The insertion delays at each corner are in the README's table and in the timing models.
+
 Port budgets
 ------------
 
@@ -129,7 +131,7 @@ Power
 
 The block is fed only at its met5 pins on the west and east edges. Each pin is the end of a horizontal met5 strap of the block's grid, 1.6 um wide and 4 um deep, and the straps of each supply repeat every 27.2 um. The east edge has no pins beside the keep-out. The chip's met5 grid must join every pin on both edges, because the block's drop analysis takes each pin as a source.
 
-The block's share of the static drop is 3% per rail at the typical corner, from its pins to its cells and macros, with the workload's power and 6 mW for each 512x32 SRAM and 3 mW for the 1024x8 (specification, Floorplan). The figure is in the README's table. The drop of the chip's own grid up to the pins comes on top of it.
+The requirements hold the static drop to 3% per rail over the chip, and the drops of the chip's grid and of the block's add. The block's own drop, from its pins to its cells and macros, is taken at ss_100C_1v60 with the workload's power and 6 mW for each 512x32 SRAM and 3 mW for the 1024x8 on top of the SRAMs' own Liberty power, which counts each SRAM's power twice and makes the figure conservative. It is about 0.16% (figures in the README's table), so the chip's grid may take up to 2.8% per rail up to the block's pins.
 
 Metal fill and density
 ----------------------
@@ -144,7 +146,7 @@ Revision B adds the wrap of the collision window (specification, Revision B). So
 Hand-off views
 --------------
 
-``make views`` builds the views of both revisions in ``build/views/reva`` and ``build/views/revb`` from the routed databases, revision A's from the layout flow and revision B's from the ECO, and rebuilds nothing of the layout. Each view is written again when its database changes. The views are not yet released.
+``make views`` builds the views of both revisions in ``build/views/reva`` and ``build/views/revb`` from the routed databases, revision A's from the layout flow and revision B's from the ECO, and rebuilds nothing of the layout. Each view is written again when its database changes. The views of release 1.0 come from the layouts of commit a2b8922 (README).
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +157,7 @@ Hand-off views
    * - ``ranging_detector.gds``
      - The layout, streamed from the routed DEF with the kit's cell and SRAM layouts, with the pin shapes copied to the drawing datatype so that the top's wires reach them.
    * - ``ranging_detector.lef``
-     - Abstract with the pins, their antenna data, the supplies on met5 and the obstructions. Every layer that the block uses is closed over the whole block, but within 10 um of the outline the block's own shapes stand instead, so that the pins can be reached. The keep-out is closed on met1 to met5.
+     - Abstract with the pins, their antenna data, the supplies on met5 and the obstructions. Every layer that the block uses is closed over the whole block, but within 10 um of the outline the block's own shapes stand instead, so that the pins can be reached. Each pin is cut out of the obstructions on its own layer, with a clearance of that layer's least spacing across each of its edges (0.14 um on met2, 0.3 um on met3 and 1.6 um on met5). The cut-out can hold only the pin's own wire, because a block without spacing violations has no metal of another net that close to the pin. The keep-out is closed on met1 to met5. The abstract as written before the cut-outs is kept in ``raw/`` for the read-back.
    * - ``ranging_detector_<corner>.lib``
      - Timing model for functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own from the routed layout with that corner's extraction and the functional constraints without the input drivers.
    * - ``ranging_detector.v``, ``ranging_detector.pg.v``
@@ -169,10 +171,10 @@ The views rest on these and have these limits:
 
 - Every path through an SRAM is timed with the SRAMs' typical-corner views at all three corners, derated by 10%, because the kit has no other. This holds for the models and for every slack in the README's table that passes through an SRAM.
 - A model's input checks hold the block's derates. Its clock-to-output arcs do not, and take the chip's cell derate like any cell, which must be the block's 5% for the model to agree with the flat layout.
-- A model gives each input pin its whole port net as one capacitance. The read-back's largest differences are at the most heavily loaded input, whose setup reads pessimistic and hold optimistic through the model, and its report gives the difference at each port.
+- A model gives each input pin its whole port net as one capacitance. The read-back's largest differences are at the most heavily loaded input, ``dm_zone_end``, whose setup reads pessimistic and hold optimistic through the model. On the release layouts the ss model misses the read-back's 25 ps bound there by 12.5 ps (setup 15.238 ns flat against 15.201 ns through the model, hold −3.767 against −3.733 ns, in both revisions), so ``make views-check`` fails at the ss models; tt (20 ps) and ff (14 ps) pass. A chip that times ``dm_zone_end``'s hold at ss through the model should allow 34 ps more.
 - The models hold no power and no shift mode. The block's power is in the README's table.
 - The abstract is a plain rectangle. It has no overlap shape for the keep-out, so a chip that places the PLL inside the block's outline must allow that overlap itself.
-- Within 10 um of the outline the abstract's obstructions hold the block's own wires up to each pin, so they overlap the pin shapes on the pins' layers. No top-level route to the pins has been tried with it.
+- The only top-level routes to the abstract are those of the read-back's scratch top, made with the project's router to the signal pins alone. The supply pins were not joined, and no chip's own router has been run. Without the cut-outs, where the block's own wires in the obstructions overlap 220 of the 229 signal pins, the same routes leave spacing violations against the obstructions at met2 pins (three, at the offsets of 10 um either way, in each revision's read-back).
 - The constraints were written at the slow corner, where the register nearest the mean arrival was chosen. They name pins inside the block and serve only with its flat netlist.
 - The GDS and the netlist with supplies are written but not read back.
 
@@ -189,8 +191,11 @@ Read-back
      - Read back
      - Passes where
    * - abstract
-     - Read into a fresh database and compared with the block's DEF: outline, pin names and count, each pin's layers and edges, the supplies, and the core and the keep-out closed on met1 to met5.
+     - Read into a fresh database and compared with the block's DEF: outline, pin names and count, each pin's layers and edges, the supplies, no obstruction over a pin on its own layer, and the core and the keep-out closed on met1 to met5.
      - every item agrees
+   * - abstract in a top route
+     - The block is placed from its abstract in a scratch top die 78.2 um wider on every side, a whole number of every layer's pitch. Each signal pin gets a net from a top pin of the same shape on the facing die edge, moved along the edge by -30, -15, -10, -5, 5, 10, 15 and 30 um in turn, so that every route turns. Each of these tops is routed globally and in detail without timing, and the router's check, the router's count of opens and the wires of the routed DEF are read.
+     - no violation and no open, and both pins of every net joined by wire
    * - timing models
      - The ports' worst slacks through each model against the flat layout at the same corner, under the same port constraints without budgets (input setup and hold, clock to output late and early).
      - every port within 25 ps

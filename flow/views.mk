@@ -8,6 +8,7 @@ FLOW_SDC := flow/constraints/ranging_detector.sdc
 PORTS_SDC := flow/constraints/ranging_detector_ports.sdc
 SCRIPTS := flow/common.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
 CHECK := python3 scripts/check_views.py
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 include tools/pnr.mk
 
@@ -17,7 +18,7 @@ include tools/pnr.mk
 MODEL_TOLERANCE := 0.025
 SDC_TOLERANCE := 0.001
 
-.PHONY: views check
+.PHONY: views check views-route-check
 .DELETE_ON_ERROR:
 
 # the functional constraints without the input drivers, for the timing models
@@ -25,6 +26,10 @@ $(VIEWS)/model.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 	! grep -q set_driving_cell $@
+
+# offsets in um of the top pins from the block's, along the edge, in the routing check; every route turns
+# one way or the other, after a jog of a few tracks up to 30 um
+ROUTE_OFFSETS := -30 -15 -10 -5 5 10 15 30
 
 # $(1) revision, $(2) its build folder
 define revision
@@ -34,8 +39,14 @@ $(VIEWS)/$(1)/$(TOP).gds: $(2)/final/$(TOP).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP).pg.v &: $(2)/final/$(TOP).odb flow/views.tcl $(SCRIPTS)
+$(VIEWS)/$(1)/raw/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP).pg.v &: $(2)/final/$(TOP).odb flow/views.tcl \
+  $(SCRIPTS)
 	$$(call run_views,views,$(2),$(VIEWS)/$(1)/log/layout.log,VIEWS_OUT=$(VIEWS)/$(1))
+
+# the abstract as written holds the block's own wires over the pins in its obstructions, where a top route that
+# turns at a pin meets them, so each pin is cut out of the obstructions on its layer
+$(VIEWS)/$(1)/$(TOP).lef: $(VIEWS)/$(1)/raw/$(TOP).lef $(TECH_LEF) scripts/pin_cutouts.py
+	python3 scripts/pin_cutouts.py --lef $$< --tech $(TECH_LEF) --out $$@
 
 # extraction and timing model, one session a corner
 $(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).%.spef: $(2)/final/$(TOP).odb $(VIEWS)/model.sdc flow/views_corner.tcl \
@@ -52,9 +63,10 @@ $(1)_VIEWS := $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(
   $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(c).lib $(VIEWS)/$(1)/$(TOP).$(c).spef) \
   $(foreach m,$(VIEW_MODES),$(VIEWS)/$(1)/$(TOP).$(m).sdc)
 
-# the abstract in a fresh database against the DEF; the check must fail on a pin moved to another edge and a
-# supply pin lowered to met4
-$(VIEWS)/$(1)/check/lef.txt: $(VIEWS)/$(1)/$(TOP).lef $(2)/final/$(TOP).def flow/check_lef_view.tcl scripts/check_views.py
+# the abstract in a fresh database against the DEF; the check must fail on a pin moved to another edge, a
+# supply pin lowered to met4 and the abstract before the pins were cut out
+$(VIEWS)/$(1)/check/lef.txt: $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/raw/$(TOP).lef $(2)/final/$(TOP).def \
+  flow/check_lef_view.tcl scripts/check_views.py
 	$$(call run_views,check_lef_view,$(2),$(VIEWS)/$(1)/log/check_lef.log,VIEW_LEF=$$< VIEW_DUMP=$$(@D)/lef.dump)
 	$(CHECK) lef --dump $$(@D)/lef.dump --def $(2)/final/$(TOP).def --report $$@.new
 	sed -e '/^  PIN clk$$$$/,/^  END clk$$$$/s/^\( *RECT \).*/\10 100 0.485 100.14 ;/' \
@@ -63,6 +75,35 @@ $(VIEWS)/$(1)/check/lef.txt: $(VIEWS)/$(1)/$(TOP).lef $(2)/final/$(TOP).def flow
 	! $(CHECK) lef --dump $$(@D)/bad_lef.dump --def $(2)/final/$(TOP).def --report $$(@D)/bad_lef.txt > /dev/null
 	grep 'FAIL  pin layers and edges: 2 differ: VDD .*clk (met2 west against met2 south)' $$(@D)/bad_lef.txt
 	grep 'FAIL  supply VDD' $$(@D)/bad_lef.txt
+	$$(call run_views,check_lef_view,$(2),$(VIEWS)/$(1)/log/check_raw_lef.log,VIEW_LEF=$(VIEWS)/$(1)/raw/$(TOP).lef \
+	  VIEW_DUMP=$$(@D)/raw_lef.dump)
+	! $(CHECK) lef --dump $$(@D)/raw_lef.dump --def $(2)/final/$(TOP).def --report $$(@D)/raw_lef.txt > /dev/null
+	grep 'FAIL  pins clear of obstructions: [1-9][0-9]* pins under obstructions' $$(@D)/raw_lef.txt
+	mv $$@.new $$@
+
+# a scratch top routed to every signal pin of the abstract, once for each offset of the top pins along the
+# edge; the check must fail on the abstract before the pins were cut out, where the router leaves spacing
+# violations against the obstructions at the pins, and on a route with one net's wires taken out
+$(VIEWS)/$(1)/route/%/routed.def: $(VIEWS)/$(1)/$(TOP).lef flow/check_route_view.tcl $(SCRIPTS)
+	$$(call run_views,check_route_view,$(2),$(VIEWS)/$(1)/log/route_$$*.log,VIEW_LEF=$$< VIEW_ROUTE=$$(@D) \
+	  VIEW_OFFSET=$$*)
+$(VIEWS)/$(1)/raw_route/%/routed.def: $(VIEWS)/$(1)/raw/$(TOP).lef flow/check_route_view.tcl $(SCRIPTS)
+	$$(call run_views,check_route_view,$(2),$(VIEWS)/$(1)/log/raw_route_$$*.log,VIEW_LEF=$$< VIEW_ROUTE=$$(@D) \
+	  VIEW_OFFSET=$$*)
+
+$(VIEWS)/$(1)/check/route.txt: $(foreach o,$(ROUTE_OFFSETS),$(VIEWS)/$(1)/route/$(o)/routed.def \
+  $(VIEWS)/$(1)/raw_route/$(o)/routed.def) $(TECH_LEF) scripts/check_views.py
+	$(CHECK) route --lef $(VIEWS)/$(1)/$(TOP).lef --tech $(TECH_LEF) --offsets $(ROUTE_OFFSETS) \
+	  --route $(foreach o,$(ROUTE_OFFSETS),$(VIEWS)/$(1)/route/$(o)) --report $$@.new
+	! $(CHECK) route --lef $(VIEWS)/$(1)/raw/$(TOP).lef --tech $(TECH_LEF) --offsets $(ROUTE_OFFSETS) \
+	  --route $(foreach o,$(ROUTE_OFFSETS),$(VIEWS)/$(1)/raw_route/$(o)) --report $$(@D)/raw_route.txt > /dev/null
+	grep 'FAIL  offset .* router violations: [1-9][0-9]*: .* inst:u_block' $$(@D)/raw_route.txt
+	rm -rf $$(@D)/bad_route && cp -r $(VIEWS)/$(1)/route/$(firstword $(ROUTE_OFFSETS)) $$(@D)/bad_route
+	sed -i '/^    - dm_first (/,/;$$$$/{/^    - dm_first (/!d;s/$$$$/ ;/}' $$(@D)/bad_route/routed.def
+	! $(CHECK) route --lef $(VIEWS)/$(1)/$(TOP).lef --tech $(TECH_LEF) --offsets $(firstword $(ROUTE_OFFSETS)) \
+	  --route $$(@D)/bad_route --report $$(@D)/bad_route.txt > /dev/null
+	grep 'FAIL  offset .* pins reached by wire: 2 unconnected: dm_first block, dm_first top' $$(@D)/bad_route.txt
+	grep 'FAIL  offset .* nets joined pin to pin: 1 in pieces: dm_first' $$(@D)/bad_route.txt
 	mv $$@.new $$@
 
 # each model against the flat layout at its corner, port by port under the same port constraints
@@ -115,4 +156,7 @@ $(eval $(call revision,revb,build/eco))
 views: $(reva_VIEWS) $(revb_VIEWS)
 
 check: $(reva_CHECKS) $(revb_CHECKS)
+	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
+
+views-route-check: $(VIEWS)/reva/check/route.txt $(VIEWS)/revb/check/route.txt
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done

@@ -4,8 +4,9 @@ set out $::env(VIEWS_OUT)
 read_stage final
 file mkdir $out
 
-# abstract
-write_abstract_lef -bloat_factor 1 {*}[abstract_options] $out/$top.lef
+# abstract, before its pins are cut out of the obstructions
+file mkdir $out/raw
+write_abstract_lef -bloat_factor 1 {*}[abstract_options] $out/raw/$top.lef
 
 # netlists for timing and simulation, and for LVS with every cell and its supplies
 write_verilog -remove_cells [list $tap_cells {*}$fill_cells] $out/$top.v

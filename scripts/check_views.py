@@ -144,6 +144,14 @@ def check_lef(args):
         check(f"supply {name}", found == {("met5", "west"), ("met5", "east")} and uses == {use},
               f"{len(shapes)} shapes on {sorted(found)}, use {sorted(uses)}")
 
+    # no obstruction over any pin shape on the pin's own layer
+    covered = sorted({name for name, shapes in lef_pins.items() for _, layer, box in shapes
+                      if covered_area(box, obstructions.get(layer, [])) > 1e-6})
+    signals = [name for name in covered if lef_pins[name][0][0] == "SIGNAL"]
+    check("pins clear of obstructions", not covered,
+          f"{len(covered)} pins under obstructions on their own layer, {len(signals)} of them signals: "
+          f"{', '.join(covered[:4])}" if covered else f"all {len(lef_pins)}")
+
     # the core under every layer up to met5, and the keep-out's blockages, closed in the abstract
     for layer in KEEP_OUT_LAYERS:
         area = (core[2] - core[0]) * (core[3] - core[1])
@@ -155,6 +163,191 @@ def check_lef(args):
                  < (box[2] - box[0]) * (box[3] - box[1]) - 0.01]
         check(f"keep-out closed on {layer}", boxes and not short,
               f"{len(boxes)} blockages in the DEF, {len(short)} not closed {short[:2]}")
+    return check.close()
+
+
+def read_tech(path):
+    """Wire width of each routing layer, and the routing layers of each via, of a technology LEF."""
+    text = open(path).read()
+    widths = {name: float(width) for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S)
+              if re.search(r"^\s*TYPE ROUTING ;", body, re.M)
+              for width in re.findall(r"^\s*WIDTH ([\d.]+) ;", body, re.M)[:1]}
+    vias = {name: [layer for layer in re.findall(r"^\s*LAYER (\S+) ;", body, re.M) if layer in widths]
+            for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.M | re.S)}
+    return widths, vias
+
+
+def signal_pins(path):
+    """Names of the signal pins of a LEF abstract."""
+    return {name for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", open(path).read(), re.M | re.S)
+            if re.search(r"^\s*USE SIGNAL ;", body, re.M)}
+
+
+def read_wiring(path, widths, vias):
+    """Wire and via shapes of each net of a routed DEF in microns: (layer, box) and (layers, point)."""
+    text = open(path).read()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", body)
+        vias[name] = list(layers.groups()) if layers else [l for l in re.findall(r"\+ RECT (\S+)", body) if l in widths]
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+    nets = {}
+    for statement in section.group(2).split(";"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise SystemExit(f"{path}: unread net statement {' '.join(words[:6])}")
+        wires, points, layer, last, index = [], [], None, None, 2
+        routed = False
+        while index < len(words):
+            word = words[index]
+            if word == "+":
+                routed = words[index + 1] in ("ROUTED", "FIXED", "COVER")
+                index += 1
+                if routed:
+                    layer, last = words[index + 1], None
+                    index += 1
+            elif not routed:
+                pass
+            elif word == "NEW":
+                layer, last = words[index + 1], None
+                index += 1
+            elif word == "(":
+                end = words.index(")", index)
+                values = words[index + 1:end]
+                x = last[0] if values[0] == "*" else int(values[0]) / dbu
+                y = last[1] if values[1] == "*" else int(values[1]) / dbu
+                half = widths[layer] / 2
+                extension = int(values[2]) / dbu if len(values) > 2 else half
+                if last is not None:
+                    wires.append((layer, segment_box(last, last_extension, (x, y), extension, half)))
+                last, last_extension = (x, y), extension
+                index = end
+            elif word == "RECT":
+                values = [int(v) / dbu for v in words[index + 2:index + 6]]
+                wires.append((layer, (last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3])))
+                index += 6
+            elif word == "VIRTUAL":
+                end = words.index(")", index)
+                last = (int(words[index + 2]) / dbu, int(words[index + 3]) / dbu)
+                index = end
+            elif word in ("MASK", "STYLE", "TAPERRULE"):
+                index += 1
+            elif word == "TAPER":
+                pass
+            elif word in vias:
+                points.append((vias[word], last))
+            else:
+                raise SystemExit(f"{path}: net {words[1]}: unread word {word}")
+            index += 1
+        nets[words[1]] = (wires, points)
+    if len(nets) != int(section.group(1)):
+        raise SystemExit(f"{path}: read {len(nets)} nets of {section.group(1)}")
+    return nets
+
+
+def segment_box(start, start_extension, end, end_extension, half):
+    """The metal of a straight wire from start to end, half its width to each side and extended at each end."""
+    (x0, y0), (x1, y1) = start, end
+    if y0 == y1 and x0 != x1:
+        low, high = (start_extension, end_extension) if x0 < x1 else (end_extension, start_extension)
+        return (min(x0, x1) - low, y0 - half, max(x0, x1) + high, y0 + half)
+    if x0 == x1 and y0 != y1:
+        low, high = (start_extension, end_extension) if y0 < y1 else (end_extension, start_extension)
+        return (x0 - half, min(y0, y1) - low, x0 + half, max(y0, y1) + high)
+    if start == end:
+        return (x0 - half, y0 - half, x0 + half, y0 + half)
+    raise SystemExit(f"wire from {start} to {end} is neither horizontal nor vertical")
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def joined_pins(pins, wires, points):
+    """The pins, each (layer, box), that the net's metal touches, and whether it joins them all in one piece."""
+    shapes = [(layer, box) for layer, box in wires] + [(layer, (x, y, x, y)) for layers, (x, y) in points
+                                                       for layer in layers]
+    owner = list(range(len(shapes) + len(pins)))
+
+    def root(node):
+        while owner[node] != node:
+            owner[node] = owner[owner[node]]
+            node = owner[node]
+        return node
+
+    first = len(wires)
+    for layers, _ in points:
+        for offset in range(1, len(layers)):
+            owner[root(first + offset)] = root(first)
+        first += len(layers)
+    nodes = shapes + list(pins)
+    for i, (layer_a, box_a) in enumerate(nodes):
+        for j in range(i + 1, len(nodes)):
+            layer_b, box_b = nodes[j]
+            if layer_a == layer_b and touches(box_a, box_b) and (i < len(shapes) or j < len(shapes)):
+                owner[root(i)] = root(j)
+    touched = [any(layer == pin[0] and touches(box, pin[1]) for layer, box in shapes) for pin in pins]
+    return touched, len({root(len(shapes) + k) for k in range(len(pins))}) == 1
+
+
+def check_route(args):
+    check = Check(open(args.report, "w"))
+    widths, vias = read_tech(args.tech)
+    expected = signal_pins(args.lef)
+    offsets = []
+    for folder in args.route:
+        lines = open(f"{folder}/pins.txt").read().splitlines()
+        words = lines[0].split() if lines else []
+        if len(words) != 2 or words[0] != "offset":
+            raise SystemExit(f"{folder}/pins.txt: no offset")
+        offset = words[1]
+        offsets.append(offset)
+        pins = {}
+        for line in lines[1:]:
+            words = line.split()
+            if len(words) != 14 or words[0] != "net" or words[4] != "block" or words[9] != "top":
+                raise SystemExit(f"{folder}/pins.txt: unread line {line.strip()}")
+            pins[words[1]] = (words[2], words[3], [(words[2], tuple(float(v) for v in words[5:9])),
+                                                   (words[2], tuple(float(v) for v in words[10:14]))])
+        nets = read_wiring(f"{folder}/routed.def", widths, vias)
+
+        uses = defaultdict(int)
+        for layer, edge, _ in pins.values():
+            uses[f"{layer} {edge}"] += 1
+        check(f"offset {offset} um: nets", set(pins) == expected and set(nets) == expected,
+              f"{len(nets)} nets to the block's {len(expected)} signal pins, {len(expected - set(pins))} without a "
+              f"net; {', '.join(f'{n} on {k}' for k, n in sorted(uses.items()))}")
+
+        violations = []
+        for block in re.split(r"^\s*violation type:", open(f"{folder}/check.rpt").read(), flags=re.M)[1:]:
+            sources, box = re.search(r"^\s*srcs: (.*)$", block, re.M), re.search(r"^\s*bbox = (.*)$", block, re.M)
+            if not sources or not box:
+                raise SystemExit(f"{folder}/check.rpt: unread violation {block.strip()[:80]}")
+            violations.append((block.splitlines()[0].strip(), sources.group(1).strip(), box.group(1).strip()))
+        check(f"offset {offset} um: router violations", not violations,
+              f"{len(violations)}: " + "; ".join(f"{kind} {sources} at {box}" for kind, sources, box in violations[:3])
+              if violations else "none")
+
+        words = open(f"{folder}/opens.txt").read().split()
+        if len(words) != 2 or words[0] != "opens" or not words[1].isdigit():
+            raise SystemExit(f"{folder}/opens.txt: unread count {' '.join(words)}")
+        check(f"offset {offset} um: router's open count", words[1] == "0", words[1])
+
+        unconnected, apart = [], []
+        for name in sorted(set(pins) & set(nets)):
+            touched, whole = joined_pins(pins[name][2], *nets[name])
+            unconnected += [f"{name} {side}" for side, hit in zip(("block", "top"), touched) if not hit]
+            if not whole:
+                apart.append(name)
+        check(f"offset {offset} um: pins reached by wire", not unconnected,
+              f"{len(unconnected)} unconnected: {', '.join(unconnected[:6])}" if unconnected else f"all {2 * len(pins)}")
+        check(f"offset {offset} um: nets joined pin to pin", not apart,
+              f"{len(apart)} in pieces: {', '.join(apart[:6])}" if apart else f"all {len(pins)}")
+    check("offsets", sorted(offsets, key=float) == sorted(args.offsets, key=float),
+          f"routed at {' '.join(offsets)} um, asked for {' '.join(args.offsets)}")
     return check.close()
 
 
@@ -264,6 +457,15 @@ def main():
     lef.add_argument("--def", dest="def_path", required=True)
     lef.add_argument("--report", required=True)
 
+    route = commands.add_parser("route", help="a scratch top routed to every signal pin of the abstract")
+    route.add_argument("--lef", required=True, help="the abstract that was routed to")
+    route.add_argument("--tech", required=True, help="technology LEF")
+    route.add_argument("--route", nargs="+", required=True,
+                       help="folders of the routes, each with the pins of each net, the routed top, the router's "
+                            "check of it and the router's own count of opens")
+    route.add_argument("--offsets", nargs="+", required=True, help="um, one route each")
+    route.add_argument("--report", required=True)
+
     models = commands.add_parser("models", help="port slacks through each timing model against the flat layout")
     models.add_argument("--corners", nargs="+", required=True)
     models.add_argument("--flat", nargs="+", required=True)
@@ -286,7 +488,7 @@ def main():
             lists = [getattr(args, other) for other in ("flat", "model", "flow", "netlist") if hasattr(args, other)]
             if any(len(other) != len(values) for other in lists):
                 parser.error(f"give one file of each kind for each of the {name}")
-    sys.exit({"lef": check_lef, "models": check_models, "constraints": check_constraints}[args.command](args))
+    sys.exit({"lef": check_lef, "route": check_route, "models": check_models, "constraints": check_constraints}[args.command](args))
 
 
 if __name__ == "__main__":
