@@ -39,14 +39,14 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 
 ## Status
 
-Closed at release 1.0: the specification, its two review rounds and the outline review, the reference model and cases, the RTL of revision A (frozen at ba36710) with both tracker forms, the testbench with its clock-gate and memory-port checks, the flow from synthesis to GDS on the 45% outline with the designed clock structure, the scan flush, the four-state reset check and the routed floorplan check on both layouts, revision B's patch, ECO and proof inside `make signoff`, the whole sign-off of both revisions, and the hand-off views with their read-back (`make views`, `make views-check`).
+Closed at release 1.0: the specification, its two review rounds and the outline review, the reference model and cases, the RTL of revision A (frozen at ba36710) with both tracker forms, the testbench with its clock-gate and memory-port checks, the flow from synthesis to GDS on the 45% outline with the designed clock structure, the scan flush, the four-state reset check and the routed floorplan check on both layouts, revision B's patch, ECO and proof inside `make signoff`, the whole sign-off of both revisions, and the hand-off views (`make views`) with their read-back (`make views-check`), but for the miss below.
 
 Open:
 
 - Every SRAM path, the SRAM power and the IR drop rest on the SRAMs' typical-only views and are estimates; the power counts each SRAM's power twice, as above.
 - Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1): sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 and 19 of 20. The project's own simulations (`make sim`) catch all three. The fourth survivor (bit 0 of a zero bin's compressed power) cannot reach the ports (tb/README.rst).
 - Hold slack at the fast corner is 0.049 ns and port skew 0.391 of 0.5 ns with the designed clock structure; the stock tree gave 0.130 ns and 0.235 ns but 0.5 ns less setup slack (run 012).
-- The timing models hold no power and no shift mode, and their largest difference from the flat layout is 21.8 ps at `dm_zone_end` (doc/integration.rst lists the views' limits).
+- `make views-check` fails at the ss timing models: at `dm_zone_end`, the most heavily loaded input, the model differs from the flat layout by 37.5 ps against the read-back's 25 ps bound (tt 20 ps and ff 14 ps pass, and every other read-back passes, the abstract's top-level routing included). The models hold no power and no shift mode (doc/integration.rst lists the views' limits).
 - The model is not cycle-accurate in the back end; the cases keep 500-cycle margins from back-end timing.
 - The transform's rotated-path saturation cannot be reached from the ports and has no bench case.
 
