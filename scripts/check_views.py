@@ -232,12 +232,15 @@ def read_wiring(path, widths, vias):
             elif word == "VIRTUAL":
                 end = words.index(")", index)
                 last = (int(words[index + 2]) / dbu, int(words[index + 3]) / dbu)
+                last_extension = widths[layer] / 2
                 index = end
             elif word in ("MASK", "STYLE", "TAPERRULE"):
                 index += 1
             elif word == "TAPER":
                 pass
             elif word in vias:
+                if last is None:
+                    raise SystemExit(f"{path}: net {words[1]}: via {word} without a point")
                 points.append((vias[word], last))
             else:
                 raise SystemExit(f"{path}: net {words[1]}: unread word {word}")
