@@ -228,3 +228,47 @@ views:
 
 views-check:
 	$(MAKE) --no-print-directory -f flow/views.mk check views-route-check
+
+# the nets of a metal-only change routed on met1 to met3 with every other wire held, on revision B's routed
+# database: 20 nets of the AXI register block stripped of their wiring, and two gate inputs moved to other nets
+# with the four nets' stale wiring kept. The splice check must fail on a met4 wire of a changed net and on another
+# net's wire moved, the route must refuse a net to an SRAM data pin, which lies on met4 alone, and the read-back
+# must find the 20 stripped nets open.
+.PHONY: metal-route-test
+METAL_START ?= $(ECO_FINAL)/$(TOP).def
+METAL_BUILD ?= $(ECO_DIR)
+METAL_DIR := build/metal_route
+METAL_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+METAL_CASE = python3 scripts/metal_route_case.py --def $(METAL_START) --tech-lef $(METAL_TECH_LEF)
+METAL_ROUTE = $(MAKE) --no-print-directory -f tools/metal_route.mk ROUTE_BUILD=$(METAL_BUILD) ROUTE_START=$(METAL_START) \
+  ROUTE_BEFORE=$(METAL_START)
+METAL_STRIP := ROUTE_DEF=$(METAL_DIR)/strip/patched.def ROUTE_NETS=$(METAL_DIR)/strip/nets.txt
+METAL_SPLICE = python3 scripts/splice_routes.py --patched $(METAL_DIR)/strip/patched.def \
+  --nets $(METAL_DIR)/strip/nets.txt --tech-lef $(METAL_TECH_LEF)
+
+metal-route-test:
+	rm -rf $(METAL_DIR) && mkdir -p $(METAL_DIR)/strip $(METAL_DIR)/rewire $(METAL_DIR)/bad
+	$(METAL_CASE) --kind strip --count 20 --out $(METAL_DIR)/strip/patched.def --nets $(METAL_DIR)/strip/nets.txt
+	$(METAL_ROUTE) $(METAL_STRIP) ROUTE_OUT=$(METAL_DIR)/strip/route
+	$(METAL_CASE) --kind rewire --count 2 --out $(METAL_DIR)/rewire/patched.def --nets $(METAL_DIR)/rewire/nets.txt
+	$(METAL_ROUTE) ROUTE_DEF=$(METAL_DIR)/rewire/patched.def ROUTE_NETS=$(METAL_DIR)/rewire/nets.txt \
+	  ROUTE_OUT=$(METAL_DIR)/rewire/route
+	sed '0,/+ ROUTED met[123] \(( [0-9]* [0-9]* ) ( [0-9*]* [0-9*]* )\)$$/s//+ ROUTED met4 \1/' \
+	  $(METAL_DIR)/strip/route/scratch/routed.def > $(METAL_DIR)/bad/routed_met4.def
+	! $(METAL_SPLICE) --routed $(METAL_DIR)/bad/routed_met4.def --out $(METAL_DIR)/bad/met4.def \
+	  --report $(METAL_DIR)/bad/met4.txt > /dev/null
+	grep 'FAIL  changed nets.*: wire met4 on' $(METAL_DIR)/bad/met4.txt
+	awk -v changed="$$(tr '\n' ' ' < $(METAL_DIR)/strip/nets.txt)" \
+	  'BEGIN {split(changed, names, " "); for (i in names) skip[names[i]] = 1} /^NETS / {inside = 1} /^END NETS/ {inside = 0} \
+	  inside && /^ *- / {net = $$2} inside && !moved && !(net in skip) && $$1 == "NEW" && $$2 == "met1" && $$9 == "*" \
+	  {$$5 += 340; $$0 = "      " $$0; moved = 1} {print}' $(METAL_DIR)/strip/route/$(TOP).def > $(METAL_DIR)/bad/moved.def
+	! $(METAL_SPLICE) --check $(METAL_DIR)/bad/moved.def --report $(METAL_DIR)/bad/moved.txt > /dev/null
+	grep 'FAIL  other nets byte-identical' $(METAL_DIR)/bad/moved.txt
+	awk '/^NETS / {inside = 1} inside && /^ *- / && /u_macro din0\[/ {print $$2; exit}' $(METAL_START) \
+	  > $(METAL_DIR)/bad/sram_nets.txt
+	! $(METAL_ROUTE) ROUTE_DEF=$(METAL_START) ROUTE_NETS=$(METAL_DIR)/bad/sram_nets.txt ROUTE_OUT=$(METAL_DIR)/bad/sram \
+	  $(METAL_DIR)/bad/sram/scratch/routed.def > /dev/null
+	grep 'pins of the changed nets lie above met3' $(METAL_DIR)/bad/sram/scratch/log.txt
+	$(METAL_ROUTE) $(METAL_STRIP) ROUTE_OUT=$(METAL_DIR)/bad/open ROUTE_BEFORE=$(METAL_DIR)/strip/patched.def \
+	  $(METAL_DIR)/bad/open/before/summary.txt
+	grep -x 'opens: 20' $(METAL_DIR)/bad/open/before/summary.txt
