@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 012-clock-structure,2026-12-23,a6fcb48,routed (designed clock structure; sign-off slack),0.880,0.000,0.049,0,0,-
 013-eco-on-45,2026-12-23,a6fcb48,ECO on routed rev A (ECO's own timing),0.425,0.000,0.265,0,0,-
 014-release-1.0,2026-12-23,a2b8922,sign-off PASS both revisions (clean make release),0.880,0.000,0.049,0,0,365780
+015-metal-route,2026-12-23,5c1af61,metal-only route on routed rev B (20 stripped and 4 rewired nets),-,-,-,0,0,-

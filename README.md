@@ -36,6 +36,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 012 | the designed clock structure against the stock tree, per clock and corner |
 | 013 | the ECO rehearsed and counted on the new routed database, and revision B inside `make signoff` |
 | 014 | release 1.0: one clean `make release` for both revisions |
+| 015 | a metal-only change's nets routed on met1 to met3 with every other wire held, on revision B's database |
 
 ## Status
 
@@ -69,6 +70,9 @@ It runs the model's checks, regenerates the cases and compares them, runs both r
 | `make layout`, `make synthesis`, `make counts` | the flow to legal placement, synthesis alone, and the one-engine count |
 | `make -f flow/Makefile route` | the flow to GDS with the clock report; each stage reruns only when its inputs change |
 | `make cases` | regenerates the cases from the model |
+| `make metal-route-test` | a metal-only change's routing on revision B's routed database (`build/eco/final`, so after `make eco`, or `METAL_START` and `METAL_BUILD`): 20 nets stripped and two gate inputs rewired, each routed on met1 to met3, spliced and read back, and the checks' bad inputs (under a minute) |
+
+The nets of a metal-only change are routed by `make -f tools/metal_route.mk ROUTE_DEF=patched.def ROUTE_NETS=nets.txt ROUTE_OUT=folder`, with one changed net a line, spelled as in the DEF. The patched DEF carries the change's connectivity, and the changed nets may have no wiring or stale wiring. The spliced layout is `ROUTE_OUT/ranging_detector.def`, with the splice check in `splice.txt` and the changed nets' wire length by layer in `lengths.txt`. tools/README.rst gives the other variables.
 
 ## Tools
 
