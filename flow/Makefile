@@ -16,7 +16,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 RTL_SOURCES = $(shell sed -e 's#//.*##' $(FLOW_RTL))
 COMMON := flow/common.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl $(PNR_HOOKS)
 
-.PHONY: synthesis floorplan grid scan_swap global_place scan_stitch place timing clock_tree global_route route_repair \
+.PHONY: synthesis floorplan grid scan_swap global_place spares scan_stitch place timing clock_tree global_route route_repair \
   detailed_route antenna fill final gds clocks route pictures picture counts check check-bad equiv ci-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -25,6 +25,7 @@ floorplan: $(B)/floorplan/done
 grid: $(B)/grid/done
 scan_swap: $(B)/scan_swap/done
 global_place: $(B)/global_place/done
+spares: $(B)/spares/done
 scan_stitch: $(B)/scan_stitch/done
 place: $(B)/legal_place/done
 timing: $(B)/placed_timing/done
@@ -87,7 +88,8 @@ $(eval $(call layout_stage,floorplan,synthesis,floorplan grid))
 $(eval $(call layout_stage,grid,floorplan,grid))
 $(eval $(call layout_stage,scan_swap,grid,scan))
 $(eval $(call layout_stage,global_place,scan_swap,floorplan place))
-$(eval $(call layout_stage,scan_stitch,global_place,scan))
+$(eval $(call layout_stage,spares,global_place,floorplan scan spares))
+$(eval $(call layout_stage,scan_stitch,spares,scan))
 $(eval $(call layout_stage,legal_place,scan_stitch,floorplan place))
 $(eval $(call layout_stage,clock_tree,legal_place,floorplan place clock_tree timing))
 $(eval $(call layout_stage,global_route,clock_tree,floorplan clock_tree route timing))
@@ -113,12 +115,13 @@ $(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flo
 	  --settings flow/settings --chains $(B)/scan_stitch/chains.txt --report $(@D)/report.txt
 	@touch $@
 
-# the check must fail on a west macro turned the wrong way, a tap moved into the keep-out, and a floorplan
-# whose netlist lacks 3,000 cells, which starts below 45%
+# the check must fail on a west macro turned the wrong way, a tap moved into the keep-out, a layout without the
+# face channels' spare clusters, and a floorplan whose netlist lacks 3,000 cells, which starts below 45%
 check-bad: $(B)/legal_place/done
 	@mkdir -p $(B)/check
 	sed -e '/ u_sum_bank0.u_macro sky130_sram/s/) FN ;/) N ;/' \
 	  -e 's/\(TAP_TAPCELL_ROW_0_0 .* FIXED\) ( [0-9]* [0-9]* )/\1 ( 2000000 2700000 )/' \
+	  -e '/^ *- spare_channel_[0-9a-z_]* sky130_fd_sc_hd__/d' \
 	  $(B)/legal_place/$(TOP).def > $(B)/check/bad.def
 	awk '/^COMPONENTS/ {inside = 1} inside && /^ *- .*sky130_fd_sc_hd__/ && !/tapvpwrvgnd/ && dropped < 3000 {dropped++; next} {print}' \
 	  $(B)/floorplan/$(TOP).def > $(B)/check/bad_floorplan.def
@@ -127,6 +130,7 @@ check-bad: $(B)/legal_place/done
 	grep 'FAIL  macro u_sum_bank0' $(B)/check/bad.txt
 	grep 'FAIL  keep-out empty' $(B)/check/bad.txt
 	grep 'FAIL  starting utilization' $(B)/check/bad.txt
+	grep 'FAIL  spare clusters in face channels: none in' $(B)/check/bad.txt
 
 # the layout streamed with the cells' and SRAMs' own GDS
 GDS_INPUTS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \

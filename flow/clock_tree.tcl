@@ -1,5 +1,5 @@
 source flow/common.tcl
-source_settings floorplan place clock_tree
+source_settings floorplan place clock_tree spares
 set corners $timing_corners
 read_stage legal_place
 file mkdir $build/clock_tree
@@ -313,6 +313,16 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build/clock_tree/latency.rpt
 report_clock_skew -include_internal_latency >> $build/clock_tree/latency.rpt
+
+# spare flops are held against sizing once the tree has taken them as sinks; held earlier, they stop the tree
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "clock tree: $held spare flops held"
 
 # setup, then hold with a margin at the fast corner
 repair_limits

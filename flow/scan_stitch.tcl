@@ -1,6 +1,6 @@
 source flow/common.tcl
 source_settings scan
-read_stage global_place
+read_stage spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -5,7 +5,7 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 FILLER = re.compile(r"__(fill|decap)_")
 BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)")
@@ -195,6 +195,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--floorplan", help="the floorplan stage's DEF, whose cells and macros give the starting utilization")
     parser.add_argument("--routed", action="store_true", help="the layout is routed: hold its signal wires too")
+    parser.add_argument("--spares-in-use", type=int, default=0, help="spare cells that a metal-only change has wired in")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -349,7 +350,7 @@ def main():
     # chains
     def driver(net, skip=()):
         for instance, pin in layout.nets.get(net, []):
-            if instance == "PIN" or instance in skip:
+            if instance == "PIN" or instance in skip or instance not in layout.components:
                 continue
             if pin in ("X", "Y", "Q", "Q_N", "GCLK", "LO", "HI"):
                 return instance, pin
@@ -430,6 +431,125 @@ def main():
         check("chain balance", max(core_lengths) <= 1.05 * min(core_lengths), f"clk chains of {core_lengths}")
     enables = [name for name in flops if source(layout.net_of.get((name, "SCE"))) != settings["scan_enable"]]
     check("scan enables", not enables, f"{len(enables)} flops off {settings['scan_enable']}: {enables[:3]}")
+
+    # spare clusters: each complete under its own tie, by region, the face channels included, and within reach of
+    # every register; unused spares keep their inputs on their tie and their outputs open
+    prefix = settings["spare_prefix"] + "_"
+    gates = settings["spare_gates"]
+    cluster_kinds = Counter(gates[1::2]) + Counter([settings["spare_tie"], settings["spare_flop"]])
+    clusters = defaultdict(list)
+    for name, (master, status, x, y, orient) in layout.components.items():
+        match = re.match(re.escape(prefix) + r"(\w+?_\d+)_", name)
+        if match:
+            width, height = sizes[master]
+            clusters[match.group(1)].append((name, master, x / dbu + width / 2, y / dbu + height / 2))
+    regions = [split_list(region) for region in settings["spare_regions"]]
+    faces = settings["spare_read_faces"]
+    planned = sum(int(r[1]) for r in regions) + len(faces) // 2 + int(settings["spare_cover_clusters"])
+    incomplete = sorted(c for c, cells in clusters.items() if Counter(m for _, m, _, _ in cells) != cluster_kinds)
+    check("spare clusters", len(clusters) == planned and not incomplete,
+          f"{len(clusters)} clusters of {planned}, {sum(len(c) for c in clusters.values())} cells, "
+          f"{len(incomplete)} not of the {sum(cluster_kinds.values())} planned cells {incomplete[:3]}")
+    centres = {c: (sum(cell[2] for cell in cells) / len(cells), sum(cell[3] for cell in cells) / len(cells))
+               for c, cells in clusters.items()}
+
+    registers = {}
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if SCAN_FLOP.search(master) and not name.startswith(prefix):
+            width, height = sizes[master]
+            registers[name] = (x / dbu + width / 2, y / dbu + height / 2)
+
+    def reach(point, names):
+        return min((((point[0] - registers[n][0]) ** 2 + (point[1] - registers[n][1]) ** 2) ** 0.5 for n in names),
+                   default=float("inf"))
+
+    module_reach = float(settings["spare_module_reach"])
+    for region, count, modules, clock in regions:
+        modules = split_list(modules)
+        names = [n for n in registers if any(n.startswith(m) for m in modules)]
+        near = [c for c, centre in centres.items() if reach(centre, names) <= module_reach]
+        wrong_clock = []
+        for c in near:
+            if c.startswith(region + "_"):
+                flop = next(cell[0] for cell in clusters[c] if cell[1] == settings["spare_flop"])
+                if source(layout.net_of.get((flop, "CLK"))) != clock:
+                    wrong_clock.append(flop)
+        check(f"spare clusters by {region}", len(names) and len(near) >= int(count) and not wrong_clock,
+              f"{len(near)} within {module_reach:.0f} um of {' '.join(modules)}, {count} planned"
+              + (f", flops off {clock}: {wrong_clock[:3]}" if wrong_clock else f", flops on {clock}"))
+
+    # face channels, as the spares stage finds them: gaps below, between and above each column's macros
+    keepout_bottom = core[3]
+    for kind, box in layout.blockages:
+        if kind == "placement" and box[2] >= core[2] and box[3] >= core[3]:
+            keepout_bottom = min(keepout_bottom, box[1])
+    channels = {}
+    for column in ("west_column", "east_column"):
+        stack = []
+        for name in settings[column]:
+            instance = macro(name)
+            if instance is not None:
+                master, status, x, y, placed = layout.components[instance]
+                width, height = sizes[master]
+                stack.append((y / dbu, name, x / dbu, x / dbu + width, y / dbu + height))
+        if not stack:
+            continue
+        stack.sort()
+        x0, x1 = min(s[2] for s in stack), max(s[3] for s in stack)
+        below, previous = core[1] / dbu, None
+        for bottom, name, _, _, top in stack:
+            channels[(name, "south")] = (x0, below, x1, bottom)
+            if previous:
+                channels[(previous, "north")] = (x0, below, x1, bottom)
+            below, previous = top, name
+        channels[(previous, "north")] = (x0, below, x1, (keepout_bottom if column == "east_column" else core[3]) / dbu)
+    empty_channels = []
+    placed_by = []
+    for module, side in zip(faces[0::2], faces[1::2]):
+        box = channels.get((module, side))
+        if box is None:
+            empty_channels.append(f"{module} {side}")
+            continue
+        inside = lambda p: box[0] <= p[0] <= box[2] and box[1] <= p[1] <= box[3]
+        if any(inside(p) for p in registers.values()):
+            found = [c for c, centre in centres.items() if inside(centre)]
+        else:
+            # the placer took the bank's read registers out of the channel: the cluster stands among them
+            found = [c for c, centre in centres.items()
+                     if reach(centre, [n for n in registers if n.startswith(module + ".read_data")]) <= module_reach]
+            placed_by.append(module)
+        if not found:
+            empty_channels.append(f"{module} {side}")
+    check("spare clusters in face channels", not empty_channels,
+          f"none in {empty_channels}" if empty_channels else
+          f"{len(faces) // 2} read faces, each with a cluster" + (f", by the read registers of {placed_by}" if placed_by else ""))
+
+    limit = float(settings["spare_register_reach"])
+    farthest = max(((min(((p[0] - c[0]) ** 2 + (p[1] - c[1]) ** 2) ** 0.5 for c in centres.values()) if centres else float("inf")), n)
+                   for n, p in registers.items())
+    check("registers near a spare cluster", farthest[0] <= limit, f"farthest {farthest[0]:.1f} um ({farthest[1]}), limit {limit:.0f} um")
+
+    spare_pins = defaultdict(list)
+    for (instance, pin), net in layout.net_of.items():
+        if instance.startswith(prefix):
+            spare_pins[instance].append((pin, net))
+    in_use = []
+    for c, cells in clusters.items():
+        ties = {f"{prefix}{c}_low", f"{prefix}{c}_high"}
+        for name, master, _, _ in cells:
+            if master in (settings["spare_tie"], settings["spare_flop"]) or "diode" in master:
+                if master == settings["spare_flop"] and layout.net_of.get((name, "D")) != f"{prefix}{c}_low":
+                    in_use.append(name)
+                elif "diode" in master and layout.net_of.get((name, "DIODE")) is not None:
+                    in_use.append(name)
+                continue
+            pins = spare_pins[name]
+            outputs = [net for pin, net in pins if pin in ("X", "Y")]
+            inputs = [net for pin, net in pins if pin not in ("X", "Y")]
+            if outputs or any(net not in ties for net in inputs):
+                in_use.append(name)
+    check("spare cells in use", len(in_use) == args.spares_in_use,
+          f"{len(in_use)} wired in, {args.spares_in_use} expected {sorted(in_use)[:6]}")
 
     print(f"{check.failed} of the checks failed" if check.failed else "all checks passed")
     sys.exit(1 if check.failed else 0)
