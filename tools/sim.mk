@@ -48,7 +48,7 @@ $(SIM_DIR)/runs.txt: design.json
 $(SIM_DIR)/verilator/bench: tools/sim.mk $(SIM_RTL) $(SIM_SOURCES)
 	$(call sim_verilate,$(SIM_RTL),$(SIM_DIR)/verilator)
 
-.PHONY: sim-build sim-runs sim-run sim-four-state-runs sim-cycle-match
+.PHONY: sim-build sim-runs sim-list sim-run sim-four-state-runs sim-cycle-match
 
 sim-build: $(SIM_DIR)/verilator/bench
 
@@ -80,6 +80,12 @@ sim-runs: $(SIM_DIR)/verilator/bench $(SIM_RUNS)
 	@for seed in $(SIM_RANDOM_SEEDS); do \
 	  echo "$(SIM_RANDOM_START) +verilator+rand+reset+2 +verilator+seed+$$seed"; done > $(SIM_DIR)/random_runs.txt
 	$(call sim_list,$(SIM_DIR)/verilator/bench,$(SIM_DIR)/random_runs.txt,$(SIM_DIR)/logs)
+	@! grep -qv '^0$$' $(SIM_DIR)/logs/failed
+
+# the runs alone, without the random starts
+sim-list: $(SIM_DIR)/verilator/bench $(SIM_RUNS)
+	@rm -f $(SIM_DIR)/logs/failed
+	$(call sim_list,$(SIM_DIR)/verilator/bench,$(SIM_RUNS),$(SIM_DIR)/logs)
 	@! grep -qv '^0$$' $(SIM_DIR)/logs/failed
 
 # one run: make sim-run RUN="+case=kinds +trace"
