@@ -21,6 +21,7 @@ OP_RDY = 0x04
 OP_CRST = 0x05
 OP_ARST = 0x06
 OP_MARK = 0x07
+OP_IRQ = 0x08
 OP_END = 0xFF
 
 CTRL = 0x000
@@ -40,6 +41,10 @@ IRQ_TAKEN = 1
 IRQ_DROPPED = 2
 IRQ_MALFORMED = 4
 IRQ_LATE = 8
+IRQ_COLLIDED = 16
+
+# a write record with this payload bit lands with the next collided arrival report that the MAC takes
+RACE_FLAG = 1 << 45
 
 TYPE_ARRIVAL = 0
 TYPE_NONE = 1
@@ -471,6 +476,7 @@ class AxiOp:
         self.data = payload & 0xFFFFFFFF
         self.strobe = (payload >> 48) & 0xF
         self.mask = (payload >> 56) & 0xFFFFFFFF
+        self.race = opcode == OP_AXW and bool(payload & RACE_FLAG)
         self.start = None
         self.attempt = None
         self.land = None
@@ -492,6 +498,12 @@ class AxiOp:
         return "other"
 
 
+class IrqCheck:
+    def __init__(self, cycle):
+        self.cycle = cycle
+        self.value = None
+
+
 class Result:
     pass
 
@@ -509,6 +521,8 @@ P_AXI = 6
 class Model:
     def __init__(self, revision="A", engines=2, timing=NOMINAL, faults=()):
         self.revision = revision
+        self.wrap_implemented = revision in ("B", "C")
+        self.collision_irq = revision == "C"
         self.engines = engines
         self.timing = timing
         self.faults = set(faults)
@@ -543,6 +557,8 @@ class Model:
         self.axi_active = None
         self.axi_block_until = 0
         self.held = None
+        self.race = None
+        self.irq_checks = []
         self.irq_lost_from = None
         self.irq_lost_until = None
 
@@ -580,6 +596,10 @@ class Model:
                 op = AxiOp(cycle, opcode, payload)
                 self.axi_ops.append(op)
                 self.at(cycle, P_AXI, self.on_axi_issue, op)
+            elif opcode == OP_IRQ:
+                check = IrqCheck(cycle)
+                self.irq_checks.append(check)
+                self.at(cycle, P_AXI, self.on_irq_check, check)
             elif opcode == OP_RDY:
                 self.at(cycle, P_LINK, self.on_ready, payload & 1)
             elif opcode == OP_CRST:
@@ -596,6 +616,7 @@ class Model:
         result.reports = list(self.delivered)
         result.taken_at = list(self.taken_at)
         result.axi_ops = self.axi_ops
+        result.irq_checks = self.irq_checks
         result.zones = self.zones
         result.coverage = self.coverage
         result.violations = self.violations
@@ -605,13 +626,16 @@ class Model:
     # registers
 
     def ctrl_mask(self):
-        return 0x3 if self.revision == "B" or "wrap_implemented" in self.faults else 0x1
+        return 0x3 if self.wrap_implemented or "wrap_implemented" in self.faults else 0x1
+
+    def irq_mask(self):
+        return 0x1F if self.collision_irq else 0xF
 
     def register_mask(self, address):
         if address == CTRL:
             return self.ctrl_mask()
         if address in (IRQ_STATUS, IRQ_ENABLE):
-            return 0xF
+            return self.irq_mask()
         if ZONE_BASE <= address < ZONE_BASE + 2 * ZONE_STRIDE:
             return {ZONE_SIZE: 0x000703FF, SEARCH: 0x07FF03FF, NOISE: 0x000F03FF,
                     THRESHOLD: 0x0000FFFF, WINDOW: 0x0000070F}.get((address - ZONE_BASE) % ZONE_STRIDE, 0)
@@ -656,6 +680,10 @@ class Model:
         for lane in range(4):
             if strobe >> lane & 1:
                 lanes |= 0xFF << (8 * lane)
+        if address in (IRQ_STATUS, IRQ_ENABLE):
+            self.note(time, "irq_register")
+        if address == IRQ_ENABLE:
+            self.note(time, "irq_enable")
         if address == IRQ_STATUS:
             self.regs[address] &= ~(data & lanes & mask)
             return
@@ -666,6 +694,20 @@ class Model:
         if self.irq_lost_from is not None and self.irq_lost_from <= time < self.irq_lost_until:
             return
         self.regs[IRQ_STATUS] |= bit
+
+    def irq_level(self, time):
+        if self.irq_lost_from is not None and self.irq_lost_from <= time < self.irq_lost_until:
+            return 0
+        return int(bool(self.regs[IRQ_STATUS] & self.regs[IRQ_ENABLE] & self.irq_mask()))
+
+    def on_irq_check(self, time, check):
+        check.value = self.irq_level(time)
+
+    # the collision event counts only with IRQ_ENABLE[4] set when it reaches the registers
+    def collision_event(self, time):
+        self.note(time, "irq_collided_take")
+        if "collided_unmasked" in self.faults or self.regs[IRQ_ENABLE] & IRQ_COLLIDED:
+            self.raise_irq(time, IRQ_COLLIDED)
 
     def sample(self, kind):
         base = ZONE_BASE + ZONE_STRIDE * kind
@@ -683,7 +725,7 @@ class Model:
             "factor": self.regs[base + THRESHOLD] & 0xFFFF,
             "window": window & 0xF,
             "collision_shift": (window >> 8) & 7,
-            "wrap": (self.regs[CTRL] >> 1) & 1 if self.revision == "B" else 0,
+            "wrap": (self.regs[CTRL] >> 1) & 1 if self.wrap_implemented else 0,
         }
 
     # demapper stream and zone framing
@@ -852,7 +894,7 @@ class Model:
         if generation != self.generation:
             return
         if "wrap_live" in self.faults:
-            wrap = (self.regs[CTRL] >> 1) & 1 if self.revision == "B" else 0
+            wrap = (self.regs[CTRL] >> 1) & 1 if self.wrap_implemented else 0
         else:
             wrap = self.front_wrap
         zone = job.zone
@@ -936,6 +978,18 @@ class Model:
         self.taken_at.append(time)
         self.last_take = time
         self.note(time, "queue")
+        collided = (item.word >> 62) == TYPE_ARRIVAL and (item.word >> 58) & 1
+        if collided and self.race is not None:
+            op = self.race
+            self.race = None
+            if "race_clear_wins" in self.faults:
+                self.collision_event(time)
+                self.axi_perform(time, op)
+            else:
+                self.axi_perform(time, op)
+                self.collision_event(time)
+        elif collided and self.collision_irq:
+            self.collision_event(time)
         if item.last and not item.summary:
             self.raise_irq(time, IRQ_TAKEN)
         if self.waiting is not None:
@@ -995,6 +1049,7 @@ class Model:
 
     def apply_axi_reset(self, time):
         self.regs = Counter()
+        self.note(time, "irq_register")
 
     # AXI slave
 
@@ -1012,6 +1067,9 @@ class Model:
 
     def on_axi_land(self, time, op):
         op.attempt = time
+        if op.race:
+            self.race = op
+            return
         kind = op.preamble_kind()
         if (kind is not None and self.zone is not None and self.zone.kind == kind
                 and "no_hold" not in self.faults and "no_hold_kind%d" % kind not in self.faults):
@@ -1094,11 +1152,26 @@ class Model:
                 if op.mask & 0xFF00:
                     categories.append("start")
             elif op.address == IRQ_STATUS:
-                categories = ["irq%d" % bit for bit in (1, 2, 4, 8) if op.mask & bit]
+                categories = ["irq%d" % bit for bit in (1, 2, 4, 8, 16) if op.mask & bit]
             for time, category in self.activity:
                 if category in categories and abs(time - op.land) < AXI_MARGIN:
                     self.violation("read of 0x%03x at %d within %d cycles of %s at %d"
                                    % (op.address, op.land, AXI_MARGIN, category, time))
+        irq_changes = [(time, category) for time, category in self.activity
+                       if category.startswith("irq") and category != "irq_enable"]
+        for check in self.irq_checks:
+            for time, category in irq_changes:
+                if abs(time - check.cycle) < AXI_MARGIN:
+                    self.violation("irq check at %d within %d cycles of %s at %d"
+                                   % (check.cycle, AXI_MARGIN, category, time))
+            for begin, until in self.axi_resets:
+                if begin - AXI_MARGIN < check.cycle < until + AXI_MARGIN:
+                    self.violation("irq check at %d near the register reset at %d" % (check.cycle, begin))
+        takes = [time for time, category in self.activity if category == "irq_collided_take"]
+        for time, category in self.activity:
+            if category == "irq_enable" and any(abs(time - take) < AXI_MARGIN for take in takes):
+                self.violation("write to IRQ_ENABLE at %d within %d cycles of a collided report's take"
+                               % (time, AXI_MARGIN))
         for op in self.axi_ops:
             if op.land is None:
                 self.violation("AXI operation at %d never completed" % op.cycle)
@@ -1166,7 +1239,7 @@ def main(argv=None):
     run_parser = commands.add_parser("run", help="run a stimulus file and print the reports")
     run_parser.add_argument("stimulus")
     run_parser.add_argument("--expected", help="expected.mem to compare with")
-    run_parser.add_argument("--revision", choices="AB", default="A")
+    run_parser.add_argument("--revision", choices="ABC", default="A")
     run_parser.add_argument("--engines", type=int, choices=(1, 2), default=2)
     run_parser.add_argument("--timing", choices=sorted(TIMINGS), default="nominal")
 

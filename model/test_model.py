@@ -589,6 +589,93 @@ def test_registers():
     assert model.sample(0)["log2_symbols"] == 4
 
 
+
+# revision C: the collision interrupt
+
+def collided_take(model, time, collided=1, last=0):
+    word = rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided)
+    model.queue.append(rm.QueueItem(word, time - 10, False, last))
+    model.on_take(time, model.take_token)
+
+
+def test_collision_irq_registers():
+    for revision, mask in (("A", 0xF), ("B", 0xF), ("C", 0x1F)):
+        model = rm.Model(revision=revision)
+        model.write_register(0, rm.IRQ_ENABLE, 0xFFFFFFFF, 0xF)
+        assert model.read_register(0, rm.IRQ_ENABLE) == mask
+        model.regs[rm.IRQ_STATUS] = 0x1F
+        model.write_register(0, rm.IRQ_STATUS, 0x10, 0x2)
+        assert model.read_register(0, rm.IRQ_STATUS) == mask
+        model.write_register(0, rm.IRQ_STATUS, 0x10, 0x1)
+        assert model.read_register(0, rm.IRQ_STATUS) == 0xF
+
+
+def test_collision_irq_needs_enable():
+    model = rm.Model(revision="C")
+    collided_take(model, 100)
+    assert model.regs[rm.IRQ_STATUS] == 0
+    model.write_register(200, rm.IRQ_ENABLE, 0x10, 0x1)
+    assert model.irq_level(300) == 0
+    collided_take(model, 400, collided=0)
+    assert model.regs[rm.IRQ_STATUS] == 0
+    collided_take(model, 500)
+    assert model.regs[rm.IRQ_STATUS] == rm.IRQ_COLLIDED
+    assert model.irq_level(600) == 1
+    model.write_register(700, rm.IRQ_STATUS, 0x10, 0x1)
+    assert model.regs[rm.IRQ_STATUS] == 0 and model.irq_level(800) == 0
+    model.faults.add("collided_unmasked")
+    model.write_register(900, rm.IRQ_ENABLE, 0, 0x1)
+    collided_take(model, 1000)
+    assert model.regs[rm.IRQ_STATUS] == rm.IRQ_COLLIDED
+
+
+def test_collision_irq_in_revision_b():
+    model = rm.Model(revision="B")
+    model.write_register(0, rm.IRQ_ENABLE, 0x1F, 0x1)
+    collided_take(model, 100)
+    assert model.regs[rm.IRQ_STATUS] == 0
+    assert not [category for _, category in model.activity if category == "irq_collided_take"]
+
+
+def test_collision_irq_event_wins():
+    for faults, status in (((), rm.IRQ_COLLIDED), (("race_clear_wins",), 0)):
+        model = rm.Model(revision="C", faults=faults)
+        model.regs[rm.IRQ_ENABLE] = 0x10
+        model.regs[rm.IRQ_STATUS] = 0x10
+        op = rm.AxiOp(100, rm.OP_AXW, rm.RACE_FLAG | (0x1 << 48) | (rm.IRQ_STATUS << 32) | 0x10)
+        model.on_axi_land(108, op)
+        assert model.race is op and op.land is None
+        collided_take(model, 200, collided=0)
+        assert model.race is op
+        collided_take(model, 300)
+        assert model.race is None and op.land == 300
+        assert model.regs[rm.IRQ_STATUS] == status
+
+
+def test_collision_irq_resets():
+    model = rm.Model(revision="C")
+    model.regs[rm.IRQ_ENABLE] = 0x10
+    model.regs[rm.IRQ_STATUS] = 0x10
+    model.on_core_reset(100, 4)
+    model.apply_core_reset(102)
+    assert model.regs[rm.IRQ_ENABLE] == 0x10 and model.irq_level(700) == 1
+    model.on_axi_reset(1000, 4)
+    assert model.irq_level(1001) == 0
+    model.apply_axi_reset(1004)
+    assert model.regs[rm.IRQ_ENABLE] == 0 and model.regs[rm.IRQ_STATUS] == 0
+    collided_take(model, 1200)
+    assert model.regs[rm.IRQ_STATUS] == 0
+
+
+def test_irq_check_margins():
+    records = base_records()
+    records += [(300, rm.OP_AXW, (0x1 << 48) | (rm.IRQ_ENABLE << 32) | 0x10), (400, rm.OP_IRQ, 0),
+                (1000, rm.OP_IRQ, 0)]
+    result = run(records, revision="C")
+    assert [check.value for check in result.irq_checks] == [0, 0]
+    assert len(result.violations) == 1 and "irq check at 400" in result.violations[0]
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
