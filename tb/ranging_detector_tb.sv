@@ -13,6 +13,7 @@ module ranging_detector_tb;
   localparam bit [7:0] OpCoreReset = 8'h05;
   localparam bit [7:0] OpAxiReset = 8'h06;
   localparam bit [7:0] OpMark = 8'h07;
+  localparam bit [7:0] OpIrq = 8'h08;
   localparam bit [7:0] OpEnd = 8'hff;
 
   logic clk;
@@ -121,6 +122,7 @@ module ranging_detector_tb;
     bit [31:0] mask;
     int cycle;
     bit hold;
+    bit race;
   } axi_op_t;
 
   logic [127:0] stim [StimDepth];
@@ -209,7 +211,7 @@ module ranging_detector_tb;
   logic [33:0] r_held;
 
   // interrupt mirror
-  bit [3:0] irq_enable;
+  bit [4:0] irq_enable;
   bit enable_known;
   int enable_settle;
   bit status_set;
@@ -220,6 +222,10 @@ module ranging_detector_tb;
   int last_report_edge;
   bit mirror_reset_pending;
   bit take_in_reset;
+
+  // a clear of IRQ_STATUS that meets a collided report's take
+  bit race_waiting;
+  bit race_go;
 
   function automatic bit [31:0] next_random();
     random_state ^= random_state << 13;
@@ -254,7 +260,7 @@ module ranging_detector_tb;
     stim_count = 0;
     while (stim_count < StimDepth && stim[stim_count][95:88] !== OpEnd) begin
       opcode = stim[stim_count][95:88];
-      if ($isunknown(stim[stim_count]) || !(opcode inside {[OpSubcarrier:OpMark]})) begin
+      if ($isunknown(stim[stim_count]) || !(opcode inside {[OpSubcarrier:OpIrq]})) begin
         fail($sformatf("%s: stimulus line %0d is not a record", case_name, stim_count + 1));
         return;
       end
@@ -321,8 +327,11 @@ module ranging_detector_tb;
             early_answer = 1'b0;
           end
         end
-        OpWrite: axi_queue.push_back('{1'b1, record[44:32], record[31:0], record[51:48], 32'hffffffff, cycle, 1'b0});
-        OpRead: axi_queue.push_back('{1'b0, record[44:32], record[31:0], 4'h0, record[87:56], cycle, 1'b0});
+        OpWrite: axi_queue.push_back('{1'b1, record[44:32], record[31:0], record[51:48], 32'hffffffff, cycle, 1'b0,
+                                       record[45]});
+        OpRead: axi_queue.push_back('{1'b0, record[44:32], record[31:0], 4'h0, record[87:56], cycle, 1'b0, 1'b0});
+        OpIrq:
+          if (irq !== record[0]) fail($sformatf("irq is %b, expected %0d", irq, record[0]));
         OpReady: ready_level = record[0];
         OpCoreReset: start_core_reset(int'(record[15:0]));
         OpAxiReset: begin
@@ -375,9 +384,19 @@ module ranging_detector_tb;
         fail($sformatf("report %0d of %0d differs\n  expected %s\n  got      %s", report_count, report_count,
                        describe(expected[report_count]), describe(data_now)));
       epilogue = 1;
-      axi_queue.push_back('{1'b0, 13'h000, 32'h0, 4'h0, 32'h0, cycle, 1'b1});
+      axi_queue.push_back('{1'b0, 13'h000, 32'h0, 4'h0, 32'h0, cycle, 1'b1, 1'b0});
     end
     mac_ready = ready_level && !stall_low && epilogue != 1;
+
+    // a waiting race write lets a collided arrival report go only on an s_axi_aclk edge, where the write starts
+    // too, so that the clear and the event reach IRQ_STATUS at the same edge
+    race_waiting = axi_queue.size() > 0 && axi_queue[0].race && axi_queue[0].cycle <= cycle && !op_active
+                   && s_axi_aresetn && edge_next >= axi_allowed_from;
+    race_go = 1'b0;
+    if (race_waiting && edge_next >= 3 && valid_now === 1'b1 && data_now[63:62] == 2'd0 && data_now[58]) begin
+      if (edge_next % 2 != 0) mac_ready = 1'b0;
+      race_go = mac_ready;
+    end
     if (!mac_ready) last_ready_low = cycle;
 
     // report link rules
@@ -521,7 +540,7 @@ module ranging_detector_tb;
 
     if (allowed && mirror_reset_pending) begin
       mirror_reset_pending = 1'b0;
-      irq_enable = 4'h0;
+      irq_enable = 5'h0;
       enable_known = 1'b1;
       enable_settle = edge_next;
       status_set = 1'b0;
@@ -541,12 +560,13 @@ module ranging_detector_tb;
 
     // interrupt service
     if (irq_service && allowed && irq === 1'b1 && !clear_queued) begin
-      axi_queue.push_back('{1'b1, 13'h008, 32'h1, 4'h1, 32'hffffffff, cycle, 1'b0});
+      axi_queue.push_back('{1'b1, 13'h008, 32'h1, 4'h1, 32'hffffffff, cycle, 1'b0, 1'b0});
       clear_queued = 1'b1;
     end
 
     // next transfer
-    if (allowed && !op_active && axi_queue.size() > 0 && axi_queue[0].cycle <= cycle) begin
+    if (allowed && !op_active && axi_queue.size() > 0 && axi_queue[0].cycle <= cycle && (!axi_queue[0].race || race_go))
+    begin
       op = axi_queue.pop_front();
       op_active = 1'b1;
       op_start = edge_next;
@@ -558,6 +578,10 @@ module ranging_detector_tb;
       w_delay = 0;
       if (first == 1) w_delay = 1 + int'(next_random() % 3);
       if (first == 2) aw_delay = 1 + int'(next_random() % 3);
+      if (op.race) begin
+        aw_delay = 0;
+        w_delay = 0;
+      end
       if (op.write && op.address[12:2] == 11'd3) enable_known = 1'b0;
       if (op.write && op.address[12:2] == 11'd2 && op.strobe[0] && op.data[0]) clear_active = 1'b1;
     end
@@ -599,6 +623,8 @@ module ranging_detector_tb;
     r_waiting = allowed && s_axi_rvalid === 1'b1 && !s_axi_rready;
     r_held = {s_axi_rresp, s_axi_rdata};
 
+    if (op_active && op.race && edge_next == op_start && !(aw_handshake && w_handshake))
+      fail("the race write's address and data were not taken at the edge of the collided report's take");
     if (aw_handshake) aw_done = 1'b1;
     if (w_handshake) w_done = 1'b1;
     if (aw_handshake || w_handshake) op_accepted = cycle;
@@ -616,7 +642,7 @@ module ranging_detector_tb;
         early_answer = 1'b1;
 
       if (op.address[12:2] == 11'd3 && op.strobe[0]) begin
-        irq_enable = op.data[3:0];
+        irq_enable = op.data[4:0];
         enable_known = 1'b1;
         enable_settle = edge_next + 4;
       end
@@ -642,11 +668,12 @@ module ranging_detector_tb;
     end
 
     // interrupt level
+    // irq may fall as soon as a clear's address and data are in, before its response, so an open clear is not judged
     if (allowed && !in_quiet && enable_known && edge_next >= enable_settle) begin
-      if (irq_enable == 4'h0 && irq !== 1'b0) fail("irq is high with IRQ_ENABLE at 0");
-      if (irq_enable[0] && status_known && status_set && edge_next >= status_settle && irq !== 1'b1)
+      if (irq_enable == 5'h0 && irq !== 1'b0) fail("irq is high with IRQ_ENABLE at 0");
+      if (irq_enable[0] && !clear_active && status_known && status_set && edge_next >= status_settle && irq !== 1'b1)
         fail("irq is low after a last report was taken with IRQ_ENABLE[0] set");
-      if (irq_enable == 4'h1 && status_known && !status_set && edge_next >= status_settle && irq !== 1'b0)
+      if (irq_enable == 5'h1 && status_known && !status_set && edge_next >= status_settle && irq !== 1'b0)
         fail("irq is high with IRQ_STATUS[0] cleared and only IRQ_ENABLE[0] set");
     end
   endtask
@@ -741,7 +768,7 @@ module ranging_detector_tb;
     b_held = '0;
     r_waiting = 1'b0;
     r_held = '0;
-    irq_enable = 4'h0;
+    irq_enable = 5'h0;
     enable_known = 1'b0;
     enable_settle = 0;
     status_set = 1'b0;
@@ -752,6 +779,8 @@ module ranging_detector_tb;
     last_report_edge = -100;
     mirror_reset_pending = 1'b1;
     take_in_reset = 1'b0;
+    race_waiting = 1'b0;
+    race_go = 1'b0;
 
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -768,7 +797,7 @@ module ranging_detector_tb;
 
     if (case_name == "") fail("no case given (+case=NAME)");
     else load_case();
-    if (irq_service) axi_queue.push_back('{1'b1, 13'h00c, 32'h1, 4'h1, 32'hffffffff, 0, 1'b0});
+    if (irq_service) axi_queue.push_back('{1'b1, 13'h00c, 32'h1, 4'h1, 32'hffffffff, 0, 1'b0, 1'b0});
 
     tick();
     while (!failed) begin
