@@ -8,11 +8,12 @@ include tools/sim.mk
 
 .PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
   layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb \
+  eco-rtl-revc sim-revc cycle-match-revc sim-revb-on-revc \
   eco eco-files signoff-revb-eco \
   scan-flush reset-xcheck routed-check
 
 # what CI runs on every landing
-test: model cases-check sim cycle-match sim-revb signoff-function layout equiv signoff-early placed-check
+test: model cases-check sim cycle-match sim-revb sim-revc signoff-function layout equiv signoff-early placed-check
 
 # reference model
 model:
@@ -22,15 +23,25 @@ model:
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --revision B --out tests/cases/revb
+	python3 model/gen_cases.py --revision C --out tests/cases/revc
 	python3 model/gen_twiddle.py
 
+# revision C's ten cases keep revision B's stimulus, and only read expectations and reports may differ.
+# The comparison must fail on a copy with one subcarrier changed.
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases/log.txt
 	python3 model/gen_cases.py --revision B --out build/cases/revb > build/cases/log_revb.txt
+	python3 model/gen_cases.py --revision C --out build/cases/revc > build/cases/log_revc.txt
 	diff -r tests/cases build/cases --exclude 'log*.txt'
 	python3 model/gen_twiddle.py --output build/cases/twiddle_rom.sv
 	cmp rtl/twiddle_rom.sv build/cases/twiddle_rom.sv
+	python3 model/compare_revisions.py tests/cases/revb tests/cases/revc --labels B C
+	cp -r tests/cases/revc build/cases/bad
+	awk '!done && substr($$0, 9, 2) == "01" { $$0 = substr($$0, 1, 31) (substr($$0, 32) == "0" ? "1" : "0"); done = 1 } 1' \
+	  tests/cases/revc/kinds/stim.mem > build/cases/bad/kinds/stim.mem
+	! python3 model/compare_revisions.py tests/cases/revb build/cases/bad --labels B C > build/cases/bad/log.txt
+	grep -q 'FAIL kinds: stimulus record [0-9]* differs beyond a read expectation (opcode 0x01' build/cases/bad/log.txt
 
 # testbench
 sim: sim-runs
@@ -143,6 +154,60 @@ sim-revb: eco-rtl $(ECO_DIR)/runs.txt
 
 cycle-match-revb: eco-rtl
 	$(ECO_SIM) SIM_TRACKER=$(ECO_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(ECO_RTL)/base/peak_tracker.sv sim-cycle-match
+
+# revision C: revision B's patched copy with eco/revc.patch applied, and its cases
+REVC_DIR := $(ECO_DIR)/revc
+REVC_RTL := $(REVC_DIR)/rtl
+REVC_CASES := tests/cases/revc
+REVC_SIM := $(MAKE) --no-print-directory SIM_DIR=$(REVC_DIR)/tb SIM_RTL=$(REVC_RTL)/files.f SIM_CASES=$(REVC_CASES)
+
+eco-rtl-revc: $(REVC_RTL)/files.f
+
+$(REVC_RTL)/files.f: $(ECO_RTL)/files.f eco/revc.patch
+	rm -rf $(REVC_RTL) && mkdir -p $(REVC_DIR)
+	cp -r $(ECO_RTL) $(REVC_RTL)
+	patch -p1 -d $(REVC_DIR) --fuzz=0 --no-backup-if-mismatch --quiet < eco/revc.patch
+	sed -i 's#^$(ECO_RTL)/#$(REVC_RTL)/#' $(REVC_RTL)/files.f $(REVC_RTL)/back_end.f
+
+$(REVC_DIR)/runs.txt: designs/ranging_detector_revc.json
+	@mkdir -p $(REVC_DIR)
+	python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' $< > $@
+	@for case in $(notdir $(patsubst %/stim.mem,%,$(wildcard $(REVC_CASES)/*/stim.mem))); do \
+	  grep -q -- "+case=$$case\( \|$$\)" $@ || { echo "$< runs no +case=$$case"; rm -f $@; exit 1; }; \
+	done
+
+sim-revc: eco-rtl-revc $(REVC_DIR)/runs.txt
+	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" sim-runs
+
+cycle-match-revc: eco-rtl-revc
+	$(REVC_SIM) SIM_TRACKER=$(REVC_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(REVC_RTL)/base/peak_tracker.sv sim-cycle-match
+
+# revision B's ten cases, as they are, on revision C's RTL. All pass but the preamble case, which must stop at
+# its strobe check's read of IRQ_ENABLE with only bit 4 differing, because it writes 1 to that reserved bit.
+# The judgement must fail on a copy of the rows with one pass turned into a failure.
+REVB_ON_REVC := $(REVC_DIR)/revb_cases
+REVB_ON_REVC_JUDGE = rows=$$(grep -c . $(REVB_ON_REVC)/runs.txt); \
+  passed=$$(grep -c '^+case=.* pass  *cpu' $(1)); \
+  pair=$$(grep -A 1 '^+case=preamble .* FAIL  *cpu' $(1) | sed -n \
+    's/^ *BENCH FAIL cycle [0-9]*: read of 000c from cycle [0-9]* gave \([0-9a-f]\{8\}\), expected \([0-9a-f]\{8\}\) under mask ffffffff$$/\1 \2/p'); \
+  set -- $$pair; \
+  if [ $$rows -gt 1 ] && [ $$passed -eq $$((rows - 1)) ] && [ $$\# -eq 2 ] && [ $$(( 0x$$1 ^ 0x$$2 )) -eq 16 ] \
+    && [ $$(( 0x$$1 & 16 )) -eq 16 ]; then \
+    echo "$(1): $$passed of $$rows pass, preamble reads IRQ_ENABLE as $$1 where revision B expects $$2"; \
+  else \
+    echo "$(1): FAIL, $$passed of $$rows pass and the preamble case's first failure is not IRQ_ENABLE[4]"; exit 1; \
+  fi
+
+sim-revb-on-revc: eco-rtl-revc
+	@mkdir -p $(REVB_ON_REVC)
+	@for case in $(notdir $(patsubst %/stim.mem,%,$(wildcard $(ECO_CASES)/*/stim.mem))); do \
+	  echo "+case=$$case +cases=$(ECO_CASES)"; done > $(REVB_ON_REVC)/runs.txt
+	-$(REVC_SIM) SIM_RUNS=$(REVB_ON_REVC)/runs.txt sim-list > $(REVB_ON_REVC)/rows.txt 2>&1
+	@grep -v '^make' $(REVB_ON_REVC)/rows.txt
+	@$(call REVB_ON_REVC_JUDGE,$(REVB_ON_REVC)/rows.txt)
+	@sed '0,/ pass  *cpu/s// FAIL  cpu/' $(REVB_ON_REVC)/rows.txt > $(REVB_ON_REVC)/rows_bad.txt
+	@! ( $(call REVB_ON_REVC_JUDGE,$(REVB_ON_REVC)/rows_bad.txt) ) > $(REVB_ON_REVC)/bad.txt
+	@cat $(REVB_ON_REVC)/bad.txt
 
 # the ECO on a copy of revision A's routed database: synthesis of the patched RTL, the patch, its GDS, its
 # counts against the start, its proof against the patched RTL and the frozen table's exceptions

@@ -47,10 +47,11 @@ class Case:
 
     # AXI
 
-    def write(self, address, data, strobe=0xF, cycle=0):
+    def write(self, address, data, strobe=0xF, cycle=0, race=False):
         cycle = max(cycle, self.next_axi)
         self.next_axi = cycle + AXI_PERIOD
-        self.add(cycle, rm.OP_AXW, (strobe << 48) | (address << 32) | (data & 0xFFFFFFFF))
+        flag = rm.RACE_FLAG if race else 0
+        self.add(cycle, rm.OP_AXW, flag | (strobe << 48) | (address << 32) | (data & 0xFFFFFFFF))
         return cycle
 
     def read(self, address, mask=0xFFFFFFFF, cycle=0):
@@ -176,6 +177,9 @@ class Case:
     def cut(self, begin, end=None):
         self.records = [record for record in self.records
                         if record[2] != rm.OP_DM or record[0] < begin or (end is not None and record[0] >= end)]
+
+    def irq_check(self, cycle):
+        self.add(cycle, rm.OP_IRQ, 0)
 
     def ready(self, value, cycle):
         self.add(cycle, rm.OP_RDY, value)
@@ -714,7 +718,93 @@ def resets(revision):
     return case
 
 
+def collided(revision):
+    case = Case("collided", 1111, revision)
+    case.control(cycle=16)
+    setup = dict(subcarriers=512, log2_symbols=0, search_start=0, search_length=640, noise_start=700,
+                 noise_log2=8, factor=12 * 256, window=8, shift=2)
+    case.program(0, **setup)
+    case.load(case.preamble_writes(0, 512))
+    case.write(rm.IRQ_ENABLE, 0xF)
+    sigma = 384
+    length = case.zone_length(512, 0)
+
+    # two collided arrivals ahead of a clean one in every zone
+    def modems(shift):
+        return [Modem(delay + shift, amplitude_for(snr, sigma, 512, 0), offset)
+                for delay, snr, offset in ((100.0, 30, 0.4), (105.0, 27, -1.2), (300.0, 29, 2.1),
+                                           (305.0, 26, 0.9), (500.0, 22, -2.6))]
+
+    # IRQ_ENABLE[4] at 0: the collided takes leave IRQ_STATUS[4] at 0
+    end = case.zone(0, 512, 0, modems(0.0), sigma, start=case.next_axi + 300)
+    after = end + 7400
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+    case.read(rm.IRQ_ENABLE)
+    case.irq_check(after)
+    case.write(rm.IRQ_STATUS, 0x1F, cycle=after + 300)
+    case.write(rm.IRQ_ENABLE, 0x10)
+    case.read(rm.IRQ_ENABLE)
+    case.irq_check(after + 600)
+
+    # IRQ_ENABLE[4] at 1: set by the first collided take, kept by a clear without wstrb[0]
+    end = case.zone(0, 512, 0, modems(0.25), sigma, end=end + 9000)
+    after = end + 7400
+    case.irq_check(after)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+    case.write(rm.IRQ_STATUS, 0x10, strobe=0x2, cycle=after + 300)
+    case.read(rm.IRQ_STATUS, mask=0x1F)
+    case.irq_check(after + 600)
+    case.write(rm.IRQ_STATUS, 0x10, strobe=0x1, cycle=after + 900)
+    case.read(rm.IRQ_STATUS, mask=0x1F)
+    case.irq_check(after + 1200)
+
+    # one collided take sets the bit, and the clear lands with the next one
+    start = end + 9000 - length + 1
+    case.ready(0, start)
+    end = case.zone(0, 512, 0, modems(-0.25), sigma, start=start)
+    take = end + 7200
+    case.ready(1, take)
+    case.ready(0, take + 1)
+    case.irq_check(take + 300)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
+    case.write(rm.IRQ_STATUS, 0x10, cycle=take + 600, race=True)
+    case.ready(1, take + 900)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 1300)
+    case.irq_check(take + 1300)
+
+    # a core reset alone in mid-zone keeps IRQ_ENABLE[4], IRQ_STATUS[4] and irq
+    start = take + 3000
+    crst = start + 700
+    case.zone(0, 512, 0, modems(0.5), sigma, start=start)
+    case.cut(crst + 6)
+    case.core_reset(crst, 4)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=crst + 300)
+    case.read(rm.IRQ_ENABLE)
+    case.irq_check(crst + 300)
+    end = case.zone(0, 512, 0, modems(0.75), sigma, start=crst + 1000)
+
+    # a register reset alone in mid-zone clears them, and the zone's collided takes then set nothing
+    start = end + 9000 - length + 1
+    arst = start + 700
+    end = case.zone(0, 512, 0, modems(1.0), sigma, start=start)
+    case.irq_check(arst - 300)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=arst - 300)
+    case.axi_reset(arst, 4)
+    case.read(rm.IRQ_ENABLE, cycle=arst + 300)
+    case.read(rm.IRQ_STATUS, mask=0x1F)
+    case.irq_check(arst + 300)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
+    case.irq_check(end + 7400)
+    case.requires = ["collided"]
+    case.sensitive_to = ["collided_unmasked", "race_clear_wins"]
+    return case
+
+
 CASES = [sustained, kinds, fullscale, collisions, early, late_drop, malformed, tiny, preamble, resets]
+REVISION_CASES = {"C": [collided]}
+
+# the revision C runs of the ten cases take revision B's stimulus unchanged
+STIMULUS_REVISION = {"A": "A", "B": "B", "C": "B"}
 
 
 # build and check
@@ -727,6 +817,8 @@ def check_variants(case, records):
     problems = fast.violations + nominal.violations
     if fast.reports != nominal.reports:
         problems.append("reports depend on back-end timing")
+    if irq_values(fast) != irq_values(nominal):
+        problems.append("irq checks depend on timing")
     for op_fast, op_nominal in zip(fast.axi_ops, nominal.axi_ops):
         if op_fast.opcode == rm.OP_AXR:
             if op_fast.value is None or op_nominal.value is None:
@@ -748,7 +840,8 @@ def check_variants(case, records):
             mutant = rm.run_stimulus(records, case.revision, 2, rm.NOMINAL, faults=(fault,))
         except rm.ModelError:
             continue
-        if mutant.reports == nominal.reports and read_values(mutant) == read_values(nominal):
+        if (mutant.reports == nominal.reports and read_values(mutant) == read_values(nominal)
+                and irq_values(mutant) == irq_values(nominal)):
             problems.append("reports and reads do not change under %s" % fault)
     if problems:
         raise CaseError("%s:\n  %s" % (case.name, "\n  ".join(problems)))
@@ -759,12 +852,17 @@ def read_values(result):
     return [None if op.value is None else op.value & op.mask for op in result.axi_ops if op.opcode == rm.OP_AXR]
 
 
+def irq_values(result):
+    return [check.value for check in result.irq_checks]
+
+
 def build(case, directory):
     ordered = sorted(case.records)
     records = [(cycle, opcode, payload) for cycle, _, opcode, payload in ordered]
     result = check_variants(case, records)
 
     reads = iter(op for op in result.axi_ops if op.opcode == rm.OP_AXR)
+    irq_checks = iter(result.irq_checks)
     marks = {}
     for zone in result.zones:
         if zone["outcome"] == "accepted":
@@ -774,6 +872,8 @@ def build(case, directory):
         if opcode == rm.OP_AXR:
             op = next(reads)
             payload = (payload & ~0xFFFFFFFF) | (op.value & op.mask)
+        if opcode == rm.OP_IRQ:
+            payload = next(irq_checks).value
         lines.append(record_line(cycle, opcode, payload))
         if opcode == rm.OP_DM and cycle in marks and (payload >> 35) & 1:
             lines.append(record_line(cycle, rm.OP_MARK, marks.pop(cycle)))
@@ -820,14 +920,15 @@ def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names")
-    parser.add_argument("--revision", choices="AB", default="A")
+    parser.add_argument("--revision", choices="ABC", default="A")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     failed = 0
-    for function in CASES:
+    for function in CASES + REVISION_CASES.get(args.revision, []):
         if args.only and function.__name__ not in args.only:
             continue
-        case = function(args.revision)
+        case = function(STIMULUS_REVISION[args.revision] if function in CASES else args.revision)
+        case.revision = args.revision
         try:
             result, final = build(case, args.out)
         except (CaseError, rm.ModelError) as error:
