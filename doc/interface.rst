@@ -99,7 +99,7 @@ Ports
      - out
      - 1
      - s_axi_aclk
-     - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+     - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered on ``s_axi_aclk``. In revision C this includes bit 4.
    * - ``scan_en``
      - in
      - 1
@@ -195,11 +195,11 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
-     - Sticky events, each cleared by writing 1: [0] a zone's last report was taken by the MAC, [1] a zone was dropped, [2] a zone was malformed, [3] a zone was late.
+     - Sticky events, each cleared by writing 1 with ``wstrb[0]`` set: [0] a zone's last report was taken by the MAC, [1] a zone was dropped, [2] a zone was malformed, [3] a zone was late, [4] an arrival report with its collided bit [58] set was taken by the MAC while ``IRQ_ENABLE[4]`` was 1. Bit 4 exists in revision C only and reads 0 in revisions A and B. An event that arrives in the same ``s_axi_aclk`` cycle as a clear of its bit leaves the bit set.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
-     - [3:0] enables for the bits of ``IRQ_STATUS``.
+     - [4:0] enables for the bits of ``IRQ_STATUS``. Bit 4 is reserved in revisions A and B, where it reads 0 and writes have no effect. In revision C it reads back as written, and ``IRQ_STATUS[4]`` can only be set while it is 1.
    * - 0x100 + 0x20·K
      - ``ZONE_SIZE``
      - RW
@@ -276,7 +276,7 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - Clears the zone in progress, the transform, the passes, the estimator, the report queue, the summary counts and the sequence number. ``mac_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls until the queue holds a new report. Subcarriers are ignored until the third rising edge after ``rst_n`` rises, and taken from then on. The AXI side keeps its registers and sees ``STATUS`` bits [2:0] and [6:3] at 0.
+     - Clears the zone in progress, the transform, the passes, the estimator, the report queue, the summary counts, the sequence number and any interrupt event still on its way to ``s_axi_aclk``. ``mac_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls until the queue holds a new report. Subcarriers are ignored until the third rising edge after ``rst_n`` rises, and taken from then on. The AXI side keeps its registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` included, and sees ``STATUS`` bits [2:0] and [6:3] at 0.
    * - ``s_axi_aresetn`` alone
      - 4 ``s_axi_aclk`` cycles
      - Clears every register and the AXI channel state. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from the third rising ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls until the third edge after it rises, and an access may start in the cycle after that; ``irq`` is low. The core finishes every zone that it has sampled.

@@ -200,7 +200,7 @@ The estimator takes at most 60 cycles an arrival and stops while the report queu
 Report link
 ~~~~~~~~~~~
 
-The queue holds eight arrival and no-arrival reports, and a ninth place takes only a summary. A zone's reports enter in order, and ``mac_valid`` offers the oldest. The estimator stops with a report computed but not queued while eight reports wait, so a ``mac_ready`` stall holds the back end, and with it the sums of a zone that waits for the transform. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary.
+The queue holds eight arrival and no-arrival reports, and a ninth place takes only a summary. A zone's reports enter in order, and ``mac_valid`` offers the oldest. The estimator stops with a report computed but not queued while eight reports wait, so a ``mac_ready`` stall holds the back end, and with it the sums of a zone that waits for the transform. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary. In revision C, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report whose collided bit is 1 (see Revision C).
 
 Boundary rules
 ~~~~~~~~~~~~~~
@@ -323,3 +323,23 @@ Revision B
 ----------
 
 Revision B makes the collision window wrap from bin 1,023 to bin 0 when ``CTRL.WRAP`` is 1, so an early modem whose peak straddles the wrap is counted once. ``WRAP`` travels with the zone map into the front and back parameter sets, on ungated ``clk`` registers, so it changes only between zones and a register reset never reaches a running search. In revision A, ``CTRL.WRAP`` is reserved and both parameter registers have their input tied to 0; they are kept through synthesis. Revision A also keeps the window module's boundary, at least 1.0 ns of placed slack on the tracker loop at the slow corner, and a region of low cell density around the tracker. Revision B is applied as an ECO to revision A's routed database: the ``CTRL.WRAP`` register and its read-back, and the window module's new inside, with the clock tree frozen and at most 250 cells added or moved.
+
+Revision C
+----------
+
+Revision C adds an interrupt for collided arrivals. While ``IRQ_ENABLE[4]`` is 1, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report (type 0) whose collided bit [58] is 1, and ``irq`` rises with it like any other enabled bit. Software clears the bit by writing 1 to ``IRQ_STATUS[4]`` with ``wstrb[0]`` set, as for bits 0 to 3. With ``IRQ_ENABLE[4]`` at 0 the bit never sets, and every port and register behaves exactly as in revision B. ``IRQ_ENABLE[4]`` reads back as written in revision C and reads 0 in revisions A and B, so software can tell revision C apart by writing 1 to it and reading it back.
+
+The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The take (``mac_valid`` and ``mac_ready`` high at a ``clk`` edge) is registered on ``clk`` in the following cycle and then held for two ``clk`` cycles, so that exactly one ``s_axi_aclk`` edge samples it. The enable that counts is the value of ``IRQ_ENABLE[4]`` at that sampling edge. When a clear of bit 4 and a new event meet at the same ``s_axi_aclk`` edge, the event wins and the bit stays 1, as for bits 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect on the collision interrupt
+   * - ``s_axi_aresetn`` alone
+     - Clears ``IRQ_ENABLE[4]``, ``IRQ_STATUS[4]`` and ``irq``.
+   * - ``rst_n`` alone
+     - Clears an event still on its way (the registered take and the two holding stages). ``IRQ_ENABLE[4]``, ``IRQ_STATUS[4]`` and ``irq`` keep their values.
+
+Revision C changes the RTL only through its patch in ``eco/``, which applies on top of revision B's patched copy.

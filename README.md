@@ -56,7 +56,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs both revisions' testbenches and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets. It takes about six minutes.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets. It takes about six minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -66,6 +66,8 @@ It runs the model's checks, regenerates the cases and compares them, runs both r
 | `make sim`, `make sim-four-state` | the testbench's runs, two-state and four-state |
 | `make cycle-match` | the restructured tracker against the base, cycle for cycle |
 | `make sim-revb`, `make cycle-match-revb` | the same for revision B, from `eco/revb.patch` applied to a copy |
+| `make sim-revc`, `make cycle-match-revc` | the same for revision C, from `eco/revc.patch` applied to revision B's copy |
+| `make sim-revb-on-revc` | revision B's cases on revision C's RTL, which must differ only in the preamble case's read of `IRQ_ENABLE[4]` |
 | `make layout`, `make synthesis`, `make counts` | the flow to legal placement, synthesis alone, and the one-engine count |
 | `make -f flow/Makefile route` | the flow to GDS with the clock report; each stage reruns only when its inputs change |
 | `make cases` | regenerates the cases from the model |
@@ -80,9 +82,9 @@ The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed of
 | --- | --- |
 | doc/ | specification, interface, integration notes, design review |
 | rtl/ | RTL; `files.f` gives the order, `base/` holds the base tracker |
-| eco/ | revision B's RTL patch and ECO scripts |
+| eco/ | revision B's RTL patch and ECO scripts, revision C's RTL patch |
 | model/ | reference model and the case generator |
-| tests/ | generated bench cases (`cases/`, `cases/revb/`) and unit benches |
+| tests/ | generated bench cases (`cases/`, `cases/revb/`, `cases/revc/`) and unit benches |
 | tb/ | testbench, SRAM models, scan flush and reset check benches |
 | flow/ | constraints, layout scripts and their settings by stage |
 | scripts/ | project checks |
