@@ -8,7 +8,7 @@ include tools/sim.mk
 
 .PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
   layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb \
-  eco-rtl-revc sim-revc cycle-match-revc sim-revb-on-revc \
+  eco-rtl-revc sim-revc sim-four-state-revc cycle-match-revc sim-revb-on-revc \
   eco eco-files signoff-revb-eco \
   scan-flush reset-xcheck routed-check
 
@@ -178,6 +178,9 @@ $(REVC_DIR)/runs.txt: designs/ranging_detector_revc.json
 
 sim-revc: eco-rtl-revc $(REVC_DIR)/runs.txt
 	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" sim-runs
+
+sim-four-state-revc: eco-rtl-revc $(REVC_DIR)/runs.txt
+	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" sim-four-state-runs
 
 cycle-match-revc: eco-rtl-revc
 	$(REVC_SIM) SIM_TRACKER=$(REVC_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(REVC_RTL)/base/peak_tracker.sv sim-cycle-match
