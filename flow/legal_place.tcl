@@ -32,6 +32,42 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # conb_1 beside some cells breaks rule npc.2, so it keeps a site free on either side
 set_placement_padding -masters $tie -left $left -right $right
 detailed_placement
+
+# buffer_ports leaves out an input whose one load is already a buffer, wherever global placement's repair put it,
+# and a timing model shows such a long port net as a single pin capacitance. These inputs get a buffer beside
+# the pin once the rest is legal, because legalizing the whole placement again moves the clock tree's sinks,
+# which can add a level to a tap's tree.
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set added 0
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk s_axi_aclk}} {
+        continue
+    }
+    set pin [[$block findBTerm $name] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set reach 0
+    foreach load [[[$block findBTerm $name] getNet] getITerms] {
+        lassign [[$load getInst] getLocation] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= $port_buffer_reach * $micron} {
+        continue
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($micron)}]
+    puts [format "port buffer at %s, whose loads reach %.1f um" $name [expr {$reach / double($micron)}]]
+    set name [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name ${name}_input \
+        -net_name ${name}_buffered -location [list $x $y]
+    incr added
+}
+if {$added} {
+    detailed_placement
+}
+
 check_placement -verbose
 
 # supply pins of the cells added since the grid

@@ -23,3 +23,6 @@ set tracker_max_density 0.35
 
 # ports
 set port_buffer sky130_fd_sc_hd__buf_2
+# an input whose loads lie farther from its pin gets a buffer of its own; the port buffers lie within 31 um,
+# across the west edge's 25.3 um side channel
+set port_buffer_reach 60.0
