@@ -48,7 +48,7 @@ $(ROUTE_OUT)/after/summary.txt: $(ROUTE_OUT)/$(TOP).def flow/metal_route_check.t
 	  || { cat $@; echo "the spliced layout is not clean, see $(@D)"; mv $@ $@.failed; exit 1; }
 
 $(ROUTE_OUT)/before/summary.txt: $(ROUTE_BEFORE) $(ROUTE_NETS) flow/metal_route_check.tcl $(ROUTE_SCRIPTS)
-	$(call run_route_session,metal_route_check,$(@D)/log.txt,CHECK_DEF=$(ROUTE_BEFORE) CHECK_OUT=$(@D))
+	$(call run_route_session,metal_route_check,$(@D)/log.txt,CHECK_DEF=$(ROUTE_BEFORE) CHECK_OUT=$(@D) CHECK_NEW_NETS=1)
 
 $(ROUTE_OUT)/lengths.txt: $(ROUTE_OUT)/before/summary.txt $(ROUTE_OUT)/after/summary.txt scripts/route_lengths.py
 	python3 scripts/route_lengths.py --before $(ROUTE_OUT)/before/lengths.txt --after $(ROUTE_OUT)/after/lengths.txt \
