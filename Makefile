@@ -13,7 +13,7 @@ include tools/sim.mk
   scan-flush reset-xcheck routed-check
 
 # what CI runs on every landing
-test: model cases-check sim cycle-match sim-revb sim-revc signoff-function layout equiv signoff-early placed-check
+test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check
 
 # reference model
 model:
@@ -88,8 +88,9 @@ reset-xcheck: gate-reset-xcheck gate-reset-xcheck-bad
 ROUTED_DEF := build/flow/final/$(TOP).def
 ROUTED_CHAINS := build/flow/scan_stitch/chains.txt
 ROUTED_DIR := build/check_routed
+SPARES_IN_USE := 0
 ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains $(ROUTED_CHAINS) --routed \
-  --floorplan build/flow/floorplan/$(TOP).def
+  --floorplan build/flow/floorplan/$(TOP).def --spares-in-use $(SPARES_IN_USE)
 
 .PHONY: release routed-layout-check signoff-reva signoff-revb eco-checks eco-layout-checks eco-clock-check \
   eco-clock-check-bad eco-frozen-except-bad
@@ -108,14 +109,15 @@ routed-layout-check:
 	grep 'FAIL  keep-out empty: .* 1 signal wires' $(ROUTED_DIR)/bad.txt
 	grep 'FAIL  signal wires: .* met5' $(ROUTED_DIR)/bad.txt
 
-# the whole sign-off of both revisions, one after the other, each after its own checks; a release run adds
-# the release bars, under which nothing may be pending
+# the whole sign-off of the three revisions, one after the other, each after its own checks, so that a miss of a
+# later revision leaves the earlier verdicts as they are; a release run adds the release bars
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff:
 	$(MAKE) --no-print-directory signoff-reva
 	$(MAKE) --no-print-directory signoff-revb
+	$(MAKE) --no-print-directory signoff-revc
 
 signoff-reva:
 	$(FLOW) route
@@ -259,7 +261,7 @@ eco-frozen-except-bad: $(ECO_FINAL)/counts.txt
 	grep 'removed in the layouts, not in the record' $(ECO_DIR)/bad_record/log.txt
 
 # the clock report before and after the ECO: at every corner the same sinks but one more on s_axi_aclk for each
-# new flop, and every figure within 10 ps; the comparison must fail on a changed setup skew
+# new flop, and every insertion figure and the spread within 10 ps; the comparison must fail on a changed spread
 ECO_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_CLOCKS := $(foreach corner,$(ECO_CLOCK_CORNERS),$(ECO_DIR)/clocks/$(corner).summary.txt)
 ECO_CLOCK_COMPARE = python3 scripts/clock_compare.py --before build/flow/clocks --corners $(ECO_CLOCK_CORNERS) \
@@ -271,9 +273,9 @@ eco-clock-check: build/flow/clocks/done $(ECO_CLOCKS) $(ECO_FINAL)/counts.txt
 eco-clock-check-bad: build/flow/clocks/done $(ECO_CLOCKS) $(ECO_FINAL)/counts.txt
 	@rm -rf $(ECO_DIR)/bad_clocks && mkdir -p $(ECO_DIR)/bad_clocks
 	cp $(ECO_CLOCKS) $(ECO_DIR)/bad_clocks/
-	sed -i '/ clk /s/setup skew [0-9.]* ns/setup skew 9.999 ns/' $(ECO_DIR)/bad_clocks/$(firstword $(ECO_CLOCK_CORNERS)).summary.txt
+	sed -i '/ clk /s/spread [0-9.]* ns/spread 9.999 ns/' $(ECO_DIR)/bad_clocks/$(firstword $(ECO_CLOCK_CORNERS)).summary.txt
 	! $(ECO_CLOCK_COMPARE) --after $(ECO_DIR)/bad_clocks > $(ECO_DIR)/bad_clocks/log.txt
-	grep 'FAIL .* clk: .*setup skew' $(ECO_DIR)/bad_clocks/log.txt
+	grep 'FAIL .* clk: spread' $(ECO_DIR)/bad_clocks/log.txt
 
 # the scan flush, the reset check and the routed floorplan check on the ECO's netlist, chains and DEF
 ECO_LAYOUT = $(MAKE) --no-print-directory GATE_FLOW=$(ECO_DIR) GATE_DIR=$(ECO_DIR)/gate_sim GATE_CHAINS=$(ECO_FINAL)/chains.txt \
@@ -285,6 +287,92 @@ eco-layout-checks: eco-files
 # sign-off of the ECO's layout: the frozen table, the proof and timing
 signoff-revb-eco: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv,slack --out build/signoff/revb_eco
+
+# revision C, a metal-only change on revision B's routed database: the nets of revision B that its logic taps,
+# found by function; the spares that carry it, nearest the nets they join; the changed nets routed on met1 to met3
+# with every other wire held; the database, its proof and its checks
+REVC_START := $(ECO_FINAL)/$(TOP).def
+REVC_PLAN := $(REVC_DIR)/plan
+REVC_ROUTE := $(REVC_DIR)/route
+REVC_ROUTED := $(REVC_ROUTE)/$(TOP).def
+REVC_FINAL := $(REVC_DIR)/final
+REVC_SIGNOFF_CONFIG := signoff/ranging_detector_revc.toml
+REVC_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# the address bits above the register block's are 1 in one pattern of eight, so that its decodes are seen
+REVC_RARE := --rare 'u_axi\.(aw|ar)_word\[([2-9]|10)\]' --rare scan_mode
+
+.PHONY: eco-revc eco-revc-files eco-revc-checks signoff-revc revc-masks-bad
+
+$(REVC_DIR)/match.txt: $(ECO_FINAL)/done eco/revc_targets.txt scripts/eco_match.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_match.py --netlist $(ECO_FINAL)/$(TOP).v --liberty $(REVC_LIBERTY) --targets eco/revc_targets.txt \
+	  $(REVC_RARE) --report $@.new > $(REVC_DIR)/match.log
+	@tail -1 $(REVC_DIR)/match.log
+	mv $@.new $@
+
+$(REVC_PLAN)/done: $(REVC_DIR)/match.txt eco/revc.eco scripts/spare_plan.py
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/spare_plan.py --def $(REVC_START) --change eco/revc.eco --matches $< \
+	  --out $(@D)/patched.def --nets $(@D)/nets.txt --record $(@D)/record.txt
+	@touch $@
+
+$(REVC_ROUTED): $(REVC_PLAN)/done
+	$(MAKE) --no-print-directory -f tools/metal_route.mk ROUTE_DEF=$(REVC_PLAN)/patched.def ROUTE_NETS=$(REVC_PLAN)/nets.txt \
+	  ROUTE_OUT=$(REVC_ROUTE) ROUTE_START=$(REVC_START) ROUTE_BEFORE=$(REVC_START) ROUTE_BUILD=$(ECO_DIR)
+
+include tools/revc.mk
+
+$(REVC_FINAL)/$(TOP).gds: $(REVC_FINAL)/done flow/stream.py
+	klayout -zz -r flow/stream.py -rd layout_def=$(REVC_FINAL)/$(TOP).def -rd out=$@ \
+	  -rd lefs="$(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(ECO_SRAMS),$(abspath $(REVC_DIR))/views/$(m).lef)" \
+	  -rd gds="$(ECO_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(ECO_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)" \
+	  -rd tech=$(ECO_PLATFORM)/sky130hd.lyt > $(REVC_FINAL)/stream.log 2>&1 || { tail -5 $(REVC_FINAL)/stream.log; exit 1; }
+	@tail -3 $(REVC_FINAL)/stream.log
+
+# no cell added, removed, resized or moved against revision B
+$(REVC_FINAL)/counts.txt: $(REVC_FINAL)/done scripts/eco_counts.py
+	python3 scripts/eco_counts.py --start $(REVC_START) --final $(REVC_FINAL)/$(TOP).def --report $@.new
+	grep -qx 'added_or_moved 0 (limit 250)' $@.new || { cat $@.new; echo "revision C added or moved cells"; exit 1; }
+	mv $@.new $@
+
+# every mask of revision C against revision B's GDS: li1, via3, met4, via4 and met5 must be equal; the comparison
+# must fail on a copy with one li1 rectangle more
+REVC_HELD_MASKS := li1 via3 met4 via4 met5
+$(REVC_DIR)/masks/report.txt: $(REVC_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).gds scripts/mask_compare.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/mask_compare.py --before $(ECO_FINAL)/$(TOP).gds --after $< --held $(REVC_HELD_MASKS) \
+	  --report $@.new
+	mv $@.new $@
+
+revc-masks-bad: $(REVC_FINAL)/$(TOP).gds
+	@mkdir -p $(REVC_DIR)/masks
+	$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); \
+	  l.top_cell().shapes(l.layer(67, 20)).insert(db.DBox(1000, 1000, 1001, 1001)); l.write(sys.argv[2])' \
+	  $< $(REVC_DIR)/masks/bad.gds
+	! $(PYTHON_EXE) scripts/mask_compare.py --before $< --after $(REVC_DIR)/masks/bad.gds --held li1 --masks li1 \
+	  --report $(REVC_DIR)/masks/bad.txt > /dev/null
+	grep 'FAIL  li1   held, changed: 1 differing polygons' $(REVC_DIR)/masks/bad.txt
+
+eco-revc: eco-rtl-revc eco-files
+	$(MAKE) --no-print-directory eco-revc-files
+
+eco-revc-files: $(REVC_FINAL)/$(TOP).gds $(REVC_FINAL)/counts.txt $(REVC_EQUIV_DIR)/done
+
+# the clock report against revision B's (no new sink), and the scan flush, reset check and routed floorplan
+# check on revision C's netlist and DEF, with the spares that the change uses
+REVC_CLOCKS := $(foreach corner,$(ECO_CLOCK_CORNERS),$(REVC_DIR)/clocks/$(corner).summary.txt)
+REVC_LAYOUT = $(MAKE) --no-print-directory GATE_FLOW=$(REVC_DIR) GATE_DIR=$(REVC_DIR)/gate_sim GATE_CHAINS=$(ECO_FINAL)/chains.txt \
+  ROUTED_DEF=$(REVC_FINAL)/$(TOP).def ROUTED_CHAINS=$(ECO_FINAL)/chains.txt ROUTED_DIR=$(REVC_DIR)/check_routed \
+  SPARES_IN_USE=$$(grep -c '^spare ' $(REVC_PLAN)/record.txt)
+
+eco-revc-checks: eco-revc-files $(ECO_CLOCKS) $(REVC_CLOCKS) $(REVC_DIR)/masks/report.txt revc-masks-bad
+	python3 scripts/clock_compare.py --before $(ECO_DIR)/clocks --corners $(ECO_CLOCK_CORNERS) --after $(REVC_DIR)/clocks
+	$(REVC_LAYOUT) scan-flush reset-xcheck routed-layout-check
+
+signoff-revc:
+	$(MAKE) --no-print-directory eco-revc
+	$(MAKE) --no-print-directory eco-revc-checks
+	signoff run $(REVC_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*

@@ -26,6 +26,11 @@ set lengths [open $out/lengths.txt w]
 set shape [odb::dbShape]
 foreach name $names {
     set net [$block findNet $name]
+    if {$net eq "NULL" && [info exists ::env(CHECK_NEW_NETS)]} {
+        # a net that the change creates has no wiring before it
+        puts $lengths "$name none 0"
+        continue
+    }
     if {$net eq "NULL"} {
         error "$layout has no net $name"
     }

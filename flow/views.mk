@@ -1,5 +1,6 @@
-# hand-off views of both revisions and their read-back, from the project's root: make -f flow/views.mk views|check
-# revision A comes from the flow's routed database and revision B from the ECO's, and both are only read here
+# hand-off views of the three revisions and their read-back, from the project's root: make -f flow/views.mk views|check
+# revision A comes from the flow's routed database, revision B from the ECO's and revision C from the metal-only
+# change's, and all three are only read here
 TOP := ranging_detector
 VIEWS := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -152,11 +153,12 @@ endef
 
 $(eval $(call revision,reva,build/flow))
 $(eval $(call revision,revb,build/eco))
+$(eval $(call revision,revc,build/eco/revc))
 
-views: $(reva_VIEWS) $(revb_VIEWS)
+views: $(reva_VIEWS) $(revb_VIEWS) $(revc_VIEWS)
 
-check: $(reva_CHECKS) $(revb_CHECKS)
+check: $(reva_CHECKS) $(revb_CHECKS) $(revc_CHECKS)
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
 
-views-route-check: $(VIEWS)/reva/check/route.txt $(VIEWS)/revb/check/route.txt
+views-route-check: $(VIEWS)/reva/check/route.txt $(VIEWS)/revb/check/route.txt $(VIEWS)/revc/check/route.txt
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done

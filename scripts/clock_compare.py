@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare two clock reports by corner and clock: sinks, insertion delays, spread and setup skew."""
+"""Compare two clock reports by corner and clock: sinks, insertion delays and spread, with setup skew shown."""
 
 import argparse
 import os
@@ -8,7 +8,7 @@ import sys
 
 LINE = re.compile(r"(\S+)\s+(\S+)\s+(\d+) sinks\s+insertion (-?[\d.]+) to (-?[\d.]+) ns, mean (-?[\d.]+) ns\s+"
                   r"spread (-?[\d.]+) ns\s+setup skew (-?[\d.]+) ns$")
-FIGURES = ("insertion min", "insertion max", "mean", "spread", "setup skew")
+FIGURES = ("insertion min", "insertion max", "mean", "spread")
 
 
 def read_summary(path):
@@ -60,8 +60,11 @@ def main():
             for name, old, new in zip(FIGURES, figures_before, figures_after):
                 if abs(new - old) > arguments.tolerance + 1e-9:
                     problems.append(f"{name} {old:.3f} to {new:.3f} ns")
+            # setup skew is the worst pair that a check joins, a clock gate's enable check among them, so a
+            # changed path into an enable moves it while the tree stays; it is shown, not held
             verdict = "FAIL" if problems else "PASS"
             detail = "; ".join(problems) or f"{sinks_after} sinks, figures within {1000 * arguments.tolerance:.0f} ps"
+            detail += f" (setup skew {figures_before[4]:.3f} to {figures_after[4]:.3f} ns)"
             print(f"{verdict}  {corner} {clock}: {detail}")
             failed += bool(problems)
     unknown = set(new_sinks) - {clock for corner in arguments.corners

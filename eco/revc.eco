@@ -1,0 +1,49 @@
+# revision C on spare cells: the collision interrupt, gate by gate
+#
+# cell NAME KIND REGIONS PIN=NET ...   a spare of KIND from a cluster of one of REGIONS (comma-separated)
+# rewire INSTANCE PIN NET              an existing cell's pin moves to NET
+#
+# nets: match:NAME (a net of revision B with that function in eco/revc_targets.txt), match:!NAME (its
+# complement), reg:NAME (a register's output), pin:INSTANCE/PIN (the net on that pin in revision B),
+# new:NAME (a net of revision C; a spare flop's output keeps its scan chain net, which takes the name, so
+# that the register's name is the RTL's)
+
+# the take of a collided arrival, registered like zone_reported
+cell arrival_type nor2 report,estimator A=match:head_type_high B=match:head_type_low Y=new:arrival_type
+cell collided_head nand2 report,estimator A=new:arrival_type B=match:head_collided Y=new:collided_head_n
+cell take_n nand2 report,estimator A=match:head_valid B=match:ready Y=new:take_n
+cell take_blocked or2 report,estimator A=new:take_n B=match:core_reset X=new:take_blocked
+cell collided_next nor2 report,estimator A=new:collided_head_n B=new:take_blocked Y=new:collided_next
+cell collided_take flop report,estimator D=new:collided_next Q=new:u_back.u_report_link.zone_collided
+
+# held two clk cycles, so that s_axi_aclk samples it once
+cell collided_delay_next and2 report,estimator,tracker A=new:u_back.u_report_link.zone_collided B=match:!core_reset X=new:collided_delay_next
+cell collided_delay flop report,estimator,tracker D=new:collided_delay_next Q=new:u_seq.collided_delay
+cell collided_either nor2 report,estimator,tracker A=new:u_back.u_report_link.zone_collided B=new:u_seq.collided_delay Y=new:collided_neither
+cell collided_event_next nor2 report,estimator,tracker A=new:collided_neither B=match:core_reset Y=new:collided_event_next
+cell collided_event flop report,estimator,tracker D=new:collided_event_next Q=new:u_seq.event_collided
+
+# IRQ_ENABLE[4]
+cell enable_hold mux2 axi A0=new:u_axi.irq_enable[4] A1=match:write_bit S=match:enable_write_or_reset X=new:enable_kept
+cell enable_next and2 axi A=new:enable_kept B=match:!axi_reset X=new:irq_enable4_next
+cell irq_enable4 flop axi D=new:irq_enable4_next Q=new:u_axi.irq_enable[4]
+
+# IRQ_STATUS[4]: set by an enabled event, cleared by a write of 1, the event winning
+cell status_clear nand2 axi A=match:status_write B=match:write_bit Y=new:status_keep
+cell status_event and2 axi A=new:u_seq.event_collided B=new:u_axi.irq_enable[4] X=new:status_event
+cell status_hold a21oi axi A1=new:u_axi.irq_status[4] A2=new:status_keep B1=new:status_event Y=new:status_next_n
+cell status_next nor2 axi A=new:status_next_n B=match:axi_reset Y=new:irq_status4_next
+cell irq_status4 flop axi D=new:irq_status4_next Q=new:u_axi.irq_status[4]
+
+# irq: the registered OR of enabled status bits takes bit 4
+cell irq_pair nand2 axi A=new:u_axi.irq_status[4] B=new:u_axi.irq_enable[4] Y=new:irq_pair_n
+cell irq_pair_live nor2 axi A=new:irq_pair_n B=match:axi_reset Y=new:irq_pair
+cell irq_next or2 axi A=pin:u_axi.irq$_DFF_P_/D B=new:irq_pair X=new:irq_next
+rewire u_axi.irq$_DFF_P_ D new:irq_next
+
+# read data bit 4 of IRQ_STATUS and IRQ_ENABLE; revision B reads 0 there, so the bit is ORed in
+cell read_bit mux2 axi A0=new:u_axi.irq_enable[4] A1=new:u_axi.irq_status[4] S=match:!read_word_low X=new:read_bit
+cell read_bit_n inv axi A=new:read_bit Y=new:read_bit_n
+cell read_irq nor2 axi A=match:!irq_read B=new:read_bit_n Y=new:read_irq
+cell read_next or2 axi A=pin:u_axi.s_axi_rdata[4]$_DFFE_PP_/D B=new:read_irq X=new:read_next
+rewire u_axi.s_axi_rdata[4]$_DFFE_PP_ D new:read_next
