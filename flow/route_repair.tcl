@@ -40,6 +40,43 @@ read_shift_constraints
 repair_limits
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+
+# a weak cell drives a long wire slowly, and the estimates read long wires light: where a delay cell or a cell
+# of the smallest drive feeds an SRAM input from afar (a clkbuf_1 of hold repair 255 um from an address pin
+# read 1.27 ns after routing), a buffer goes beside the pin
+set block [ord::get_db_block]
+set reach [expr {round($weak_cell_reach * [$block getDbUnitsPerMicron])}]
+set near_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set master [[[$other getInst] getMaster] getName]
+            if {![$other isOutputSignal] || ![llength [lmap pattern $weak_cells { expr {[string match $pattern $master] ? 1 : [continue]} }]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [[$other getInst] getLocation] cell_x cell_y
+            if {!$found || abs($pin_x - $cell_x) + abs($pin_y - $cell_y) <= $reach} {
+                continue
+            }
+            set name [$inst getName]_[[$iterm getMTerm] getName]
+            set name [string map {[ _ ] {} . _} $name]
+            insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] \
+                    [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]] \
+                -buffer_name ${name}_near -net_name ${name}_near
+            incr near_pins
+        }
+    }
+}
+puts "route repair: $near_pins SRAM pins get a buffer beside them"
 detailed_placement
 global_route -end_incremental
 

@@ -12,3 +12,9 @@ set fill_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# a delay cell or a cell of the smallest drive farther than this from the SRAM input that it drives gets a
+# buffer beside the pin
+set weak_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__*_1}
+set weak_cell_reach 100.0
+set pin_buffer sky130_fd_sc_hd__buf_2
