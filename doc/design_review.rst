@@ -193,3 +193,63 @@ The outline was redrawn from 45% starting utilization with the die at most 6,300
      - minor
      - No change: the routed layouts have no overflow, no router violation and no DRC error around the faces.
      - sign-off routing and drc checks, run 013
+
+Spare cells and revision C
+--------------------------
+
+The plan for spare cells and the first metal-only change was read against the requirements and the whole plan, and its cases were worked before the layout was rebuilt. Rows 36 to 39 were found while building it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 31
+     - A spare flop of a reset flop type (sdfrtp) with its reset tied gives ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` no reset, so ``irq`` is unknown after reset and a register reset alone leaves the enable set.
+     - serious
+     - The design's registers have no reset pin, so the spare flop is sky130_fd_sc_hd__sdfxtp_1 and a spare used as a register takes its reset from spare gates.
+     - the reset check and the scan flush on revision C's netlist, sign-off's equiv check, the ``collided`` case (register reset alone)
+   * - 32
+     - Forty clusters after global placement give a new placement, new sinks and new routing, so every sign-off figure of revision A, its loop margin and the ECO count no longer hold, and adding them in revision B would put 680 cells against its 250-cell limit.
+     - serious
+     - The spares go into revision A's layout (the RTL is unchanged), revision A is rebuilt, the ECO is rehearsed and counted again, and both revisions are signed off again. Every cell figure states the spares apart.
+     - run 017 (the ECO count), the release run of both revisions
+   * - 33
+     - A west bank's port 1 read registers sit 143 to 531 um along a 683 um face, at least 556 um from any cluster in the centre.
+     - moderate
+     - One cluster on each face where a bank's read data leaves; the floorplan check counts clusters by region, the channels included, and holds every register within 300 um of one.
+     - floorplan check (fails on a layout without the channel clusters)
+   * - 34
+     - With ``IRQ_ENABLE[4]`` at 0, a raw status bit would still set on a collided report, and ``IRQ_STATUS`` would read differently from revision B.
+     - moderate
+     - ``IRQ_STATUS[4]`` sets only while ``IRQ_ENABLE[4]`` is 1.
+     - revision B's cases on revision C (``make sim-revb-on-revc``) and the ``collided`` case
+   * - 35
+     - An incremental route of the touched nets also moves untouched neighbours and clock trunks on met4, antenna repair adds diode cells, and deciding after routing whether met4 is needed would edit the frozen table to fit the result.
+     - serious
+     - The frozen table is fixed before the first run. Only the changed nets are routed, on met1 to met3, in a scratch session where every other net is fixed special wiring, and the result is spliced into the patched DEF.
+     - the splice check (run 015), sign-off's frozen check on revision C, the mask comparison
+   * - 36
+     - Revision B's preamble case writes 1 to the reserved ``IRQ_ENABLE[4]`` in its strobe check and expects to read 0, so revision B's cases cannot all pass unchanged on revision C.
+     - moderate
+     - No change: that read-back is how software tells revision C apart. ``make sim-revb-on-revc`` runs revision B's ten cases as they are and passes only if nine pass and the preamble case stops at that read with bit 4 alone differing; revision C's own cases keep revision B's stimulus and expect bit 4.
+     - ``make sim-revb-on-revc``, ``make cases-check`` (stimulus equal to revision B's)
+   * - 37
+     - The placer takes P1's read registers out of the channel above P1 to the top of the centre, so a cluster in that channel leaves them about 600 um from any cluster.
+     - moderate
+     - A face whose channel holds none of its registers gets its cluster among the bank's read registers; the check accepts either place.
+     - floorplan check (spare clusters in face channels)
+   * - 38
+     - Nets of revision B found by random simulation alone can differ from the wanted function on inputs that the patterns never reach: a net that read as the inverted core reset was that reset ANDed with a sequencer term, and sign-off's equivalence check failed on four registers.
+     - serious
+     - A tapped net is taken only once it equals its function over every value of the registers and ports that either reads.
+     - sign-off's equiv check on revision C, ``scripts/eco_match.py``
+   * - 39
+     - Sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. A spare's output has no via until it is used, so no change can pass that item.
+     - moderate
+     - Listed as a tool item in the pending list. The li1 mask itself is compared between the two GDS files and is unchanged; the pad lies inside the cell's li1 pin.
+     - the mask comparison (``make eco-revc-checks``)

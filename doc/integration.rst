@@ -141,12 +141,44 @@ The block's rows are filled with decap and filler cells, but its layout holds no
 Revisions
 ---------
 
-Revision B adds the wrap of the collision window (specification, Revision B). Software tells the two apart by writing 1 to ``CTRL.WRAP`` and reading ``CTRL`` back. Revision A reads 0 in that bit and revision B reads 1 (interface page, Registers). The write should keep ``CTRL.ENABLE`` as wanted, and software should then write ``WRAP`` to the value that it means to use, since in revision B it takes effect at the next zone start.
+Revision B adds the wrap of the collision window (specification, Revision B), and revision C the collision interrupt (specification, Revision C). Software tells them apart by writing 1 to ``CTRL.WRAP`` and to ``IRQ_ENABLE[4]`` and reading both back (interface page, Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Revision
+     - ``CTRL.WRAP`` reads
+     - ``IRQ_ENABLE[4]`` reads
+     - Made by
+   * - A
+     - 0
+     - 0
+     - the layout flow from the frozen RTL
+   * - B
+     - as written
+     - 0
+     - an ECO on revision A's routed database (cells added)
+   * - C
+     - as written
+     - as written
+     - a metal-only change on revision B's routed database
+
+The write to ``CTRL`` should keep ``CTRL.ENABLE`` as wanted, and software should then write ``WRAP`` to the value that it means to use, since it takes effect at the next zone start. ``IRQ_ENABLE[4]`` should be written back to 0 after the test unless the collision interrupt is wanted.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 on, revision A's layout holds 40 clusters of spare cells (specification, Spare cells), and revisions B and C inherit them. Each cluster has one sky130_fd_sc_hd__sdfxtp_1 flop, two each of nand2_1, nor2_1 and inv_1, one each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1, buf_4 and dlygate4sd3_1, one diode_2 and its own conb_1 tie cell. The instances are named ``spare_<region>_<n>_<kind>_<k>`` with the regions ``tracker`` (8 clusters), ``axi`` (6, flops on ``s_axi_aclk``), ``estimator`` (2), ``report`` (2), ``channel`` (10, one for each face where a bank's read data leaves) and ``cover`` (12). Every register of the design is within 300 um of a cluster. Unused gates have their inputs on their cluster's tie nets (``spare_<region>_<n>_low`` and ``_high``) and their outputs open. Unused flops have their data input tied low and their output on their scan chain only, and sit on the nearest ungated leaf of their domain's clock tree.
+
+A metal-only change is described cell by cell (``eco/revc.eco`` for revision C). ``scripts/eco_match.py`` finds the nets of the routed start that compute each tapped function and keeps only those that equal it over every value of the registers and ports that either reads, ``scripts/spare_plan.py`` takes the nearest unused spare of each kind and writes the start's DEF with the new connections, and the changed nets alone are routed on met1 to met3 with every other net held as fixed wiring, then spliced back (``tools/metal_route.mk``). A tapped net whose wiring reaches met4 is refused, since routing it again would change a held layer. The result is proved equivalent to the patched RTL, compared mask by mask with the start's GDS, and signed off with a frozen table that holds the base layers, li1, via3, met4, via4 and met5.
+
+Revision C uses 26 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' lengths and order are revision A's.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both revisions in ``build/views/reva`` and ``build/views/revb`` from the routed databases, revision A's from the layout flow and revision B's from the ECO, and rebuilds nothing of the layout. Each view is written again when its database changes. The views of release 1.0 come from the layouts of commit a2b8922 (README).
+``make views`` builds the views of the three revisions in ``build/views/reva``, ``revb`` and ``revc`` from the routed databases, revision A's from the layout flow, revision B's from the ECO and revision C's from the metal-only change, and rebuilds nothing of the layout. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +203,7 @@ The views rest on these and have these limits:
 
 - Every path through an SRAM is timed with the SRAMs' typical-corner views at all three corners, derated by 10%, because the kit has no other. This holds for the models and for every slack in the README's table that passes through an SRAM.
 - A model's input checks hold the block's derates. Its clock-to-output arcs do not, and take the chip's cell derate like any cell, which must be the block's 5% for the model to agree with the flat layout.
-- A model gives each input pin its whole port net as one capacitance. The read-back's largest differences are at the most heavily loaded input, ``dm_zone_end``, whose setup reads pessimistic and hold optimistic through the model. On the release layouts the ss model misses the read-back's 25 ps bound there by 12.5 ps (setup 15.238 ns flat against 15.201 ns through the model, hold −3.767 against −3.733 ns, in both revisions), so ``make views-check`` fails at the ss models; tt (20 ps) and ff (14 ps) pass. A chip that times ``dm_zone_end``'s hold at ss through the model should allow 34 ps more.
+- A model gives each input pin its whole port net as one capacitance. A port net that runs far into the block therefore reads wrongly through the model (in release 1.0, ``dm_zone_end``'s net ran 690 um to a buffer that repair had put beside its register, and the ss model read its setup 37.5 ps pessimistic and its hold 33.6 ps optimistic). From release 1.1 on, every input whose loads lie more than 60 um from its pin gets a buffer beside the pin after legal placement, and every port reads back within the 25 ps bound at every corner (run 016). A chip that uses release 1.0's ss model should allow 34 ps more on ``dm_zone_end``'s hold.
 - The models hold no power and no shift mode. The block's power is in the README's table.
 - The abstract is a plain rectangle. It has no overlap shape for the keep-out, so a chip that places the PLL inside the block's outline must allow that overlap itself.
 - The only top-level routes to the abstract are those of the read-back's scratch top, made with the project's router to the signal pins alone. The supply pins were not joined, and no chip's own router has been run. Without the cut-outs, where the block's own wires in the obstructions overlap 220 of the 229 signal pins, the same routes leave spacing violations against the obstructions at met2 pins (three, at the offsets of 10 um either way, in each revision's read-back).
@@ -181,7 +213,7 @@ The views rest on these and have these limits:
 Read-back
 ---------
 
-``make views-check`` reads each view of both revisions back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there.
+``make views-check`` reads each view of the three revisions back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there.
 
 .. list-table::
    :header-rows: 1

@@ -284,6 +284,8 @@ The gated trees are deeper than the taps' because their registers spread over up
 
 ``s_axi_aclk`` reaches 281 sinks (the register block's flops and the preamble memory's port 0), which lie at the south centre. Its tree is built from its port, and delay cells at its root bring its mean arrival to ``clk``'s at both the slow and the fast corner. The two trees meet in the paths between the register block and the parameter sets, which are timed as one synchronous pair. The figures of each structure, before and after, are in the run records.
 
+The clock report (``scripts/clock_report.tcl``) gives each clock's insertion delay at its registers and SRAM clock pins, their spread, and the setup skew of ``report_clock_skew``. That last figure is the worst late launch arrival less early capture arrival, plus uncertainty and less the common path, over every pair that a timing check joins. A unit clock gate's enable check is such a pair, and the gate's clock pin sits next to the root while the registers that drive its enable sit at the foot of its own tree, so for ``clk`` the setup skew is set by a gate and reads about 3 ns at the slow corner. The gates' enable paths keep more than 2.8 ns of setup slack. The figure to hold the tree to is the spread of the registers' arrivals, which sign-off also reports as clock skew, and the ECO's clock comparison holds the insertion figures and the spread, not the setup skew.
+
 Floorplan
 ---------
 
@@ -312,7 +314,37 @@ The macros stand in two columns with a face channel below and above each macro. 
    * - north-east corner
      - keep-out of 6% of the outline for the chip's sample-clock PLL, with a hard placement blockage and routing obstructions on met1 to met5
 
-Each macro's top edge lies about 0.8 um above a multiple of 6.9 um, on the row grid. Soft blockages keep the placer out of the channel mouths. The ``dm_`` pins are on the west edge at the channel between the preamble memory and S0; the ``mac_``, ``s_axi_``, ``irq``, ``scan_``, clock and reset pins are on the south edge. Signals route on met1 to met4. The grid has met1 rails, met4 straps (vertical) and met5 straps (horizontal), met5 straps over the macros joined to their met4 rings, and block pins on met5 at the west and east edges only, where the chip's grid joins it. Static drop must stay within 3% per rail at the typical corner with the workload's power and 6 mW per 512x32 macro and 3 mW for the 1024x8.
+Each macro's top edge lies about 0.8 um above a multiple of 6.9 um, on the row grid. Soft blockages keep the placer out of the channel mouths. The ``dm_`` pins are on the west edge at the channel between the preamble memory and S0; the ``mac_``, ``s_axi_``, ``irq``, ``scan_``, clock and reset pins are on the south edge. Signals route on met1 to met4. The grid has met1 rails, met4 straps (vertical) and met5 straps (horizontal), met5 straps over the macros joined to their met4 rings, and block pins on met5 at the west and east edges only, where the chip's grid joins it. Static drop must stay within 3% per rail at the slow corner (ss_100C_1v60), where every other target is taken, with the workload's power at that corner and 6 mW per 512x32 macro and 3 mW for the 1024x8. Sign-off is given only the met5 pins on the west and east edges as feed points.
+
+Spare cells
+~~~~~~~~~~~
+
+Forty clusters of spare cells let a late fix go in by metal alone. A cluster holds one sky130_fd_sc_hd__sdfxtp_1, two each of nand2_1, nor2_1 and inv_1, one each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1, buf_4, dlygate4sd3_1 and diode_2, and the conb_1 that ties it off: seventeen cells of about 120 um². They are inserted after the first global placement, where changes are likeliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Region
+     - Clusters
+     - Placement
+   * - Peak tracker
+     - 8
+     - Spread over the tracker's registers, within 150 um of them. Those inside the tracker's placement region join its group.
+   * - Register block
+     - 6
+     - Spread over the AXI registers, with the flop on ``s_axi_aclk``.
+   * - Estimator and report link
+     - 2 and 2
+     - Spread over each module's registers.
+   * - Face channels
+     - 10
+     - One on each face where a bank's read data leaves (port 1 on the north face of all nine macros, and port 0 on the preamble memory's south face), at the centre of the channel's registers. Where the placer took the bank's read registers out of the channel (P1's lie at the top of the centre), the cluster stands among them.
+   * - Cover
+     - 12
+     - By greedy cover, each at the register that brings the most registers still beyond 280 um within that distance. They fall over the engines, the correlator and the demapper input.
+
+Every register lies within 300 um of a cluster. Gate inputs are tied to the cluster's tie cell and outputs are left open, and gates, ties and diodes are held against sizing and removal. Each spare flop has its data input tied low and its output open, and is an ordinary sink and scan cell: the tree builder puts it on the nearest ungated leaf of its domain, it is stitched into its domain's chain, and it is held against sizing once the tree is built. A spare used as a register takes its reset from spare gates, like every other register. The spares add 680 cells (1.8% of the placed cells) and take no part in the starting utilization, which comes from the synthesized cells alone.
 
 RTL freeze
 ----------
@@ -343,3 +375,6 @@ The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The
      - Clears an event still on its way (the registered take and the two holding stages). ``IRQ_ENABLE[4]``, ``IRQ_STATUS[4]`` and ``irq`` keep their values.
 
 Revision C changes the RTL only through its patch in ``eco/``, which applies on top of revision B's patched copy.
+
+Revision C is made in metal alone on revision B's routed database. Its logic (five registers and twenty gates) is mapped onto spare cells that revision A's layout already holds (see Spare cells), the nets of revision B that it taps are found by their function, and only the changed nets are routed, on met1 to met3. No cell is added, removed, resized or moved, the fill stays, and li1, via3, met4, via4 and met5 are held. Each spare flop that becomes a register keeps its scan chain net, which takes the register's name.
+

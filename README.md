@@ -6,6 +6,8 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
+The head of main is not signed off: release 1.1 adds spare cells to revision A's layout and a metal-only revision C, so revision A's layout is rebuilt and all three revisions must pass sign-off again from one clean run. The figures below are release 1.0's, from commit a2b8922.
+
 Release 1.0 is commit a2b8922. `make release` (the whole of `make signoff` with sign-off's release bars) ran once from a clean checkout of that commit and gave SIGNOFF PASS for both configurations, `ranging_detector` (revision A) and `ranging_detector_revb` (revision B, an ECO on revision A's routed database), with the project's own checks on both layouts (run 014, 52 minutes, 12.4 GB peak). Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target (requirements) | Limit | Revision A | Revision B |
