@@ -91,3 +91,38 @@ Both layouts are the 45% floorplan of commit d3a1c1f, routed by ``make -f flow/M
 The designed structure is kept. Setup at ss is the target with the least room, and it gains half a nanosecond, mostly because the mean insertion at ss is 0.68 ns shorter; the tracker loop, which revision B lengthens, gains 0.19 ns, and hold repair needs half the buffers. It gives up hold slack at ff (0.049 ns, still met) and port skew (0.391 of the 0.5 ns allowed): the port registers now sit on taps whose means were matched to the gated registers, where the stock tree had happened to place them close to the mean. The spread within a corner is about the same, because the gated trees themselves span 0.3 to 0.5 ns at ss.
 
 Not done: the two clock ports stay where the pin placer put them (clk about 280 um west of the centre line); a gate cloned per region, which would shorten the gated trees, would change the netlist after the RTL freeze.
+
+The clock report's setup skew
+-----------------------------
+
+Read again on release 1.0's routed layout (commit a2b8922), with the clock report's own extraction. The report's setup skew for ``clk`` (3.026 ns at ss, 1.834 ns at tt, 1.340 ns at ff) is set by a clock gate, not by the registers. ``report_clock_skew`` takes every launch and capture pair that a timing check joins, and keeps the largest late launch arrival less early capture arrival, plus uncertainty, less the common path. A unit clock gate's enable check captures at the gate's own clock pin, which the designed structure puts next to the root, while some registers that drive the enables sit at the foot of the gate's own tree. At ss the pair is ``g_engine1.u_engine1.issuing`` (launch 4.953 ns) into ``g_engine1.u_engine1_gate.u_cell/CLK`` (capture 2.079 ns): 4.953 − 2.079 + 0.370 − 0.219 = 3.026 ns. The five gates' enable paths keep at least 2.811 ns of setup slack at ss, so the figure is intended and no defect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup skew as reported
+     - Without the gates' enable checks
+     - Without those and the SRAM checks
+     - Registers' spread (clock report)
+     - Sign-off clock skew
+   * - ss
+     - 3.026
+     - 1.520
+     - 1.374
+     - 0.889
+     - 0.973
+   * - tt
+     - 1.834
+     - 0.973
+     - 0.886
+     - 0.460
+     - 0.509
+   * - ff
+     - 1.340
+     - 0.759
+     - 0.704
+     - 0.294
+     - 0.320
+
+All in ns. The columns without checks came from a session that disabled those arcs, which is not in the repository. The registers' spread, taken midway between early and late arrival, is the figure to hold the tree to. The clock report reads it 0.08 ns below sign-off's because sign-off sets the via cut resistances before it extracts and the clock report does not; with sign-off's SPEF loaded, the same pins give exactly 0.973 ns. Since the setup skew moves when a path into a gate's enable changes while the tree stays, the ECO's clock comparison holds the insertion figures and the spread within 10 ps and shows the setup skew without judging it (revision B's ECO on release 1.1's layout moved it 13 ps with every arrival within 2 ps).
