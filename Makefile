@@ -336,7 +336,7 @@ $(REVC_FINAL)/counts.txt: $(REVC_FINAL)/done scripts/eco_counts.py
 	mv $@.new $@
 
 # every mask of revision C against revision B's GDS: li1, via3, met4, via4 and met5 must be equal; the comparison
-# must fail on a copy with one li1 rectangle more
+# must fail on a copy with one li1 rectangle more, in the keep-out where nothing else lies
 REVC_HELD_MASKS := li1 via3 met4 via4 met5
 $(REVC_DIR)/masks/report.txt: $(REVC_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).gds scripts/mask_compare.py
 	@mkdir -p $(@D)
@@ -347,7 +347,7 @@ $(REVC_DIR)/masks/report.txt: $(REVC_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).gds s
 revc-masks-bad: $(REVC_FINAL)/$(TOP).gds
 	@mkdir -p $(REVC_DIR)/masks
 	$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); \
-	  l.top_cell().shapes(l.layer(67, 20)).insert(db.DBox(1000, 1000, 1001, 1001)); l.write(sys.argv[2])' \
+	  l.top_cell().shapes(l.layer(67, 20)).insert(db.DBox(2250, 2650, 2251, 2651)); l.write(sys.argv[2])' \
 	  $< $(REVC_DIR)/masks/bad.gds
 	! $(PYTHON_EXE) scripts/mask_compare.py --before $< --after $(REVC_DIR)/masks/bad.gds --held li1 --masks li1 \
 	  --report $(REVC_DIR)/masks/bad.txt > /dev/null

@@ -1,6 +1,7 @@
 # revision C on spare cells: the collision interrupt, gate by gate
 #
-# cell NAME KIND REGIONS PIN=NET ...   a spare of KIND from a cluster of one of REGIONS (comma-separated)
+# cell NAME KIND REGIONS PIN=NET ...   a spare of KIND from a cluster of one of REGIONS (comma-separated);
+#                                      with=CELL puts it in CELL's cluster where that has one
 # rewire INSTANCE PIN NET              an existing cell's pin moves to NET
 #
 # nets: match:NAME (a net of revision B with that function in eco/revc_targets.txt), match:!NAME (its
@@ -23,27 +24,33 @@ cell collided_either nor2 report,estimator,tracker A=new:u_back.u_report_link.zo
 cell collided_event_next nor2 report,estimator,tracker A=new:collided_neither B=match:core_reset Y=new:collided_event_next
 cell collided_event flop report,estimator,tracker D=new:collided_event_next Q=new:u_seq.event_collided
 
-# IRQ_ENABLE[4]
-cell enable_hold mux2 axi A0=new:u_axi.irq_enable[4] A1=match:write_bit S=match:enable_write_or_reset X=new:enable_kept
-cell enable_next and2 axi A=new:enable_kept B=match:!axi_reset X=new:irq_enable4_next
-cell irq_enable4 flop axi D=new:irq_enable4_next Q=new:u_axi.irq_enable[4]
+# IRQ_ENABLE[4]; write data bit 4 reaches the register block's spares through a spare buffer beside its net
+cell write_bit_drive buf axi A=match:write_bit X=new:write_bit
+cell enable_hold mux2 axi A0=new:u_axi.irq_enable[4] A1=new:write_bit S=match:enable_write_or_reset X=new:enable_kept
+cell enable_next and2 axi with=enable_hold A=new:enable_kept B=match:!axi_reset X=new:irq_enable4_next
+cell irq_enable4 flop axi with=enable_hold D=new:irq_enable4_next Q=new:u_axi.irq_enable[4]
+# the enable's far loads hang on a spare buffer, since the spare flop is the smallest drive
+cell enable_drive buf axi with=enable_hold A=new:u_axi.irq_enable[4] X=new:irq_enable4_out
 
 # IRQ_STATUS[4]: set by an enabled event, cleared by a write of 1, the event winning
-cell status_clear nand2 axi A=match:status_write B=match:write_bit Y=new:status_keep
-cell status_event and2 axi A=new:u_seq.event_collided B=new:u_axi.irq_enable[4] X=new:status_event
-cell status_hold a21oi axi A1=new:u_axi.irq_status[4] A2=new:status_keep B1=new:status_event Y=new:status_next_n
-cell status_next nor2 axi A=new:status_next_n B=match:axi_reset Y=new:irq_status4_next
-cell irq_status4 flop axi D=new:irq_status4_next Q=new:u_axi.irq_status[4]
+cell status_event and2 axi A=new:u_seq.event_collided B=new:irq_enable4_out X=new:status_event
+cell status_clear nand2 axi with=status_event A=match:status_write B=new:write_bit Y=new:status_keep
+cell status_hold a21oi axi with=status_event A1=new:irq_status4_out A2=new:status_keep B1=new:status_event Y=new:status_next_n
+cell status_next nor2 axi with=status_event A=new:status_next_n B=match:axi_reset Y=new:irq_status4_next
+cell irq_status4 flop axi with=status_event D=new:irq_status4_next Q=new:u_axi.irq_status[4]
+# the status bit's loads hang on a spare buffer too
+cell status_drive buf axi with=status_event A=new:u_axi.irq_status[4] X=new:irq_status4_out
 
 # irq: the registered OR of enabled status bits takes bit 4
-cell irq_pair nand2 axi A=new:u_axi.irq_status[4] B=new:u_axi.irq_enable[4] Y=new:irq_pair_n
+cell irq_pair nand2 axi A=new:irq_status4_out B=new:irq_enable4_out Y=new:irq_pair_n
 cell irq_pair_live nor2 axi A=new:irq_pair_n B=match:axi_reset Y=new:irq_pair
 cell irq_next or2 axi A=pin:u_axi.irq$_DFF_P_/D B=new:irq_pair X=new:irq_next
 rewire u_axi.irq$_DFF_P_ D new:irq_next
 
 # read data bit 4 of IRQ_STATUS and IRQ_ENABLE; revision B reads 0 there, so the bit is ORed in
-cell read_bit mux2 axi A0=new:u_axi.irq_enable[4] A1=new:u_axi.irq_status[4] S=match:!read_word_low X=new:read_bit
+cell read_bit mux2 axi A0=new:irq_enable4_out A1=new:irq_status4_out S=match:!read_word_low X=new:read_bit
 cell read_bit_n inv axi A=new:read_bit Y=new:read_bit_n
 cell read_irq nor2 axi A=match:!irq_read B=new:read_bit_n Y=new:read_irq
-cell read_next or2 axi A=pin:u_axi.s_axi_rdata[4]$_DFFE_PP_/D B=new:read_irq X=new:read_next
+cell read_irq_drive buf axi A=new:read_irq X=new:read_irq_far
+cell read_next or2 axi A=pin:u_axi.s_axi_rdata[4]$_DFFE_PP_/D B=new:read_irq_far X=new:read_next
 rewire u_axi.s_axi_rdata[4]$_DFFE_PP_ D new:read_next

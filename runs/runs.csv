@@ -14,5 +14,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 013-eco-on-45,2026-12-23,a6fcb48,ECO on routed rev A (ECO's own timing),0.425,0.000,0.265,0,0,-
 014-release-1.0,2026-12-23,a2b8922,sign-off PASS both revisions (clean make release),0.880,0.000,0.049,0,0,365780
 015-metal-route,2026-12-23,5c1af61,metal-only route on routed rev B (20 stripped and 4 rewired nets),-,-,-,0,0,-
-016-model-input,2026-12-23,f73552f,views read-back on layouts without spares (sign-off slack; helper rebuild),0.771,0.000,0.090,0,0,-
+016-model-input,2026-12-23,f73552f,views read-back on layouts without spares (sign-off slack and clocks),0.771,0.000,0.090,0,0,-
 017-spare-cells,2026-12-23,75b2b01,sign-off PASS rev A and rev B with 40 spare clusters (--record),0.832,0.000,0.080,0,0,370059

@@ -164,15 +164,27 @@ def main():
         if words[0] != "cell":
             continue
         name, kind, regions = words[1:4]
-        connections = [w.split("=", 1) for w in words[4:]]
+        connections = [w.split("=", 1) for w in words[4:] if not w.startswith("with=")]
+        beside = [w[5:] for w in words[4:] if w.startswith("with=")]
+        # the existing cells that a spare joins come first, since their drivers may be weak; only a spare that
+        # joins spares alone goes by them
         points = []
         for pin, net in connections:
             if net.startswith("reg:") or net.startswith("pin:"):
                 found = resolve(net, None)
                 if found and design.place(found[1]):
                     points.append(design.place(found[1]))
-            elif net.startswith("new:") and net[4:] in anchors:
-                points.append(anchors[net[4:]])
+            elif net.startswith("match:"):
+                function = net[6:]
+                candidates = matches.get(function.lstrip("!"), ([], []))[1 if function.startswith("!") else 0]
+                places = [design.place(n) for n in candidates
+                          if n in design.index and not design.held_wiring(n) and design.place(n)]
+                # a tapped function whose nets lie in one place draws the spare to it; a reset spread over the
+                # block does not
+                if places and max(math.dist(p, places[0]) for p in places) < 200000:
+                    points.append((sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places)))
+        if not points:
+            points = [anchors[net[4:]] for pin, net in connections if net.startswith("new:") and net[4:] in anchors]
         if not points:
             points = list(anchors.values())[-1:] or [(0, 0)]
         anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -180,6 +192,11 @@ def main():
         if not pool:
             problems.append(f"{name}: no unused {kind} in {regions}")
             continue
+        # a cell meant to sit with another takes a spare of that one's cluster where there is one
+        if beside and beside[0] in chosen:
+            anchor = design.places[chosen[beside[0]][0]]
+            together = [s for s in pool if s[1] == chosen[beside[0]][0].rsplit("_", 2)[0][len(args.prefix) + 1:]]
+            pool = together or pool
         instance, cluster = min(pool, key=lambda s: math.dist(design.places[s[0]], anchor))
         for region in regions.split(","):
             if (instance, cluster) in spares[(region, kind)]:
@@ -192,6 +209,34 @@ def main():
                 existing = design.net_on.get((instance, pin))
                 if existing is not None:
                     alias[net[4:]] = existing
+
+    # a gate whose loads all lie in another cluster, and none of whose spare drivers lie in its own, moves there
+    # where that cluster has a spare of its kind, so that its small drive sees a short wire
+    for name, (instance, anchor, connections) in list(chosen.items()):
+        outputs = [net[4:] for pin, net in connections if pin in OUTPUTS and net.startswith("new:")]
+        kind = next(k for n, k, i, c in used if n == name)
+        if kind == "flop" or len(outputs) != 1:
+            continue
+        loads = {chosen[other][0].rsplit("_", 2)[0] for other, (_, _, links) in chosen.items()
+                 if other != name and any(net == "new:" + outputs[0] and p not in OUTPUTS for p, net in links)}
+        here = instance.rsplit("_", 2)[0]
+        inputs = [net for pin, net in connections if pin not in OUTPUTS and net.startswith("new:")]
+        drivers = {chosen[other][0].rsplit("_", 2)[0] for other, (_, _, links) in chosen.items()
+                   if any(p in OUTPUTS and net in inputs for p, net in links)}
+        # a gate fed from its own cluster stays, or the move would only lengthen that wire instead
+        if len(loads) != 1 or here in loads or here in drivers:
+            continue
+        target = loads.pop()
+        free = [(i, c) for (region, k), pool in spares.items() if k == kind for i, c in pool
+                if f"{args.prefix}_{c}" == target]
+        if not free:
+            continue
+        new_instance, cluster = free[0]
+        for (region, k), pool in spares.items():
+            if (new_instance, cluster) in pool:
+                pool.remove((new_instance, cluster))
+        chosen[name] = (new_instance, anchor, connections)
+        used[:] = [(n, k, new_instance if n == name else i, cluster if n == name else c) for n, k, i, c in used]
 
     # then the connections
     for words in lines:
