@@ -17,12 +17,16 @@ cell take_blocked or2 report,estimator A=new:take_n B=match:core_reset X=new:tak
 cell collided_next nor2 report,estimator A=new:collided_head_n B=new:take_blocked Y=new:collided_next
 cell collided_take flop report,estimator D=new:collided_next Q=new:u_back.u_report_link.zone_collided
 
-# held two clk cycles, so that s_axi_aclk samples it once
-cell collided_delay_next and2 report,estimator,tracker A=new:u_back.u_report_link.zone_collided B=match:!core_reset X=new:collided_delay_next
+# held two clk cycles, so that s_axi_aclk samples it once; each stage's output crosses to the next cluster
+# through a spare buffer
+cell take_drive buf report,estimator with=collided_take A=new:u_back.u_report_link.zone_collided X=new:zone_collided_far
 cell collided_delay flop report,estimator,tracker D=new:collided_delay_next Q=new:u_seq.collided_delay
-cell collided_either nor2 report,estimator,tracker A=new:u_back.u_report_link.zone_collided B=new:u_seq.collided_delay Y=new:collided_neither
-cell collided_event_next nor2 report,estimator,tracker A=new:collided_neither B=match:core_reset Y=new:collided_event_next
+cell collided_delay_next and2 report,estimator,tracker with=collided_delay A=new:zone_collided_far B=match:!core_reset X=new:collided_delay_next
+cell collided_either nor2 report,estimator,tracker with=collided_delay A=new:zone_collided_far B=new:u_seq.collided_delay Y=new:collided_neither
+cell neither_drive buf report,estimator,tracker with=collided_delay A=new:collided_neither X=new:collided_neither_far
 cell collided_event flop report,estimator,tracker D=new:collided_event_next Q=new:u_seq.event_collided
+cell collided_event_next nor2 report,estimator,tracker with=collided_event A=new:collided_neither_far B=match:core_reset Y=new:collided_event_next
+cell event_drive buf report,estimator,tracker with=collided_event A=new:u_seq.event_collided X=new:event_collided_far
 
 # IRQ_ENABLE[4]; write data bit 4 reaches the register block's spares through a spare buffer beside its net
 cell write_bit_drive buf axi A=match:write_bit X=new:write_bit
@@ -33,7 +37,7 @@ cell irq_enable4 flop axi with=enable_hold D=new:irq_enable4_next Q=new:u_axi.ir
 cell enable_drive buf axi with=enable_hold A=new:u_axi.irq_enable[4] X=new:irq_enable4_out
 
 # IRQ_STATUS[4]: set by an enabled event, cleared by a write of 1, the event winning
-cell status_event and2 axi A=new:u_seq.event_collided B=new:irq_enable4_out X=new:status_event
+cell status_event and2 axi A=new:event_collided_far B=new:irq_enable4_out X=new:status_event
 cell status_clear nand2 axi with=status_event A=match:status_write B=new:write_bit Y=new:status_keep
 cell status_hold a21oi axi with=status_event A1=new:irq_status4_out A2=new:status_keep B1=new:status_event Y=new:status_next_n
 cell status_next nor2 axi with=status_event A=new:status_next_n B=match:axi_reset Y=new:irq_status4_next
