@@ -356,7 +356,7 @@ revc-masks-bad: $(REVC_FINAL)/$(TOP).gds
 eco-revc: eco-rtl-revc eco-files
 	$(MAKE) --no-print-directory eco-revc-files
 
-eco-revc-files: $(REVC_FINAL)/$(TOP).gds $(REVC_FINAL)/counts.txt $(REVC_EQUIV_DIR)/done
+eco-revc-files: $(REVC_FINAL)/$(TOP).gds $(REVC_FINAL)/counts.txt $(REVC_EQUIV_DIR)/done $(REVC_FINAL)/figures.func.txt
 
 # the clock report against revision B's (no new sink), and the scan flush, reset check and routed floorplan
 # check on revision C's netlist and DEF, with the spares that the change uses
