@@ -20,3 +20,9 @@ $(REVC_DIR)/final/done: $(REVC_ROUTED) $(REVC_DIR)/views/done eco/revc_final.tcl
 	  || { grep -E 'ERROR|Error' $(@D)/log.txt | tail -5; echo "revision C's database failed, see $(@D)/log.txt"; exit 1; }
 	@grep -h '^revision C:' $(@D)/log.txt
 	@touch $@
+
+# the timing figures of revision C's layout, as the flow's final stage reports them, for the views' read-back
+$(REVC_DIR)/final/figures.func.txt: $(REVC_DIR)/final/done eco/revc_figures.tcl flow/common.tcl
+	FLOW_BUILD=$(REVC_DIR) FLOW_THREADS=$(ECO_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl \
+	  laypnr -threads $(ECO_THREADS) -no_splash -exit eco/revc_figures.tcl > $(REVC_DIR)/final/figures.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(REVC_DIR)/final/figures.log | tail -5; echo "revision C's figures failed"; exit 1; }
