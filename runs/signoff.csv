@@ -28,3 +28,17 @@ ranging_detector_revb,setup_slack_ns,0.723995
 ranging_detector_revb,synth_cells,28833
 ranging_detector_revb,timed_endpoints,21181
 ranging_detector_revb,wire_length_um,2.78822e+06
+ranging_detector_revc,bench_report_latency,6522
+ranging_detector_revc,cell_area_um2,371573
+ranging_detector_revc,core_area_um2,6.10396e+06
+ranging_detector_revc,die_area_um2,6.29108e+06
+ranging_detector_revc,excepted_endpoints,703
+ranging_detector_revc,exceptions,8
+ranging_detector_revc,hold_slack_ns,0.080481
+ranging_detector_revc,max_delays_ns,76.621
+ranging_detector_revc,period_ns,12.207
+ranging_detector_revc,power_mw,114.936
+ranging_detector_revc,setup_slack_ns,0.722286
+ranging_detector_revc,synth_cells,28587
+ranging_detector_revc,timed_endpoints,21191
+ranging_detector_revc,wire_length_um,2.79226e+06
