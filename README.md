@@ -6,7 +6,7 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-The head of main is not yet a release: release 1.1 (spare cells in revision A's layout, revision C as a metal-only change) has each configuration's whole sign-off on the build of commit 728ccf3 (runs 017 and 018, run with `--record`), and its one clean `make release` run is still to come. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells.
+The head of main is not yet a release: release 1.1 (spare cells in revision A's layout, revision C as a metal-only change) has each configuration's whole sign-off on the build of commit 728ccf3 (runs 017 and 018, run with `--record`). Its one clean `make release` run, from a fresh clone of 6b8d4cf, gave SIGNOFF PASS for revision A with the release bars and the same figures to the last digit (run 019), and had not reached revisions B and C when the session stopped. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells.
 
 At commit 728ccf3, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN with one item open as a tool item (see Status). Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
@@ -43,6 +43,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 016 | a buffer at each input pin whose loads lie far away, so that the timing models read back within bounds |
 | 017 | spare cells in revision A's layout; revisions A and B signed off again and the ECO counted again |
 | 018 | revision C on spare cells: the spares used, nets and wire, masks and timing |
+| 019 | release 1.1's clean run: revision A PASS with the release bars, revisions B and C not reached |
 
 ## Status
 
@@ -50,7 +51,7 @@ Closed: the specification, its review rounds, the reference model and cases, the
 
 Open:
 
-- Release 1.1's one clean `make release` run has not been made; the figures above come from the sign-off of each configuration on one build of commit 728ccf3.
+- Release 1.1's clean `make release` run has passed revision A only (run 019); revisions B and C still need it, so release 1.1 is not named. Their figures come from the sign-off of each configuration on one build of commit 728ccf3.
 - Revision C is SIGNOFF OPEN on one item, `frozen:layer/li1`, listed in `signoff/pending` as a tool item: sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins, and `scripts/mask_compare.py` (in `make eco-revc-checks`) finds revision C's li1 mask equal to revision B's over the whole die; it fails on a copy with one li1 rectangle added.
 - Every SRAM path, the SRAM power and the IR drop rest on the SRAMs' typical-only views and are estimates; the power counts each SRAM's power twice, as above.
 - Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst).
