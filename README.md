@@ -6,7 +6,7 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-The head of main is not yet a release: release 1.1 (spare cells in revision A's layout, revision C as a metal-only change) has each configuration's whole sign-off on the build of commit 728ccf3 (runs 017 and 018, run with `--record`). Its one clean `make release` run, from a fresh clone of 6b8d4cf, gave SIGNOFF PASS for revision A with the release bars and the same figures to the last digit (run 019), and had not reached revisions B and C when the session stopped. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells.
+The head of main is not yet a release: release 1.1 (spare cells in revision A's layout, revision C as a metal-only change) has each configuration's whole sign-off on the build of commit 728ccf3 (runs 017 and 018, run with `--record`). Its one clean `make release` run, from a fresh clone of 6b8d4cf, gave SIGNOFF PASS for revision A with the release bars and the same figures to the last digit (run 019), and had not finished revisions B and C when the session stopped. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells.
 
 At commit 728ccf3, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN with one item open as a tool item (see Status). Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
@@ -43,7 +43,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 016 | a buffer at each input pin whose loads lie far away, so that the timing models read back within bounds |
 | 017 | spare cells in revision A's layout; revisions A and B signed off again and the ECO counted again |
 | 018 | revision C on spare cells: the spares used, nets and wire, masks and timing |
-| 019 | release 1.1's clean run: revision A PASS with the release bars, revisions B and C not reached |
+| 019 | release 1.1's clean run: revision A PASS with the release bars, revisions B and C not finished |
 
 ## Status
 
