@@ -173,7 +173,7 @@ From release 1.1 on, revision A's layout holds 40 clusters of spare cells (speci
 
 A metal-only change is described cell by cell (``eco/revc.eco`` for revision C). ``scripts/eco_match.py`` finds the nets of the routed start that compute each tapped function and keeps only those that equal it over every value of the registers and ports that either reads, ``scripts/spare_plan.py`` takes the nearest unused spare of each kind and writes the start's DEF with the new connections, and the changed nets alone are routed on met1 to met3 with every other net held as fixed wiring, then spliced back (``tools/metal_route.mk``). A tapped net whose wiring reaches met4 is refused, since routing it again would change a held layer. The result is proved equivalent to the patched RTL, compared mask by mask with the start's GDS, and signed off with a frozen table that holds the base layers, li1, via3, met4, via4 and met5.
 
-Revision C uses 26 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' lengths and order are revision A's.
+Revision C uses 33 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' lengths and order are revision A's.
 
 Hand-off views
 --------------
