@@ -46,6 +46,11 @@ IRQ_COLLIDED = 16
 # a write record with this payload bit lands with the next collided arrival report that the MAC takes
 RACE_FLAG = 1 << 45
 
+# a core reset record with this payload bit waits for the next collided arrival report, and the core's clear
+# lands payload bits [17:16] clk edges after its take, which is on an s_axi_aclk edge when bit 18 is set
+PLACED_FLAG = 1 << 45
+PLACED_ALIGNED = 1 << 18
+
 TYPE_ARRIVAL = 0
 TYPE_NONE = 1
 TYPE_SUMMARY = 2
@@ -558,6 +563,7 @@ class Model:
         self.axi_block_until = 0
         self.held = None
         self.race = None
+        self.placed = None
         self.irq_checks = []
         self.irq_lost_from = None
         self.irq_lost_until = None
@@ -603,7 +609,7 @@ class Model:
             elif opcode == OP_RDY:
                 self.at(cycle, P_LINK, self.on_ready, payload & 1)
             elif opcode == OP_CRST:
-                self.at(cycle, P_RESET, self.on_core_reset, payload & 0xFFFF)
+                self.at(cycle, P_RESET, self.on_core_reset, payload)
             elif opcode == OP_ARST:
                 self.at(cycle, P_RESET, self.on_axi_reset, payload & 0xFFFF)
             elif opcode not in (OP_MARK, OP_END):
@@ -703,10 +709,15 @@ class Model:
     def on_irq_check(self, time, check):
         check.value = self.irq_level(time)
 
-    # the collision event counts only with IRQ_ENABLE[4] set when it reaches the registers
-    def collision_event(self, time):
+    # the collision event counts with the IRQ_ENABLE[4] that the register holds going into the sampling edge
+    def collision_enabled(self):
+        return "collided_unmasked" in self.faults or bool(self.regs[IRQ_ENABLE] & IRQ_COLLIDED)
+
+    def collision_event(self, time, enabled=None):
         self.note(time, "irq_collided_take")
-        if "collided_unmasked" in self.faults or self.regs[IRQ_ENABLE] & IRQ_COLLIDED:
+        if enabled is None:
+            enabled = self.collision_enabled()
+        if enabled:
             self.raise_irq(time, IRQ_COLLIDED)
 
     def sample(self, kind):
@@ -982,12 +993,18 @@ class Model:
         if collided and self.race is not None:
             op = self.race
             self.race = None
+            enabled = self.collision_enabled()
             if "race_clear_wins" in self.faults:
-                self.collision_event(time)
+                self.collision_event(time, enabled)
                 self.axi_perform(time, op)
             else:
                 self.axi_perform(time, op)
-                self.collision_event(time)
+                if "race_enable_next" in self.faults:
+                    enabled = self.collision_enabled()
+                self.collision_event(time, enabled)
+        elif collided and self.placed is not None:
+            self.placed_reset(time, item)
+            return
         elif collided and self.collision_irq:
             self.collision_event(time)
         if item.last and not item.summary:
@@ -1006,15 +1023,38 @@ class Model:
 
     # resets
 
-    def on_core_reset(self, time, length):
+    def on_core_reset(self, time, payload):
+        length = payload & 0xFFFF
+        if payload & PLACED_FLAG:
+            self.placed = ((payload >> 16) & 3, bool(payload & PLACED_ALIGNED), length)
+            return
         self.reset_from = time + 2
         self.reset_until = time + length + 2
         self.at(time + 2, P_RESET, self.apply_core_reset)
 
-    def apply_core_reset(self, time):
-        if self.active is not None or self.jobs or self.queue:
+    # The event reaches IRQ_STATUS at the s_axi_aclk edge two clk edges after a take on an s_axi_aclk edge,
+    # or three after one between them. A clear that lands at that edge or later comes too late.
+    def placed_reset(self, time, item):
+        clear, aligned, length = self.placed
+        self.placed = None
+        sampled = 2 if aligned else 3
+        self.coverage["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)] += 1
+        if not self.queue:
+            self.violation("no report behind the take at %d that places a core reset" % time)
+        if clear >= sampled or "reset_keeps_event" in self.faults:
+            self.collision_event(time)
+            if item.last:
+                self.raise_irq(time, IRQ_TAKEN)
+        else:
+            self.note(time, "irq_collided_take")
+        self.reset_from = time + clear
+        self.reset_until = time + clear + length
+        self.apply_core_reset(time + clear, placed=True)
+
+    def apply_core_reset(self, time, placed=False):
+        if self.active is not None or self.jobs or (self.queue and not placed):
             self.violation("core reset at %d meets back-end work or queued reports" % time)
-        recent = [t for t, category in self.activity if category in ("busy", "queue")]
+        recent = [t for t, category in self.activity if category == "busy" or (category == "queue" and not placed)]
         if recent and time - max(recent) < DROP_MARGIN:
             self.violation("core reset at %d within %d cycles of back-end activity" % (time, DROP_MARGIN))
         self.generation += 1
@@ -1168,8 +1208,10 @@ class Model:
                 if begin - AXI_MARGIN < check.cycle < until + AXI_MARGIN:
                     self.violation("irq check at %d near the register reset at %d" % (check.cycle, begin))
         takes = [time for time, category in self.activity if category == "irq_collided_take"]
+        races = [op.land for op in self.axi_ops if op.race]
         for time, category in self.activity:
-            if category == "irq_enable" and any(abs(time - take) < AXI_MARGIN for take in takes):
+            if (category == "irq_enable" and time not in races
+                    and any(abs(time - take) < AXI_MARGIN for take in takes)):
                 self.violation("write to IRQ_ENABLE at %d within %d cycles of a collided report's take"
                                % (time, AXI_MARGIN))
         for op in self.axi_ops:

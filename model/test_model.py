@@ -652,6 +652,38 @@ def test_collision_irq_event_wins():
         assert model.regs[rm.IRQ_STATUS] == status
 
 
+def test_collision_irq_enable_race():
+    for faults, before, data, status in (((), 0x00, 0x10, 0), ((), 0x10, 0x00, rm.IRQ_COLLIDED),
+                                         (("race_enable_next",), 0x00, 0x10, rm.IRQ_COLLIDED),
+                                         (("race_enable_next",), 0x10, 0x00, 0)):
+        model = rm.Model(revision="C", faults=faults)
+        model.regs[rm.IRQ_ENABLE] = before
+        op = rm.AxiOp(100, rm.OP_AXW, rm.RACE_FLAG | (0x1 << 48) | (rm.IRQ_ENABLE << 32) | data)
+        model.on_axi_land(108, op)
+        collided_take(model, 300)
+        assert model.regs[rm.IRQ_ENABLE] == data and model.regs[rm.IRQ_STATUS] == status
+
+
+def test_collision_irq_placed_reset():
+    cases = ((0, False, 0), (1, False, 0), (2, False, 0), (3, False, rm.IRQ_COLLIDED),
+             (0, True, 0), (1, True, 0), (2, True, rm.IRQ_COLLIDED), (3, True, rm.IRQ_COLLIDED))
+    for clear, aligned, status in cases:
+        for faults in ((), ("reset_keeps_event",)):
+            model = rm.Model(revision="C", faults=faults)
+            model.regs[rm.IRQ_ENABLE] = 0x10
+            flags = rm.PLACED_FLAG | (clear << 16) | (rm.PLACED_ALIGNED if aligned else 0)
+            model.on_core_reset(100, flags | 4)
+            assert model.placed == (clear, aligned, 4)
+            for collided, last in ((1, 0), (0, 1)):
+                model.queue.append(rm.QueueItem(rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided), 150,
+                                                False, last))
+            model.on_take(200, model.take_token)
+            assert model.placed is None and not model.queue and model.delivered[-1] >> 58 & 1
+            assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if faults else status)
+            assert model.reset_from == 200 + clear and model.sequence == 0
+            assert not model.violations
+
+
 def test_collision_irq_resets():
     model = rm.Model(revision="C")
     model.regs[rm.IRQ_ENABLE] = 0x10
