@@ -227,6 +227,13 @@ module ranging_detector_tb;
   bit race_waiting;
   bit race_go;
 
+  // a core reset placed against a collided report's take
+  bit placed_armed;
+  int placed_clear;
+  bit placed_aligned;
+  int placed_length;
+  int placed_take;
+
   function automatic bit [31:0] next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -333,7 +340,14 @@ module ranging_detector_tb;
         OpIrq:
           if (irq !== record[0]) fail($sformatf("irq is %b, expected %0d", irq, record[0]));
         OpReady: ready_level = record[0];
-        OpCoreReset: start_core_reset(int'(record[15:0]));
+        OpCoreReset:
+          if (record[45]) begin
+            placed_armed = 1'b1;
+            placed_clear = int'(record[17:16]);
+            placed_aligned = record[18];
+            placed_length = int'(record[15:0]);
+            placed_take = -1;
+          end else start_core_reset(int'(record[15:0]));
         OpAxiReset: begin
           arst_pending = 1'b1;
           arst_cycle = cycle;
@@ -397,6 +411,29 @@ module ranging_detector_tb;
       if (edge_next % 2 != 0) mac_ready = 1'b0;
       race_go = mac_ready;
     end
+
+    // A placed core reset takes the next collided arrival report alone, at an edge of the chosen phase, and lowers
+    // rst_n so that the core's clear lands placed_clear edges after the take. The clear shows as mac_valid falling
+    // with the zone's next report still queued.
+    if (placed_armed && placed_take < 0 && edge_next >= 3 && valid_now === 1'b1 && data_now[63:62] == 2'd0
+        && data_now[58]) begin
+      placed_take = edge_next + ((sync_edges - 1 > placed_clear) ? sync_edges - 1 - placed_clear : 0);
+      if ((placed_take % 2 == 0) != placed_aligned) placed_take++;
+    end
+    if (placed_take >= 0) begin
+      mac_ready = edge_next == placed_take;
+      if (edge_next == placed_take + placed_clear - sync_edges + 1) start_core_reset(placed_length);
+      if (edge_next == placed_take && !(valid_now === 1'b1 && data_now[63:62] == 2'd0 && data_now[58]))
+        fail("the collided report was not on offer at its placed take");
+      if (edge_next == placed_take + placed_clear && valid_now !== 1'b1)
+        fail($sformatf("the core reset cleared the report link before edge %0d after the placed take", placed_clear));
+      if (edge_next == placed_take + placed_clear + 1 && valid_now !== 1'b0)
+        fail($sformatf("the core reset did not clear the report link at edge %0d after the placed take", placed_clear));
+      if (edge_next > placed_take + placed_clear + 1 && edge_next >= core_reset_end) begin
+        placed_armed = 1'b0;
+        placed_take = -1;
+      end
+    end
     if (!mac_ready) last_ready_low = cycle;
 
     // report link rules
@@ -457,7 +494,7 @@ module ranging_detector_tb;
     // end of the case
     if (end_seen && !failed) begin
       if (taken_count == report_count && !op_active && axi_queue.size() == 0 && !arst_pending && !clear_queued
-          && rst_n && s_axi_aresetn && edge_next >= axi_allowed_from && cycle >= 0) begin
+          && !placed_armed && rst_n && s_axi_aresetn && edge_next >= axi_allowed_from && cycle >= 0) begin
         finished = 1'b1;
         drain++;
         if (drain == 32) begin
@@ -781,6 +818,11 @@ module ranging_detector_tb;
     take_in_reset = 1'b0;
     race_waiting = 1'b0;
     race_go = 1'b0;
+    placed_armed = 1'b0;
+    placed_clear = 0;
+    placed_aligned = 1'b0;
+    placed_length = 0;
+    placed_take = -1;
 
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
