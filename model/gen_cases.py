@@ -184,8 +184,11 @@ class Case:
     def ready(self, value, cycle):
         self.add(cycle, rm.OP_RDY, value)
 
-    def core_reset(self, cycle, length):
-        self.add(cycle, rm.OP_CRST, length)
+    def core_reset(self, cycle, length, clear=None, aligned=False):
+        flags = 0
+        if clear is not None:
+            flags = rm.PLACED_FLAG | (clear << 16) | (rm.PLACED_ALIGNED if aligned else 0)
+        self.add(cycle, rm.OP_CRST, flags | length)
 
     def axi_reset(self, cycle, length):
         self.add(cycle, rm.OP_ARST, length)
@@ -795,8 +798,58 @@ def collided(revision):
     case.irq_check(arst + 300)
     case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
     case.irq_check(end + 7400)
-    case.requires = ["collided"]
-    case.sensitive_to = ["collided_unmasked", "race_clear_wins"]
+
+    # one collided arrival a zone from here on, so that only the first take meets the race or the reset
+    def single(shift):
+        return [modem for modem in modems(shift) if modem.delay - shift != 305.0]
+
+    def next_start():
+        return max(end + 9000 - length + 1, case.next_axi + 300)
+
+    case.control(cycle=end + 7700)
+    case.program(0, **setup)
+    case.write(rm.IRQ_STATUS, 0x1F)
+
+    # IRQ_ENABLE written 0 to 1 at the edge that samples the take: the bit stays 0
+    end = case.zone(0, 512, 0, single(1.25), sigma, start=next_start())
+    case.write(rm.IRQ_ENABLE, 0x10, cycle=end + 600, race=True)
+    after = end + 7400
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+    case.read(rm.IRQ_ENABLE)
+    case.irq_check(after)
+
+    # 1 to 0 at that edge: the bit sets, and irq follows once the enable is back
+    end = case.zone(0, 512, 0, single(1.5), sigma, start=next_start())
+    case.write(rm.IRQ_ENABLE, 0x00, cycle=end + 600, race=True)
+    after = end + 7400
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+    case.read(rm.IRQ_ENABLE)
+    case.irq_check(after)
+    case.write(rm.IRQ_ENABLE, 0x10, cycle=after + 300)
+    case.irq_check(after + 600)
+    case.write(rm.IRQ_STATUS, 0x1F, cycle=after + 900)
+    case.irq_check(after + 1200)
+
+    # core resets placed against a collided take, with the zone's other reports still queued
+    placements = ((1, False), (2, False), (0, False), (1, True), (3, False), (2, True))
+    for index, (clear, aligned) in enumerate(placements):
+        start = next_start()
+        case.ready(0, start)
+        end = case.zone(0, 512, 0, single(1.75 + 0.25 * index), sigma, start=start)
+        take = end + 7400
+        case.ready(1, take)
+        case.core_reset(take, 4, clear=clear, aligned=aligned)
+        case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
+        case.irq_check(take + 300)
+        case.write(rm.IRQ_STATUS, 0x1F, cycle=take + 600)
+
+    # a later collided take still sets the bit
+    end = case.zone(0, 512, 0, single(3.5), sigma, start=next_start())
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
+    case.irq_check(end + 7400)
+    case.requires = ["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
+                                    for clear, aligned in placements]
+    case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event"]
     return case
 
 
