@@ -195,7 +195,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
-     - Sticky events, each cleared by writing 1 with ``wstrb[0]`` set: [0] a zone's last report was taken by the MAC, [1] a zone was dropped, [2] a zone was malformed, [3] a zone was late, [4] an arrival report with its collided bit [58] set was taken by the MAC while ``IRQ_ENABLE[4]`` was 1. Bit 4 exists in revision C only and reads 0 in revisions A and B. An event that arrives in the same ``s_axi_aclk`` cycle as a clear of its bit leaves the bit set.
+     - Sticky events, each cleared by writing 1 with ``wstrb[0]`` set: [0] a zone's last report was taken by the MAC, [1] a zone was dropped, [2] a zone was malformed, [3] a zone was late, [4] an arrival report with its collided bit [58] set was taken by the MAC while ``IRQ_ENABLE[4]`` was 1, where the enable that counts is the value held going into the ``s_axi_aclk`` edge that samples the take, so a write of ``IRQ_ENABLE`` that takes effect at that edge counts only from the next event. Bit 4 exists in revision C only and reads 0 in revisions A and B. An event that arrives in the same ``s_axi_aclk`` cycle as a clear of its bit leaves the bit set.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW

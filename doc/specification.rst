@@ -361,7 +361,7 @@ Revision C
 
 Revision C adds an interrupt for collided arrivals. While ``IRQ_ENABLE[4]`` is 1, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report (type 0) whose collided bit [58] is 1, and ``irq`` rises with it like any other enabled bit. Software clears the bit by writing 1 to ``IRQ_STATUS[4]`` with ``wstrb[0]`` set, as for bits 0 to 3. With ``IRQ_ENABLE[4]`` at 0 the bit never sets, and every port and register behaves exactly as in revision B. ``IRQ_ENABLE[4]`` reads back as written in revision C and reads 0 in revisions A and B, so software can tell revision C apart by writing 1 to it and reading it back.
 
-The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The take (``mac_valid`` and ``mac_ready`` high at a ``clk`` edge) is registered on ``clk`` in the following cycle and then held for two ``clk`` cycles, so that exactly one ``s_axi_aclk`` edge samples it. The enable that counts is the value of ``IRQ_ENABLE[4]`` at that sampling edge. When a clear of bit 4 and a new event meet at the same ``s_axi_aclk`` edge, the event wins and the bit stays 1, as for bits 0 to 3.
+The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The take (``mac_valid`` and ``mac_ready`` high at a ``clk`` edge) is registered on ``clk`` in the following cycle and then held for two ``clk`` cycles, so that exactly one ``s_axi_aclk`` edge samples it. The enable that counts is the value that ``IRQ_ENABLE[4]`` holds going into that sampling edge, so a write of ``IRQ_ENABLE`` that takes effect at the same edge counts only from the next event. When a clear of bit 4 and a new event meet at the same ``s_axi_aclk`` edge, the event wins and the bit stays 1, as for bits 0 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The
    * - ``s_axi_aresetn`` alone
      - Clears ``IRQ_ENABLE[4]``, ``IRQ_STATUS[4]`` and ``irq``.
    * - ``rst_n`` alone
-     - Clears an event still on its way (the registered take and the two holding stages). ``IRQ_ENABLE[4]``, ``IRQ_STATUS[4]`` and ``irq`` keep their values.
+     - Clears an event still on its way (the registered take and the two holding stages). An event is on its way until the ``s_axi_aclk`` edge that samples it, so a clear that lands at that edge or later leaves the bit set. ``IRQ_ENABLE[4]``, ``IRQ_STATUS[4]`` and ``irq`` keep their values.
 
 Revision C changes the RTL only through its patch in ``eco/``, which applies on top of revision B's patched copy.
 
