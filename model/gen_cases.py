@@ -810,21 +810,15 @@ def collided(revision):
     case.program(0, **setup)
     case.write(rm.IRQ_STATUS, 0x1F)
 
-    # IRQ_ENABLE written 0 to 1 at the edge that samples the take: the bit stays 0
-    end = case.zone(0, 512, 0, single(1.25), sigma, start=next_start())
-    case.write(rm.IRQ_ENABLE, 0x10, cycle=end + 600, race=True)
-    after = end + 7400
-    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
-    case.read(rm.IRQ_ENABLE)
-    case.irq_check(after)
-
-    # 1 to 0 at that edge: the bit sets, and irq follows once the enable is back
-    end = case.zone(0, 512, 0, single(1.5), sigma, start=next_start())
-    case.write(rm.IRQ_ENABLE, 0x00, cycle=end + 600, race=True)
-    after = end + 7400
-    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
-    case.read(rm.IRQ_ENABLE)
-    case.irq_check(after)
+    # IRQ_ENABLE written 0 to 1, then 1 to 0, at the edge that samples the take. The first leaves the bit at 0
+    # and the second sets it, and irq follows once the enable is back.
+    for shift, enable in ((1.25, 0x10), (1.5, 0x00)):
+        end = case.zone(0, 512, 0, single(shift), sigma, start=next_start())
+        case.write(rm.IRQ_ENABLE, enable, cycle=end + 600, race=True)
+        after = end + 7400
+        case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+        case.read(rm.IRQ_ENABLE)
+        case.irq_check(after)
     case.write(rm.IRQ_ENABLE, 0x10, cycle=after + 300)
     case.irq_check(after + 600)
     case.write(rm.IRQ_STATUS, 0x1F, cycle=after + 900)
