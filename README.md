@@ -52,11 +52,11 @@ Closed: the specification, its review rounds, the reference model and cases, the
 Open:
 
 - Release 1.1's clean `make release` run has passed revision A only (run 019); revisions B and C still need it, so release 1.1 is not named. Their figures come from the sign-off of each configuration on one build of commit 728ccf3.
-- Revision C is SIGNOFF OPEN on one item, `frozen:layer/li1`, listed in `signoff/pending` as a tool item: sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins, and `scripts/mask_compare.py` (in `make eco-revc-checks`) finds revision C's li1 mask equal to revision B's over the whole die; it fails on a copy with one li1 rectangle added.
+- Revision C is SIGNOFF OPEN on one item, `frozen:layer/li1`, listed in `signoff/pending` as a tool item: sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins, and `scripts/mask_compare.py` (in `make eco-revc-checks`) finds revision C's li1 mask equal to revision B's over the whole die; it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items, so the row stays.
 - Every SRAM path, the SRAM power and the IR drop rest on the SRAMs' typical-only views and are estimates; the power counts each SRAM's power twice, as above.
 - Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst).
 - Revision B's cases cannot all run unchanged on revision C: the preamble case writes 1 to the reserved `IRQ_ENABLE[4]` and expects 0, which is how software tells revision C apart. `make sim-revb-on-revc` passes only on exactly that difference.
-- Revision C's bench does not cover a core reset that meets an event still on its way, nor an enable written at the edge that samples an event (tb/README.rst).
+- Revision C's bench places core resets and enable writes against a collided take at the edges that decide them, but not a register reset against a take, a clear landing at the take's own edge, or the `collided` case at phase 1 (tb/README.rst lists them).
 - The spare diodes and delay cells were not needed by revision C and are untried; the spare placement has been tried against one change only.
 - The models hold no power and no shift mode (doc/integration.rst lists the views' limits). The model is not cycle-accurate in the back end; the transform's rotated-path saturation cannot be reached from the ports.
 
