@@ -68,6 +68,7 @@ $(1)_VIEWS := $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(
 # supply pin lowered to met4 and the abstract before the pins were cut out
 $(VIEWS)/$(1)/check/lef.txt: $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/raw/$(TOP).lef $(2)/final/$(TOP).def \
   flow/check_lef_view.tcl scripts/check_views.py
+	@mkdir -p $$(@D)
 	$$(call run_views,check_lef_view,$(2),$(VIEWS)/$(1)/log/check_lef.log,VIEW_LEF=$$< VIEW_DUMP=$$(@D)/lef.dump)
 	$(CHECK) lef --dump $$(@D)/lef.dump --def $(2)/final/$(TOP).def --report $$@.new
 	sed -e '/^  PIN clk$$$$/,/^  END clk$$$$/s/^\( *RECT \).*/\10 100 0.485 100.14 ;/' \
