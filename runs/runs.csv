@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017-spare-cells,2026-12-23,75b2b01,sign-off PASS rev A and rev B with 40 spare clusters (--record),0.832,0.000,0.080,0,0,370059
 018-revision-c,2026-12-23,728ccf3,sign-off OPEN rev C (li1 tool item) with --record; metal-only on spares,0.722,0.000,0.080,0,0,371573
 019-release-1.1-clean-run,2026-12-23,6b8d4cf,clean make release: rev A SIGNOFF PASS with release bars; rev B and C not finished,0.832,0.000,0.080,0,0,370059
+020-release-1.1,2026-12-24,87a36df,clean make release on a new machine: rev A and rev B SIGNOFF PASS with release bars; rev C fails only the li1 tool item,0.832,0.000,0.080,0,0,370059

@@ -6,9 +6,9 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-The head of main is not yet a release: release 1.1 (spare cells in revision A's layout, revision C as a metal-only change) has each configuration's whole sign-off on the build of commit 728ccf3 (runs 017 and 018, run with `--record`). Its one clean `make release` run, from a fresh clone of 6b8d4cf, gave SIGNOFF PASS for revision A with the release bars and the same figures to the last digit (run 019), and had not finished revisions B and C when the session stopped. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells.
+Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the testbench's cases and the documents, as the run table says.
 
-At commit 728ccf3, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN with one item open as a tool item (see Status). Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+At commit 87a36df, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN, with one item open as a tool item (see Status), and so FAIL under the release bars. Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target (requirements) | Limit | Revision A | Revision B | Revision C |
 | --- | --- | --- | --- | --- |
@@ -43,7 +43,8 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 016 | a buffer at each input pin whose loads lie far away, so that the timing models read back within bounds |
 | 017 | spare cells in revision A's layout; revisions A and B signed off again and the ECO counted again |
 | 018 | revision C on spare cells: the spares used, nets and wire, masks and timing |
-| 019 | release 1.1's clean run: revision A PASS with the release bars, revisions B and C not finished |
+| 019 | release 1.1's first clean run: revision A PASS with the release bars, revisions B and C not finished |
+| 020 | release 1.1: one clean `make release` of the three revisions on a new machine, A and B PASS, C only the li1 tool item |
 
 ## Status
 
@@ -51,10 +52,10 @@ Closed: the specification, its review rounds, the reference model and cases, the
 
 Open:
 
-- Release 1.1's clean `make release` run has passed revision A only (run 019); revisions B and C still need it, so release 1.1 is not named. Their figures come from the sign-off of each configuration on one build of commit 728ccf3.
+- Revision C is not signed off, so release 1.1 holds two signed-off configurations and revision C's layout with its one open item.
 - Revision C is SIGNOFF OPEN on one item, `frozen:layer/li1`, listed in `signoff/pending` as a tool item: sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins, and `scripts/mask_compare.py` (in `make eco-revc-checks`) finds revision C's li1 mask equal to revision B's over the whole die; it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items, so the row stays.
 - Every SRAM path, the SRAM power and the IR drop rest on the SRAMs' typical-only views and are estimates; the power counts each SRAM's power twice, as above.
-- Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst).
+- Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 for revision A. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst). Revisions B and C caught 26 of 30 in run 020: their extra survivor, the wrap term of tracker entry 2, had no case that reached it.
 - Revision B's cases cannot all run unchanged on revision C: the preamble case writes 1 to the reserved `IRQ_ENABLE[4]` and expects 0, which is how software tells revision C apart. `make sim-revb-on-revc` passes only on exactly that difference.
 - Revision C's bench places core resets and enable writes against a collided take at the edges that decide them, but not a register reset against a take, a clear landing at the take's own edge, or the `collided` case at phase 1 (tb/README.rst lists them).
 - The spare diodes and delay cells were not needed by revision C and are untried; the spare placement has been tried against one change only.
@@ -66,7 +67,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets. It takes about six minutes.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets. It takes about ten minutes on seven cores.
 
 | Target | What it does |
 | --- | --- |
