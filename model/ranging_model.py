@@ -232,16 +232,19 @@ def place_of(entries, power):
     return position
 
 
-def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap, coverage=None):
+def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap, coverage=None, faults=()):
     coverage = coverage if coverage is not None else Counter()
     if not over:
         return
     coverage["bins_over"] += 1
-    hits = [entry for entry in entries if distance(d, entry.bin, wrap) <= window]
+    # the fault wrap_missed_entry_N loses the hit across the wrap of list entry N
+    hits = [entry for position, entry in enumerate(entries) if distance(d, entry.bin, wrap) <= window
+            and not (distance(d, entry.bin, 0) > window and "wrap_missed_entry_%d" % position in faults)]
     if len(hits) > 1:
         raise ModelError("bin %d hits %d entries" % (d, len(hits)))
     if hits and distance(d, hits[0].bin, 0) > window:
         coverage["hit_across_wrap"] += 1
+        coverage["hit_across_wrap_entry_%d" % entries.index(hits[0])] += 1
     if hits:
         entry = hits[0]
         if entry.power < power:
@@ -286,7 +289,7 @@ def search(powers, params, faults=(), coverage=None):
         power = compress(powers[d])
         reference = min(power + shift, (1 << 24) - 1)
         tracker_step(entries, d, power, power > threshold, is_local_maximum(powers, d),
-                     reference, params["window"], params["wrap"], coverage)
+                     reference, params["window"], params["wrap"], coverage, faults)
     return entries
 
 

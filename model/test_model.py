@@ -254,6 +254,18 @@ def test_tracker_wrap_coverage():
     assert coverage["hit_across_wrap"] == 1
 
 
+def test_tracker_wrap_missed_entry():
+    for faults, expected in (((), [(100, 50, 0), (200, 40, 0), (1022, 30, 1)]),
+                             (("wrap_missed_entry_1",), [(100, 50, 0), (200, 40, 0), (1022, 30, 1)]),
+                             (("wrap_missed_entry_2",), [(100, 50, 0), (200, 40, 0), (1022, 30, 0), (1, 20, 0)])):
+        coverage = rm.Counter()
+        entries = []
+        for d, power in ((100, 50), (200, 40), (1022, 30), (1, 20)):
+            rm.tracker_step(entries, d, power, True, True, 30, 4, 1, coverage, faults)
+        assert state(entries) == expected
+        assert coverage["hit_across_wrap_entry_2"] == (0 if "wrap_missed_entry_2" in faults else 1)
+
+
 def test_wrap_not_read():
     model = rm.Model(revision="B", faults=("wrap_not_read",))
     model.write_register(0, rm.CTRL, 3, 0x1)
