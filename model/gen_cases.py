@@ -481,12 +481,24 @@ def early_wrap(revision):
     case.set_size(0, 512, 2, cycle=start + 500)
     case.control(enable=1, wrap=0, cycle=end + 300)
     case.read(rm.CTRL)
-    case.zone(0, 512, 2, modems((-0.5, 22, 0.4), (150.0, 21, 1.0), log2_symbols=2), sigma, end=end + 7200,
-              gap=300)
-    case.notes.append("last zone starts %d cycles after the one before ends"
+    end = case.zone(0, 512, 2, modems((-0.5, 22, 0.4), (150.0, 21, 1.0), log2_symbols=2), sigma,
+                    end=end + 7200, gap=300)
+    case.notes.append("zone 5 starts %d cycles after the one before ends"
                       % (7200 - case.zone_length(512, 2, 300) + 1))
-    case.requires = ["hit_across_wrap"]
-    case.sensitive_to = ["wrap_live", "wrap_front", "wrap_not_read"]
+
+    # an early modem collides across the wrap with a weaker one, behind one to seven stronger arrivals,
+    # so that the hit across the wrap falls on each list entry in turn
+    case.set_size(0, 512, 0, cycle=end + 300)
+    case.write(rm.ZONE_BASE + rm.SEARCH, 880 | (1024 << 16))
+    case.control(enable=1, wrap=1)
+    entries = range(rm.QUEUE_PLACES)
+    for entry in entries[1:]:
+        stronger = [(904.5 + 16 * index, 28, 0.9 * index - 2.7) for index in range(entry)]
+        colliding = [(1022.0, 24, 0.5 * entry), (1.0, 20, -0.7 * entry)]
+        end = case.zone(0, 512, 0, modems(*stronger, *colliding), sigma, end=end + 7200)
+    case.requires = ["hit_across_wrap"] + ["hit_across_wrap_entry_%d" % entry for entry in entries]
+    case.sensitive_to = ["wrap_live", "wrap_front", "wrap_not_read"] + [
+        "wrap_missed_entry_%d" % entry for entry in entries]
     return case
 
 
