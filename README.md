@@ -45,6 +45,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 018 | revision C on spare cells: the spares used, nets and wire, masks and timing |
 | 019 | release 1.1's first clean run: revision A PASS with the release bars, revisions B and C not finished |
 | 020 | release 1.1: one clean `make release` of the three revisions on a new machine, A and B PASS, C only the li1 tool item |
+| 021 | revision B's wrap term caught on every tracker entry: sign-off's function checks of B and C again |
 
 ## Status
 
@@ -55,7 +56,7 @@ Open:
 - Revision C is not signed off, so release 1.1 holds two signed-off configurations and revision C's layout with its one open item.
 - Revision C is SIGNOFF OPEN on one item, `frozen:layer/li1`, listed in `signoff/pending` as a tool item: sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins, and `scripts/mask_compare.py` (in `make eco-revc-checks`) finds revision C's li1 mask equal to revision B's over the whole die; it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items, so the row stays.
 - Every SRAM path, the SRAM power and the IR drop rest on the SRAMs' typical-only views and are estimates; the power counts each SRAM's power twice, as above.
-- Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 for revision A. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst). Revisions B and C caught 26 of 30 in run 020: their extra survivor, the wrap term of tracker entry 2, had no case that reached it.
+- Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 for revision A. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst). Revisions B and C caught 26 of 30 in run 020, with one more survivor, the wrap term of tracker entry 2; revision B's `early` case now reaches every entry's wrap term, and both catch 27 of 30 (run 021).
 - Revision B's cases cannot all run unchanged on revision C: the preamble case writes 1 to the reserved `IRQ_ENABLE[4]` and expects 0, which is how software tells revision C apart. `make sim-revb-on-revc` passes only on exactly that difference.
 - Revision C's bench places core resets and enable writes against a collided take at the edges that decide them, but not a register reset against a take, a clear landing at the take's own edge, or the `collided` case at phase 1 (tb/README.rst lists them).
 - The spare diodes and delay cells were not needed by revision C and are untried; the spare placement has been tried against one change only.
