@@ -837,7 +837,7 @@ def collided(revision):
     case.irq_check(after + 1200)
 
     # core resets placed against a collided take, with the zone's other reports still queued
-    placements = ((1, False), (2, False), (0, False), (1, True), (3, False), (2, True))
+    placements = ((1, False), (2, False), (0, False), (1, True), (3, False), (2, True), (0, True), (3, True))
     for index, (clear, aligned) in enumerate(placements):
         start = next_start()
         case.ready(0, start)
@@ -850,7 +850,7 @@ def collided(revision):
         case.write(rm.IRQ_STATUS, 0x1F, cycle=take + 600)
 
     # a later collided take still sets the bit
-    end = case.zone(0, 512, 0, single(3.5), sigma, start=next_start())
+    end = case.zone(0, 512, 0, single(3.75), sigma, start=next_start())
     case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
     case.irq_check(end + 7400)
     case.requires = ["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
