@@ -51,6 +51,9 @@ RACE_FLAG = 1 << 45
 PLACED_FLAG = 1 << 45
 PLACED_ALIGNED = 1 << 18
 
+# a register reset record with bit 45 waits in the same way and takes the report on an s_axi_aclk edge, and the
+# edge that samples the event lies payload bits [18:16] s_axi_aclk edges after the last edge before the clear
+
 TYPE_ARRIVAL = 0
 TYPE_NONE = 1
 TYPE_SUMMARY = 2
@@ -567,6 +570,9 @@ class Model:
         self.held = None
         self.race = None
         self.placed = None
+        self.placed_axi = None
+        self.axi_reset_event = False
+        self.take_after = 0
         self.irq_checks = []
         self.irq_lost_from = None
         self.irq_lost_until = None
@@ -614,7 +620,7 @@ class Model:
             elif opcode == OP_CRST:
                 self.at(cycle, P_RESET, self.on_core_reset, payload)
             elif opcode == OP_ARST:
-                self.at(cycle, P_RESET, self.on_axi_reset, payload & 0xFFFF)
+                self.at(cycle, P_RESET, self.on_axi_reset_record, payload)
             elif opcode not in (OP_MARK, OP_END):
                 raise ModelError("unknown opcode 0x%02x at cycle %d" % (opcode, cycle))
         while self.events:
@@ -977,7 +983,7 @@ class Model:
             return
         when = max(time, self.queue[0].pushed + self.timing.take_delay)
         if self.last_take is not None:
-            when = max(when, self.last_take + 1)
+            when = max(when, self.last_take + 1, self.take_after)
         self.take_scheduled = True
         self.at(when, P_TAKE, self.on_take, self.take_token)
 
@@ -1008,6 +1014,8 @@ class Model:
         elif collided and self.placed is not None:
             self.placed_reset(time, item)
             return
+        elif collided and self.placed_axi is not None:
+            self.placed_axi_reset(time)
         elif collided and self.collision_irq:
             self.collision_event(time)
         if item.last and not item.summary:
@@ -1080,6 +1088,29 @@ class Model:
         self.note(time, "start")
         self.release_held(time, None)
 
+    def on_axi_reset_record(self, time, payload):
+        if payload & PLACED_FLAG:
+            self.placed_axi = ((payload >> 16) & 7, payload & 0xFFFF)
+            return
+        self.on_axi_reset(time, payload & 0xFFFF)
+
+    # The event of a take on an s_axi_aclk edge is sampled two clk edges later, and the register reset clears from
+    # its third s_axi_aclk edge for length edges. An event sampled ahead of the clear is set and then cleared, and one
+    # sampled at a clearing edge or later is lost or meets IRQ_ENABLE[4] at 0. The bench holds the link until the
+    # registers are free again.
+    def placed_axi_reset(self, time):
+        edge, length = self.placed_axi
+        self.placed_axi = None
+        self.coverage["placed_register_reset_%d" % edge] += 1
+        if edge == 0:
+            self.collision_event(time)
+        else:
+            self.note(time, "irq_collided_take")
+            self.axi_reset_event = "axi_reset_keeps_event" in self.faults and edge <= length
+        begin = time - 2 * edge
+        self.on_axi_reset(begin, length)
+        self.take_after = begin + 2 * length + 6
+
     def on_axi_reset(self, time, length):
         until = time + 2 * length + 6
         self.axi_resets.append((time, until))
@@ -1092,6 +1123,9 @@ class Model:
 
     def apply_axi_reset(self, time):
         self.regs = Counter()
+        if self.axi_reset_event:
+            self.axi_reset_event = False
+            self.regs[IRQ_STATUS] = IRQ_COLLIDED
         self.note(time, "irq_register")
 
     # AXI slave

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import heapq
 import math
 import os
 import random
@@ -693,6 +694,28 @@ def test_collision_irq_placed_reset():
             assert model.placed is None and not model.queue and model.delivered[-1] >> 58 & 1
             assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if faults else status)
             assert model.reset_from == 200 + clear and model.sequence == 0
+            assert not model.violations
+
+
+def test_collision_irq_placed_register_reset():
+    for sampled in range(7):
+        for faults in ((), ("axi_reset_keeps_event",)):
+            model = rm.Model(revision="C", faults=faults)
+            model.regs[rm.IRQ_ENABLE] = 0x10
+            model.on_axi_reset_record(100, rm.PLACED_FLAG | (sampled << 16) | 4)
+            assert model.placed_axi == (sampled, 4) and not model.axi_resets
+            for collided, last in ((1, 0), (0, 1)):
+                model.queue.append(rm.QueueItem(rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided), 150,
+                                                False, last))
+            model.on_take(200, model.take_token)
+            while model.events:
+                time, _, _, handler, args = heapq.heappop(model.events)
+                handler(time, *args)
+            kept = faults and 1 <= sampled <= 4
+            assert model.placed_axi is None and model.axi_resets == [(200 - 2 * sampled, 214 - 2 * sampled)]
+            assert model.regs[rm.IRQ_ENABLE] == 0
+            assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if kept else 0) | rm.IRQ_TAKEN
+            assert model.taken_at[-1] == 214 - 2 * sampled
             assert not model.violations
 
 
