@@ -234,6 +234,13 @@ module ranging_detector_tb;
   int placed_length;
   int placed_take;
 
+  // a register reset placed against a collided report's take
+  bit axi_placed_armed;
+  int axi_placed_sampled;
+  int axi_placed_length;
+  int axi_placed_take;
+  int axi_placed_clear;
+
   function automatic bit [31:0] next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -348,11 +355,17 @@ module ranging_detector_tb;
             placed_length = int'(record[15:0]);
             placed_take = -1;
           end else start_core_reset(int'(record[15:0]));
-        OpAxiReset: begin
-          arst_pending = 1'b1;
-          arst_cycle = cycle;
-          arst_length = int'(record[15:0]);
-        end
+        OpAxiReset:
+          if (record[45]) begin
+            axi_placed_armed = 1'b1;
+            axi_placed_sampled = int'(record[18:16]);
+            axi_placed_length = int'(record[15:0]);
+            axi_placed_take = -1;
+          end else begin
+            arst_pending = 1'b1;
+            arst_cycle = cycle;
+            arst_length = int'(record[15:0]);
+          end
         OpMark: begin
           if (judge_answer)
             fail("a preamble write to the kind of the running zone was answered before the zone ended");
@@ -434,6 +447,31 @@ module ranging_detector_tb;
         placed_take = -1;
       end
     end
+
+    // A placed register reset takes the next collided arrival report alone on an s_axi_aclk edge, whose event is
+    // sampled two clk edges later, and lowers s_axi_aresetn so that this sampling edge lies axi_placed_sampled
+    // s_axi_aclk edges after the last one before the clear. The clear shows as arready falling.
+    if (axi_placed_armed && axi_placed_take < 0 && edge_next >= 3 && valid_now === 1'b1 && data_now[63:62] == 2'd0
+        && data_now[58]) begin
+      axi_placed_take = edge_next;
+      if (2 * axi_placed_sampled + 2 * sync_edges > 6) axi_placed_take += 2 * axi_placed_sampled + 2 * sync_edges - 6;
+      if (axi_placed_take % 2 != 0) axi_placed_take++;
+      axi_placed_clear = axi_placed_take + 4 - 2 * axi_placed_sampled;
+    end
+    if (axi_placed_take >= 0) begin
+      mac_ready = edge_next == axi_placed_take;
+      if (edge_next == axi_placed_clear - 2 * (sync_edges - 1)) start_axi_reset(axi_placed_length);
+      if (edge_next == axi_placed_take && !(valid_now === 1'b1 && data_now[63:62] == 2'd0 && data_now[58]))
+        fail("the collided report was not on offer at the take placed against the register reset");
+      if (edge_next == axi_placed_clear && s_axi_arready !== 1'b1)
+        fail("the register reset cleared arready before its placed edge");
+      if (edge_next == axi_placed_clear + 2 && s_axi_arready !== 1'b0)
+        fail("the register reset did not clear arready at its placed edge");
+      if (edge_next > axi_placed_take && edge_next > axi_placed_clear + 2 && edge_next >= axi_allowed_from) begin
+        axi_placed_armed = 1'b0;
+        axi_placed_take = -1;
+      end
+    end
     if (!mac_ready) last_ready_low = cycle;
 
     // report link rules
@@ -494,7 +532,7 @@ module ranging_detector_tb;
     // end of the case
     if (end_seen && !failed) begin
       if (taken_count == report_count && !op_active && axi_queue.size() == 0 && !arst_pending && !clear_queued
-          && !placed_armed && rst_n && s_axi_aresetn && edge_next >= axi_allowed_from && cycle >= 0) begin
+          && !placed_armed && !axi_placed_armed && rst_n && s_axi_aresetn && edge_next >= axi_allowed_from && cycle >= 0) begin
         finished = 1'b1;
         drain++;
         if (drain == 32) begin
@@ -823,6 +861,11 @@ module ranging_detector_tb;
     placed_aligned = 1'b0;
     placed_length = 0;
     placed_take = -1;
+    axi_placed_armed = 1'b0;
+    axi_placed_sampled = 0;
+    axi_placed_length = 0;
+    axi_placed_take = -1;
+    axi_placed_clear = 0;
 
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
