@@ -190,8 +190,9 @@ class Case:
             flags = rm.PLACED_FLAG | (clear << 16) | (rm.PLACED_ALIGNED if aligned else 0)
         self.add(cycle, rm.OP_CRST, flags | length)
 
-    def axi_reset(self, cycle, length):
-        self.add(cycle, rm.OP_ARST, length)
+    def axi_reset(self, cycle, length, sampled=None):
+        flags = 0 if sampled is None else rm.PLACED_FLAG | (sampled << 16)
+        self.add(cycle, rm.OP_ARST, flags | length)
         self.next_axi = max(self.next_axi, cycle + 2 * length + 6)
 
 
@@ -853,9 +854,31 @@ def collided(revision):
     end = case.zone(0, 512, 0, single(3.75), sigma, start=next_start())
     case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
     case.irq_check(end + 7400)
-    case.requires = ["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
-                                    for clear, aligned in placements]
-    case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event"]
+
+    # register resets placed against a collided take with IRQ_ENABLE[4] at 1. The event is sampled one edge
+    # before the clear, at its first and last edges and one edge after it, and the bit is 0 after every one.
+    sampled_edges = (0, 1, 4, 5)
+    for index, sampled in enumerate(sampled_edges):
+        case.control(cycle=end + 8000)
+        case.program(0, **setup)
+        case.write(rm.IRQ_STATUS, 0x1F)
+        case.write(rm.IRQ_ENABLE, 0x10)
+        start = next_start()
+        case.ready(0, start)
+        end = case.zone(0, 512, 0, single(4.0 + 0.25 * index), sigma, start=start)
+        take = end + 7400
+        case.irq_check(take - 300)
+        case.read(rm.IRQ_ENABLE, cycle=take - 300)
+        case.ready(1, take)
+        case.axi_reset(take, 4, sampled=sampled)
+        case.read(rm.IRQ_ENABLE, cycle=take + 300)
+        case.read(rm.IRQ_STATUS, mask=0x1F)
+        case.irq_check(take + 300)
+    case.requires = (["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
+                                     for clear, aligned in placements]
+                     + ["placed_register_reset_%d" % sampled for sampled in sampled_edges])
+    case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event",
+                         "axi_reset_keeps_event"]
     return case
 
 
