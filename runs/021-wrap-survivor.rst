@@ -34,3 +34,9 @@ Sign-off's bench, coverage, gate simulation and mutant checks were run again for
      - 98.5%, 98.2%
 
 The other checks of the two configurations were not run again, since nothing they read changed. The ``early`` run now takes about 100,000 cycles in place of 50,000, and revision B's twelve runs together about 5 s of simulation.
+
+Revision C's ``collided`` case then gained placed register resets and two more placed core resets (testbench notes, Revision C). Its sign-off bench, coverage, gate simulation and mutant checks were run once more on the build of commit bc3638b: all four pass, with 27 of 30 mutants caught (19 of 20 in control) and 6.6 s of RTL simulation for the whole list::
+
+    PASS  bench        16 of 16 items passed, 16 s
+    PASS  mutants      2 of 2 items passed, 136 s
+    PASS  gatesim      24 of 24 items passed, 153 s
