@@ -10,6 +10,9 @@ from splice_routes import Design, DefError, split_entry, connections, via_layers
 
 BLOCK = "u_axi."
 INPUT_PINS = {"A", "B", "C", "D", "A1", "A2", "A3", "B1", "B2", "C1", "D1", "A_N", "B_N", "C_N", "D_N", "S"}
+SPARE = re.compile(r"spare_(\w+?_\d+)_(\w+?)_\d+$")
+REGISTER = re.compile(r"sky130_fd_sc_hd__sdfxtp_\d+$")
+HELD = {"via3", "met4", "via4", "met5"}
 
 
 def candidates(design, vias, pins_low, pins_high):
@@ -105,15 +108,171 @@ def rewire(design, vias, count):
     return lines + design.lines[design.nets_end:], moves
 
 
+def pin_directions(cell_lef):
+    """Each cell's pins and their directions, from the cells' LEF."""
+    directions = {}
+    macro = pin = None
+    with open(cell_lef) as file:
+        for line in file:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+                directions[macro] = {}
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                directions[macro][pin] = words[1]
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+    return directions
+
+
+def wiring_layers(wiring, vias):
+    return {element[1][1] if element[0] == "via" else element[1][0] for element in wiring_elements(wiring, vias)}
+
+
+def wire_length(wiring, vias):
+    return sum(abs(shape[4] - shape[1]) + abs(shape[5] - shape[2])
+               for kind, _, shape in wiring_elements(wiring, vias) if kind == "wire")
+
+
+def unused_spares(design, vias, where, kind, pins_of):
+    """Spares of a kind whose inputs are on their cluster's tie nets and whose outputs are open."""
+    found = []
+    for inst in where:
+        match = SPARE.match(inst)
+        if not match or match.group(2) != kind:
+            continue
+        cluster = match.group(1)
+        ties = {f"spare_{cluster}_low", f"spare_{cluster}_high"}
+        pins = pins_of.get(inst, {})
+        if any(net not in ties for net in pins.values()):
+            continue
+        if any(wiring_layers(split_entry(design.entry(net))[1], vias) & HELD for net in pins.values()):
+            continue
+        found.append((inst, pins))
+    return sorted(found)
+
+
+def edit_head(design, name, drop=(), add=()):
+    head, wiring = split_entry(design.entry(name))
+    for inst, pin in drop:
+        head, count = re.subn(rf"\s*\(\s*{re.escape(inst)}\s+{re.escape(pin)}\s*\)", "", head, count=1)
+        if not count:
+            raise DefError(f"( {inst} {pin} ) is not on {name}")
+    for inst, pin in add:
+        head = head.replace(f"- {name} ", f"- {name} ( {inst} {pin} ) ", 1)
+    return [head + "\n", "      " + wiring + " ;\n"] if wiring else [head + " ;\n"]
+
+
+# a spare delay cell put in series with a register's data input, and a spare diode joined to a long net; each
+# spare is the nearest unused one of its kind within the reach
+def spares(design, vias, directions, reach_um):
+    where = places(design)
+    dbu = next(int(line.split()[3]) for line in design.lines[:design.nets_start] if line.startswith("UNITS DISTANCE"))
+    reach = reach_um * dbu
+    net_on = {}
+    pins_of = {}
+    for name in design.order:
+        for inst, pin in connections(split_entry(design.entry(name))[0]):
+            net_on[(inst, pin)] = name
+            pins_of.setdefault(inst, {})[pin] = name
+    delays = [(inst, pins) for inst, pins in unused_spares(design, vias, where, "delay", pins_of) if "A" in pins]
+    diodes = unused_spares(design, vias, where, "diode", pins_of)
+
+    def distance(first, second):
+        return math.dist(where[first][1:], where[second][1:])
+
+    def nearest(inst, pool):
+        if not pool:
+            return None, math.inf
+        spare = min(pool, key=lambda item: (distance(inst, item[0]), item[0]))
+        return spare, distance(inst, spare[0])
+
+    # register nearest an unused delay cell, on a net of two pins below via3
+    pairs = []
+    for inst, (master, _, _) in where.items():
+        if not REGISTER.match(master) or SPARE.match(inst) or (inst, "D") not in net_on:
+            continue
+        net = net_on[(inst, "D")]
+        head, wiring = split_entry(design.entry(net))
+        pins = connections(head)
+        if "+ USE SIGNAL" not in head or len(pins) != 2 or any(i == "PIN" for i, _ in pins):
+            continue
+        if wiring_layers(wiring, vias) & HELD:
+            continue
+        spare, gap = nearest(inst, delays)
+        if gap <= reach:
+            pairs.append((gap, inst, net, spare))
+    if not pairs:
+        raise DefError(f"no register data input within {reach_um:.0f} um of an unused delay cell")
+    gap, register, data_net, (delay, delay_pins) = min(pairs)
+    print(f"spares: {len(pairs)} register data inputs within {reach_um:.0f} um of an unused delay cell, "
+          f"{register} D nearest, {gap / dbu:.1f} um from {delay}")
+    delay_tie = delay_pins["A"]
+    delayed_net = f"{delay}_out"
+    if delayed_net in design.entries:
+        raise DefError(f"net {delayed_net} exists already")
+
+    # longest net below via3 with an unused diode near one of its sinks
+    taken = {data_net, delay_tie}
+    longest = []
+    for name in design.order:
+        if name in taken or name.startswith("spare_"):
+            continue
+        head, wiring = split_entry(design.entry(name))
+        if "+ USE SIGNAL" not in head or not wiring:
+            continue
+        pins = connections(head)
+        if any(inst == "PIN" or where[inst][0] not in directions for inst, _ in pins):
+            continue
+        if wiring_layers(wiring, vias) & HELD:
+            continue
+        length = wire_length(wiring, vias)
+        if length < 300 * dbu:
+            continue
+        sinks = [inst for inst, pin in pins if directions[where[inst][0]].get(pin) == "INPUT"]
+        choices = [nearest(inst, diodes) for inst in sinks]
+        spare, gap = min(choices, key=lambda item: (item[1], item[0] or ("",))) if choices else (None, math.inf)
+        if gap <= reach:
+            longest.append((length, name, spare, gap))
+    if not longest:
+        raise DefError(f"no net of 300 um below via3 with a sink within {reach_um:.0f} um of an unused diode")
+    length, diode_net, (diode, diode_pins), gap = max(longest, key=lambda item: (item[0], item[1]))
+    print(f"spares: {len(longest)} nets of 300 um or more below via3 with an unused diode near a sink, "
+          f"{diode_net} longest ({length / dbu:.1f} um), {diode} {gap / dbu:.1f} um from its sink")
+
+    drops = {data_net: [(register, "D")], delay_tie: [(delay, "A")]}
+    adds = {data_net: [(delay, "A")], diode_net: [(diode, "DIODE")]}
+    if "DIODE" in diode_pins:
+        drops.setdefault(diode_pins["DIODE"], []).append((diode, "DIODE"))
+    changed = list(dict.fromkeys([data_net, delay_tie, diode_net, *drops]))
+    edits = {name: edit_head(design, name, drops.get(name, ()), adds.get(name, ())) for name in changed}
+    lines = design.lines[:design.nets_start]
+    lines.append(f"NETS {len(design.order) + 1} ;\n")
+    for name in design.order:
+        lines.extend(edits.get(name, design.entry(name)))
+    lines.append(f"    - {delayed_net} ( {delay} X ) ( {register} D ) + USE SIGNAL ;\n")
+    lines += design.lines[design.nets_end:]
+    moves = [(register, "D", data_net, delayed_net), (delay, "A", delay_tie, data_net),
+             (delay, "X", None, delayed_net), (diode, "DIODE", diode_pins.get("DIODE"), diode_net)]
+    return lines, moves, [data_net, delayed_net] + changed[1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="start", required=True, help="routed DEF the case starts from")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--kind", choices=("strip", "rewire"), required=True)
-    parser.add_argument("--count", type=int, required=True, help="nets to strip, or gate inputs to move")
+    parser.add_argument("--cell-lef", help="cells' LEF, for the pin directions of the spares kind")
+    parser.add_argument("--kind", choices=("strip", "rewire", "spares"), required=True)
+    parser.add_argument("--count", type=int, help="nets to strip, or gate inputs to move")
+    parser.add_argument("--reach", type=float, default=150, help="farthest spare of the spares kind, in um")
     parser.add_argument("--out", required=True, help="patched DEF to write")
     parser.add_argument("--nets", required=True, help="changed nets to write, one a line")
     args = parser.parse_args()
+
+    if (args.kind == "spares") == (args.count is not None) or args.kind == "spares" and not args.cell_lef:
+        parser.error("give --count for strip and rewire, --cell-lef for spares")
 
     design = Design(args.start)
     vias = via_layers(args.tech_lef, design)
@@ -125,6 +284,10 @@ def main():
         names = [found[int(i * step)] for i in range(args.count)]
         lines = strip(design, names)
         print(f"strip: {len(found)} nets of 2 to 4 pins in {BLOCK}* below via3, every {step:.1f}th taken")
+    elif args.kind == "spares":
+        lines, moves, names = spares(design, vias, pin_directions(args.cell_lef), args.reach)
+        for inst, pin, old, new in moves:
+            print(f"spares: {inst} {pin} from {old or 'nothing'} to {new}")
     else:
         lines, moves = rewire(design, vias, args.count)
         names = []
