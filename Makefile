@@ -428,3 +428,43 @@ metal-route-test:
 	$(METAL_ROUTE) $(METAL_STRIP) ROUTE_OUT=$(METAL_DIR)/bad/open ROUTE_BEFORE=$(METAL_DIR)/strip/patched.def \
 	  $(METAL_DIR)/bad/open/before/summary.txt
 	grep -x 'opens: 20' $(METAL_DIR)/bad/open/before/summary.txt
+
+# revision C's routed database with the two spare kinds that it left unused: a spare delay cell put in series with
+# a register's data input, and a spare diode joined to a long net, routed on met1 to met3 with every other wire
+# held, spliced and read back. The register's hold slack at the fast corner must grow by about the delay cell's
+# delay, and the read-back must find an open on a copy with the delay cell's output net stripped of its wiring.
+.PHONY: spare-rehearsal
+SPARE_START ?= $(REVC_FINAL)/$(TOP).def
+SPARE_BUILD ?= $(REVC_DIR)
+SPARE_DIR := build/spare_rehearsal
+SPARE_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SPARE_ROUTE = $(MAKE) --no-print-directory -f tools/metal_route.mk ROUTE_BUILD=$(SPARE_BUILD) ROUTE_START=$(SPARE_START) \
+  ROUTE_BEFORE=$(SPARE_START) ROUTE_DEF=$(SPARE_DIR)/patched.def ROUTE_NETS=$(SPARE_DIR)/nets.txt
+SPARE_THREADS := 4
+SPARE_TIMING = env FLOW_BUILD=$(SPARE_BUILD) FLOW_THREADS=$(SPARE_THREADS) TIMING_OUT=$(SPARE_DIR)/timing/$$side \
+  TIMING_DEF=$$def "TIMING_PIN=$$pin" openroad -threads $(SPARE_THREADS) -no_splash -exit flow/spare_timing.tcl
+
+spare-rehearsal:
+	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)/bad $(SPARE_DIR)/timing
+	python3 scripts/metal_route_case.py --def $(SPARE_START) --tech-lef $(METAL_TECH_LEF) --cell-lef $(SPARE_CELL_LEF) \
+	  --kind spares --out $(SPARE_DIR)/patched.def --nets $(SPARE_DIR)/nets.txt > $(SPARE_DIR)/case.txt
+	@cat $(SPARE_DIR)/case.txt
+	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/route
+	grep -x 'splice check: PASS (0 failed)' $(SPARE_DIR)/route/splice.txt
+	pin="$$(sed -n 's/^spares: \(.*\) D from .*/\1/p' $(SPARE_DIR)/case.txt)/D"; \
+	for side in before after; do \
+	  def=$(SPARE_START); [ $$side = after ] && def=$(SPARE_DIR)/route/$(TOP).def; \
+	  $(SPARE_TIMING) > $(SPARE_DIR)/timing/$$side.log 2>&1 || { tail -5 $(SPARE_DIR)/timing/$$side.log; exit 1; }; \
+	done
+	awk '/^hold slack:/ {slack[FILENAME ~ /after/] = $$3; found++} $$6 ~ /_delay_[0-9]+\/X$$/ {delay = $$3} \
+	  END {gain = slack[1] - slack[0]; printf "hold slack before %.3f after %.3f gain %.3f, delay cell %.3f ns\n", \
+	  slack[0], slack[1], gain, delay; exit !(found == 2 && delay > 0 && gain > 0.8 * delay && gain < 1.2 * delay)}' \
+	  $(SPARE_DIR)/timing/before/hold.txt $(SPARE_DIR)/timing/after/hold.txt $(SPARE_DIR)/timing/after/hold.rpt \
+	  > $(SPARE_DIR)/timing/summary.txt || { cat $(SPARE_DIR)/timing/summary.txt; exit 1; }
+	@cat $(SPARE_DIR)/timing/summary.txt
+	net=$$(sed -n 's/^spares: .* X from nothing to //p' $(SPARE_DIR)/case.txt); \
+	awk -v net=$$net 'skip {skip = !/;$$/; next} $$1 == "-" && $$2 == net {sub(/ +$$/, ""); print $$0 " ;"; skip = 1; next} \
+	  {print}' $(SPARE_DIR)/route/$(TOP).def > $(SPARE_DIR)/bad/open.def
+	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/bad/open ROUTE_BEFORE=$(SPARE_DIR)/bad/open.def \
+	  $(SPARE_DIR)/bad/open/before/summary.txt
+	grep -x 'opens: 1' $(SPARE_DIR)/bad/open/before/summary.txt
