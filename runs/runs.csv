@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 019-release-1.1-clean-run,2026-12-23,6b8d4cf,clean make release: rev A SIGNOFF PASS with release bars; rev B and C not finished,0.832,0.000,0.080,0,0,370059
 020-release-1.1,2026-12-24,87a36df,clean make release on a new machine: rev A and rev B SIGNOFF PASS with release bars; rev C fails only the li1 tool item,0.832,0.000,0.080,0,0,370059
 021-wrap-survivor,2026-12-24,e1eeeea,sign-off bench/coverage/gatesim/mutants rev B and rev C: wrap survivor caught (27 of 30),-,-,-,-,-,-
+022-spare-rehearsal,2026-12-24,bc3638b,metal-only change on rev C: spare delay cell and diode routed on met1-met3; register hold at ff 0.288 to 0.637 ns,-,-,-,-,0,-
