@@ -432,12 +432,15 @@ metal-route-test:
 # revision C's routed database with the two spare kinds that it left unused: a spare delay cell put in series with
 # a register's data input, and a spare diode joined to a long net, routed on met1 to met3 with every other wire
 # held, spliced and read back. The register's hold slack at the fast corner must grow by about the delay cell's
-# delay, and the read-back must find an open on a copy with the delay cell's output net stripped of its wiring.
+# delay. The read-back must find an open on a copy with the delay cell's output net stripped of its wiring, and the
+# splice check must fail on a diode joined to a net whose wiring reaches met4, which loses its held shapes.
 .PHONY: spare-rehearsal
 SPARE_START ?= $(REVC_FINAL)/$(TOP).def
 SPARE_BUILD ?= $(REVC_DIR)
 SPARE_DIR := build/spare_rehearsal
 SPARE_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SPARE_CASE = python3 scripts/metal_route_case.py --def $(SPARE_START) --tech-lef $(METAL_TECH_LEF) \
+  --cell-lef $(SPARE_CELL_LEF)
 SPARE_ROUTE = $(MAKE) --no-print-directory -f tools/metal_route.mk ROUTE_BUILD=$(SPARE_BUILD) ROUTE_START=$(SPARE_START) \
   ROUTE_BEFORE=$(SPARE_START) ROUTE_DEF=$(SPARE_DIR)/patched.def ROUTE_NETS=$(SPARE_DIR)/nets.txt
 SPARE_THREADS := 4
@@ -446,8 +449,7 @@ SPARE_TIMING = env FLOW_BUILD=$(SPARE_BUILD) FLOW_THREADS=$(SPARE_THREADS) TIMIN
 
 spare-rehearsal:
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)/bad $(SPARE_DIR)/timing
-	python3 scripts/metal_route_case.py --def $(SPARE_START) --tech-lef $(METAL_TECH_LEF) --cell-lef $(SPARE_CELL_LEF) \
-	  --kind spares --out $(SPARE_DIR)/patched.def --nets $(SPARE_DIR)/nets.txt > $(SPARE_DIR)/case.txt
+	$(SPARE_CASE) --kind spares --out $(SPARE_DIR)/patched.def --nets $(SPARE_DIR)/nets.txt > $(SPARE_DIR)/case.txt
 	@cat $(SPARE_DIR)/case.txt
 	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/route
 	grep -x 'splice check: PASS (0 failed)' $(SPARE_DIR)/route/splice.txt
@@ -468,3 +470,8 @@ spare-rehearsal:
 	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/bad/open ROUTE_BEFORE=$(SPARE_DIR)/bad/open.def \
 	  $(SPARE_DIR)/bad/open/before/summary.txt
 	grep -x 'opens: 1' $(SPARE_DIR)/bad/open/before/summary.txt
+	$(SPARE_CASE) --kind held-diode --out $(SPARE_DIR)/bad/held.def --nets $(SPARE_DIR)/bad/held_nets.txt
+	! $(SPARE_ROUTE) ROUTE_DEF=$(SPARE_DIR)/bad/held.def ROUTE_NETS=$(SPARE_DIR)/bad/held_nets.txt \
+	  ROUTE_OUT=$(SPARE_DIR)/bad/held $(SPARE_DIR)/bad/held/$(TOP).def > /dev/null
+	grep 'FAIL  li1, via3, met4, via4 and met5 in NETS as in the start database: .* [1-9][0-9]* lost' \
+	  $(SPARE_DIR)/bad/held/splice.txt

@@ -165,12 +165,10 @@ def edit_head(design, name, drop=(), add=()):
     return [head + "\n", "      " + wiring + " ;\n"] if wiring else [head + " ;\n"]
 
 
-# a spare delay cell put in series with a register's data input, and a spare diode joined to a long net; each
-# spare is the nearest unused one of its kind within the reach
-def spares(design, vias, directions, reach_um):
+def spare_context(design, vias):
+    """Cell places, the DEF's units, each pin's net and the unused delay cells and diodes."""
     where = places(design)
     dbu = next(int(line.split()[3]) for line in design.lines[:design.nets_start] if line.startswith("UNITS DISTANCE"))
-    reach = reach_um * dbu
     net_on = {}
     pins_of = {}
     for name in design.order:
@@ -179,15 +177,66 @@ def spares(design, vias, directions, reach_um):
             pins_of.setdefault(inst, {})[pin] = name
     delays = [(inst, pins) for inst, pins in unused_spares(design, vias, where, "delay", pins_of) if "A" in pins]
     diodes = unused_spares(design, vias, where, "diode", pins_of)
+    return where, dbu, net_on, delays, diodes
 
-    def distance(first, second):
-        return math.dist(where[first][1:], where[second][1:])
 
-    def nearest(inst, pool):
-        if not pool:
-            return None, math.inf
-        spare = min(pool, key=lambda item: (distance(inst, item[0]), item[0]))
-        return spare, distance(inst, spare[0])
+def nearest(where, inst, pool):
+    if not pool:
+        return None, math.inf
+    spare = min(pool, key=lambda item: (math.dist(where[inst][1:], where[item[0]][1:]), item[0]))
+    return spare, math.dist(where[inst][1:], where[spare[0]][1:])
+
+
+def diode_nets(design, vias, where, directions, diodes, reach, taken, held):
+    """Signal nets of standard cells with a sink within reach of an unused diode, as (length, net, diode, gap);
+    with held, only those whose wiring reaches via3 or above, else only those below via3."""
+    found = []
+    for name in design.order:
+        if name in taken or name.startswith("spare_"):
+            continue
+        head, wiring = split_entry(design.entry(name))
+        if "+ USE SIGNAL" not in head or not wiring:
+            continue
+        pins = connections(head)
+        if any(inst == "PIN" or where[inst][0] not in directions for inst, _ in pins):
+            continue
+        if bool(wiring_layers(wiring, vias) & HELD) != held:
+            continue
+        sinks = [inst for inst, pin in pins if directions[where[inst][0]].get(pin) == "INPUT"]
+        choices = [nearest(where, inst, diodes) for inst in sinks]
+        spare, gap = min(choices, key=lambda item: (item[1], item[0] or ("",))) if choices else (None, math.inf)
+        if gap <= reach:
+            found.append((wire_length(wiring, vias), name, spare, gap))
+    return found
+
+
+def join_diode(design, diode_net, diode, diode_pins):
+    drops = {diode_pins["DIODE"]: [(diode, "DIODE")]} if "DIODE" in diode_pins else {}
+    adds = {diode_net: [(diode, "DIODE")]}
+    move = (diode, "DIODE", diode_pins.get("DIODE"), diode_net)
+    return drops, adds, move
+
+
+def edit_nets(design, drops, adds, first):
+    """The changed nets, those named first leading, and each one's entry with its pins dropped and added."""
+    changed = list(dict.fromkeys([*first, *drops, *adds]))
+    return changed, {name: edit_head(design, name, drops.get(name, ()), adds.get(name, ())) for name in changed}
+
+
+def write_nets(design, edits, new_lines=()):
+    lines = design.lines[:design.nets_start]
+    lines.append(f"NETS {len(design.order) + len(new_lines)} ;\n")
+    for name in design.order:
+        lines.extend(edits.get(name, design.entry(name)))
+    lines.extend(new_lines)
+    return lines + design.lines[design.nets_end:]
+
+
+# a spare delay cell put in series with a register's data input, and a spare diode joined to a long net; each
+# spare is the nearest unused one of its kind within the reach
+def spares(design, vias, directions, reach_um):
+    where, dbu, net_on, delays, diodes = spare_context(design, vias)
+    reach = reach_um * dbu
 
     # register nearest an unused delay cell, on a net of two pins below via3
     pairs = []
@@ -201,7 +250,7 @@ def spares(design, vias, directions, reach_um):
             continue
         if wiring_layers(wiring, vias) & HELD:
             continue
-        spare, gap = nearest(inst, delays)
+        spare, gap = nearest(where, inst, delays)
         if gap <= reach:
             pairs.append((gap, inst, net, spare))
     if not pairs:
@@ -215,64 +264,55 @@ def spares(design, vias, directions, reach_um):
         raise DefError(f"net {delayed_net} exists already")
 
     # longest net below via3 with an unused diode near one of its sinks
-    taken = {data_net, delay_tie}
-    longest = []
-    for name in design.order:
-        if name in taken or name.startswith("spare_"):
-            continue
-        head, wiring = split_entry(design.entry(name))
-        if "+ USE SIGNAL" not in head or not wiring:
-            continue
-        pins = connections(head)
-        if any(inst == "PIN" or where[inst][0] not in directions for inst, _ in pins):
-            continue
-        if wiring_layers(wiring, vias) & HELD:
-            continue
-        length = wire_length(wiring, vias)
-        if length < 300 * dbu:
-            continue
-        sinks = [inst for inst, pin in pins if directions[where[inst][0]].get(pin) == "INPUT"]
-        choices = [nearest(inst, diodes) for inst in sinks]
-        spare, gap = min(choices, key=lambda item: (item[1], item[0] or ("",))) if choices else (None, math.inf)
-        if gap <= reach:
-            longest.append((length, name, spare, gap))
+    longest = [item for item in diode_nets(design, vias, where, directions, diodes, reach, {data_net, delay_tie},
+                                           held=False) if item[0] >= 300 * dbu]
     if not longest:
         raise DefError(f"no net of 300 um below via3 with a sink within {reach_um:.0f} um of an unused diode")
     length, diode_net, (diode, diode_pins), gap = max(longest, key=lambda item: (item[0], item[1]))
     print(f"spares: {len(longest)} nets of 300 um or more below via3 with an unused diode near a sink, "
           f"{diode_net} longest ({length / dbu:.1f} um), {diode} {gap / dbu:.1f} um from its sink")
 
-    drops = {data_net: [(register, "D")], delay_tie: [(delay, "A")]}
-    adds = {data_net: [(delay, "A")], diode_net: [(diode, "DIODE")]}
-    if "DIODE" in diode_pins:
-        drops.setdefault(diode_pins["DIODE"], []).append((diode, "DIODE"))
-    changed = list(dict.fromkeys([data_net, delay_tie, diode_net, *drops]))
-    edits = {name: edit_head(design, name, drops.get(name, ()), adds.get(name, ())) for name in changed}
-    lines = design.lines[:design.nets_start]
-    lines.append(f"NETS {len(design.order) + 1} ;\n")
-    for name in design.order:
-        lines.extend(edits.get(name, design.entry(name)))
-    lines.append(f"    - {delayed_net} ( {delay} X ) ( {register} D ) + USE SIGNAL ;\n")
-    lines += design.lines[design.nets_end:]
+    drops, adds, diode_move = join_diode(design, diode_net, diode, diode_pins)
+    drops.setdefault(data_net, []).append((register, "D"))
+    drops.setdefault(delay_tie, []).append((delay, "A"))
+    adds.setdefault(data_net, []).append((delay, "A"))
+    changed, edits = edit_nets(design, drops, adds, [data_net, delay_tie, diode_net])
+    lines = write_nets(design, edits, [f"    - {delayed_net} ( {delay} X ) ( {register} D ) + USE SIGNAL ;\n"])
     moves = [(register, "D", data_net, delayed_net), (delay, "A", delay_tie, data_net),
-             (delay, "X", None, delayed_net), (diode, "DIODE", diode_pins.get("DIODE"), diode_net)]
+             (delay, "X", None, delayed_net), diode_move]
     return lines, moves, [data_net, delayed_net] + changed[1:]
+
+
+# a spare diode joined to the net whose wiring reaches via3 or above and whose sink lies nearest an unused diode;
+# a metal-only change may not route such a net again, so this is a case that the splice check must refuse
+def held_diode(design, vias, directions, reach_um):
+    where, dbu, _, _, diodes = spare_context(design, vias)
+    found = diode_nets(design, vias, where, directions, diodes, reach_um * dbu, set(), held=True)
+    if not found:
+        raise DefError(f"no net on via3 or above with a sink within {reach_um:.0f} um of an unused diode")
+    length, diode_net, (diode, diode_pins), gap = min(found, key=lambda item: (item[3], item[1]))
+    print(f"held-diode: {len(found)} nets on via3 or above with an unused diode near a sink, {diode_net} nearest "
+          f"({length / dbu:.1f} um), {diode} {gap / dbu:.1f} um from its sink")
+    drops, adds, move = join_diode(design, diode_net, diode, diode_pins)
+    changed, edits = edit_nets(design, drops, adds, [diode_net])
+    return write_nets(design, edits), [move], changed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="start", required=True, help="routed DEF the case starts from")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--cell-lef", help="cells' LEF, for the pin directions of the spares kind")
-    parser.add_argument("--kind", choices=("strip", "rewire", "spares"), required=True)
+    parser.add_argument("--cell-lef", help="cells' LEF, for the pin directions of the spares and held-diode kinds")
+    parser.add_argument("--kind", choices=("strip", "rewire", "spares", "held-diode"), required=True)
     parser.add_argument("--count", type=int, help="nets to strip, or gate inputs to move")
-    parser.add_argument("--reach", type=float, default=150, help="farthest spare of the spares kind, in um")
+    parser.add_argument("--reach", type=float, default=150, help="farthest spare, in um")
     parser.add_argument("--out", required=True, help="patched DEF to write")
     parser.add_argument("--nets", required=True, help="changed nets to write, one a line")
     args = parser.parse_args()
 
-    if (args.kind == "spares") == (args.count is not None) or args.kind == "spares" and not args.cell_lef:
-        parser.error("give --count for strip and rewire, --cell-lef for spares")
+    uses_spares = args.kind in ("spares", "held-diode")
+    if uses_spares == (args.count is not None) or uses_spares and not args.cell_lef:
+        parser.error("give --count for strip and rewire, --cell-lef for spares and held-diode")
 
     design = Design(args.start)
     vias = via_layers(args.tech_lef, design)
@@ -284,10 +324,11 @@ def main():
         names = [found[int(i * step)] for i in range(args.count)]
         lines = strip(design, names)
         print(f"strip: {len(found)} nets of 2 to 4 pins in {BLOCK}* below via3, every {step:.1f}th taken")
-    elif args.kind == "spares":
-        lines, moves, names = spares(design, vias, pin_directions(args.cell_lef), args.reach)
+    elif uses_spares:
+        make = spares if args.kind == "spares" else held_diode
+        lines, moves, names = make(design, vias, pin_directions(args.cell_lef), args.reach)
         for inst, pin, old, new in moves:
-            print(f"spares: {inst} {pin} from {old or 'nothing'} to {new}")
+            print(f"{args.kind}: {inst} {pin} from {old or 'nothing'} to {new}")
     else:
         lines, moves = rewire(design, vias, args.count)
         names = []
