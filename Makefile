@@ -431,9 +431,11 @@ metal-route-test:
 
 # revision C's routed database with the two spare kinds that it left unused: a spare delay cell put in series with
 # a register's data input, and a spare diode joined to a long net, routed on met1 to met3 with every other wire
-# held, spliced and read back. The register's hold slack at the fast corner must grow by about the delay cell's
-# delay. The read-back must find an open on a copy with the delay cell's output net stripped of its wiring, and the
-# splice check must fail on a diode joined to a net whose wiring reaches met4, which loses its held shapes.
+# held, spliced and read back. At the fast corner the register's hold slack must grow by about the delay cell's
+# delay, the worst setup and hold slack of the design may lose at most SPARE_BOUND (in ns), and the slew on the
+# diode's net must stay within its max transition. The read-back must find an open on a copy with the delay cell's
+# output net stripped of its wiring, the splice check must fail on a diode joined to a net whose wiring reaches met4,
+# which loses its held shapes, and the timing check must fail on figures past the bound and the max transition.
 .PHONY: spare-rehearsal
 SPARE_START ?= $(REVC_FINAL)/$(TOP).def
 SPARE_BUILD ?= $(REVC_DIR)
@@ -443,9 +445,15 @@ SPARE_CASE = python3 scripts/metal_route_case.py --def $(SPARE_START) --tech-lef
   --cell-lef $(SPARE_CELL_LEF)
 SPARE_ROUTE = $(MAKE) --no-print-directory -f tools/metal_route.mk ROUTE_BUILD=$(SPARE_BUILD) ROUTE_START=$(SPARE_START) \
   ROUTE_BEFORE=$(SPARE_START) ROUTE_DEF=$(SPARE_DIR)/patched.def ROUTE_NETS=$(SPARE_DIR)/nets.txt
-SPARE_THREADS := 4
-SPARE_TIMING = env FLOW_BUILD=$(SPARE_BUILD) FLOW_THREADS=$(SPARE_THREADS) TIMING_OUT=$(SPARE_DIR)/timing/$$side \
-  TIMING_DEF=$$def "TIMING_PIN=$$pin" openroad -threads $(SPARE_THREADS) -no_splash -exit flow/spare_timing.tcl
+# the timing sessions before and after run side by side on two threads each, which takes 60 s where one after the
+# other on four threads took 110 s
+SPARE_TIMING_THREADS := 2
+SPARE_TIMING = env FLOW_BUILD=$(SPARE_BUILD) FLOW_THREADS=$(SPARE_TIMING_THREADS) TIMING_DEF=$$def \
+  TIMING_OUT=$(SPARE_DIR)/timing/$$side "TIMING_PIN=$$pin" TIMING_NET=$$net \
+  openroad -threads $(SPARE_TIMING_THREADS) -no_splash -exit flow/spare_timing.tcl
+SPARE_BOUND := 0.010
+SPARE_FIGURES = python3 scripts/spare_figures.py --before $(SPARE_DIR)/timing/before/figures.txt \
+  --hold-report $(SPARE_DIR)/timing/after/hold.rpt --bound $(SPARE_BOUND)
 
 spare-rehearsal:
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)/bad $(SPARE_DIR)/timing
@@ -454,15 +462,16 @@ spare-rehearsal:
 	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/route
 	grep -x 'splice check: PASS (0 failed)' $(SPARE_DIR)/route/splice.txt
 	pin="$$(sed -n 's/^spares: \(.*\) D from .*/\1/p' $(SPARE_DIR)/case.txt)/D"; \
-	for side in before after; do \
+	net=$$(sed -n 's/^spares: .* DIODE from .* to //p' $(SPARE_DIR)/case.txt); \
+	sessions=; for side in before after; do \
 	  def=$(SPARE_START); [ $$side = after ] && def=$(SPARE_DIR)/route/$(TOP).def; \
-	  $(SPARE_TIMING) > $(SPARE_DIR)/timing/$$side.log 2>&1 || { tail -5 $(SPARE_DIR)/timing/$$side.log; exit 1; }; \
+	  $(SPARE_TIMING) > $(SPARE_DIR)/timing/$$side.log 2>&1 & sessions="$$sessions $$!:$$side"; \
+	done; \
+	for session in $$sessions; do \
+	  wait $${session%:*} || { tail -5 $(SPARE_DIR)/timing/$${session#*:}.log; exit 1; }; \
 	done
-	awk '/^hold slack:/ {slack[FILENAME ~ /after/] = $$3; found++} $$6 ~ /_delay_[0-9]+\/X$$/ {delay = $$3} \
-	  END {gain = slack[1] - slack[0]; printf "hold slack before %.3f after %.3f gain %.3f, delay cell %.3f ns\n", \
-	  slack[0], slack[1], gain, delay; exit !(found == 2 && delay > 0 && gain > 0.8 * delay && gain < 1.2 * delay)}' \
-	  $(SPARE_DIR)/timing/before/hold.txt $(SPARE_DIR)/timing/after/hold.txt $(SPARE_DIR)/timing/after/hold.rpt \
-	  > $(SPARE_DIR)/timing/summary.txt || { cat $(SPARE_DIR)/timing/summary.txt; exit 1; }
+	$(SPARE_FIGURES) --after $(SPARE_DIR)/timing/after/figures.txt > $(SPARE_DIR)/timing/summary.txt \
+	  || { cat $(SPARE_DIR)/timing/summary.txt; exit 1; }
 	@cat $(SPARE_DIR)/timing/summary.txt
 	net=$$(sed -n 's/^spares: .* X from nothing to //p' $(SPARE_DIR)/case.txt); \
 	awk -v net=$$net 'skip {skip = !/;$$/; next} $$1 == "-" && $$2 == net {sub(/ +$$/, ""); print $$0 " ;"; skip = 1; next} \
@@ -475,3 +484,12 @@ spare-rehearsal:
 	  ROUTE_OUT=$(SPARE_DIR)/bad/held $(SPARE_DIR)/bad/held/$(TOP).def > /dev/null
 	grep 'FAIL  li1, via3, met4, via4 and met5 in NETS as in the start database: .* [1-9][0-9]* lost' \
 	  $(SPARE_DIR)/bad/held/splice.txt
+	awk -F': ' 'NR == FNR {if ($$1 == "worst setup slack") worst = $$2; next} \
+	  $$1 == "worst setup slack" {$$0 = sprintf("%s: %.3f", $$1, worst - $(SPARE_BOUND) - 0.001)} {print}' \
+	  $(SPARE_DIR)/timing/before/figures.txt $(SPARE_DIR)/timing/after/figures.txt > $(SPARE_DIR)/bad/worse.txt
+	! $(SPARE_FIGURES) --after $(SPARE_DIR)/bad/worse.txt > $(SPARE_DIR)/bad/worse.log
+	grep 'FAIL  worst setup slack' $(SPARE_DIR)/bad/worse.log
+	sed -e 's/^net slew: .*/net slew: 1.001/' -e 's/^net slew slack: .*/net slew slack: -0.001/' \
+	  $(SPARE_DIR)/timing/after/figures.txt > $(SPARE_DIR)/bad/slew.txt
+	! $(SPARE_FIGURES) --after $(SPARE_DIR)/bad/slew.txt > $(SPARE_DIR)/bad/slew.log
+	grep 'FAIL  slew on' $(SPARE_DIR)/bad/slew.log
