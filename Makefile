@@ -431,11 +431,12 @@ metal-route-test:
 
 # revision C's routed database with the two spare kinds that it left unused: a spare delay cell put in series with
 # a register's data input, and a spare diode joined to a long net, routed on met1 to met3 with every other wire
-# held, spliced and read back. At the fast corner the register's hold slack must grow by about the delay cell's
-# delay, the worst setup and hold slack of the design may lose at most SPARE_BOUND (in ns), and the slew on the
-# diode's net must stay within its max transition. The read-back must find an open on a copy with the delay cell's
-# output net stripped of its wiring, the splice check must fail on a diode joined to a net whose wiring reaches met4,
-# which loses its held shapes, and the timing check must fail on figures past the bound and the max transition.
+# held, spliced, read back and proved equivalent to revision C's netlist. At the fast corner the register's hold
+# slack must grow by about the delay cell's delay, the worst setup and hold slack of the design may lose at most
+# SPARE_BOUND (in ns), and the slew on the diode's net must stay within its max transition. The read-back must find
+# an open on a copy with the delay cell's output net stripped of its wiring, the splice check must fail on a diode
+# joined to a net whose wiring reaches met4, which loses its held shapes, the timing check must fail on figures past
+# the bound and the max transition, and the proof must fail with the register's data input on the diode's net.
 .PHONY: spare-rehearsal
 SPARE_START ?= $(REVC_FINAL)/$(TOP).def
 SPARE_BUILD ?= $(REVC_DIR)
@@ -452,15 +453,21 @@ SPARE_TIMING = env FLOW_BUILD=$(SPARE_BUILD) FLOW_THREADS=$(SPARE_TIMING_THREADS
   TIMING_OUT=$(SPARE_DIR)/timing/$$side "TIMING_PIN=$$pin" TIMING_NET=$$net \
   openroad -threads $(SPARE_TIMING_THREADS) -no_splash -exit flow/spare_timing.tcl
 SPARE_BOUND := 0.010
+SPARE_GOLDEN ?= $(SPARE_BUILD)/equiv/inputs/netlist.v
+SPARE_EQUIV = $(MAKE) --no-print-directory -f tools/layout_equiv.mk EQUIV_BUILD=$(SPARE_BUILD) EQUIV_GOLDEN=$(SPARE_GOLDEN)
 SPARE_FIGURES = python3 scripts/spare_figures.py --before $(SPARE_DIR)/timing/before/figures.txt \
   --hold-report $(SPARE_DIR)/timing/after/hold.rpt --bound $(SPARE_BOUND)
 
 spare-rehearsal:
 	rm -rf $(SPARE_DIR) && mkdir -p $(SPARE_DIR)/bad $(SPARE_DIR)/timing
-	$(SPARE_CASE) --kind spares --out $(SPARE_DIR)/patched.def --nets $(SPARE_DIR)/nets.txt > $(SPARE_DIR)/case.txt
-	@cat $(SPARE_DIR)/case.txt
+	$(SPARE_CASE) --kind held-diode --out $(SPARE_DIR)/bad/held.def --nets $(SPARE_DIR)/bad/held_nets.txt \
+	  > $(SPARE_DIR)/bad/held_case.txt & held=$$!; \
+	$(SPARE_CASE) --kind spares --out $(SPARE_DIR)/patched.def --nets $(SPARE_DIR)/nets.txt > $(SPARE_DIR)/case.txt \
+	  && wait $$held
+	@cat $(SPARE_DIR)/case.txt $(SPARE_DIR)/bad/held_case.txt
 	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/route
 	grep -x 'splice check: PASS (0 failed)' $(SPARE_DIR)/route/splice.txt
+	$(SPARE_EQUIV) EQUIV_DEF=$(SPARE_DIR)/route/$(TOP).def EQUIV_OUT=$(SPARE_DIR)/equiv
 	pin="$$(sed -n 's/^spares: \(.*\) D from .*/\1/p' $(SPARE_DIR)/case.txt)/D"; \
 	net=$$(sed -n 's/^spares: .* DIODE from .* to //p' $(SPARE_DIR)/case.txt); \
 	sessions=; for side in before after; do \
@@ -479,7 +486,6 @@ spare-rehearsal:
 	$(SPARE_ROUTE) ROUTE_OUT=$(SPARE_DIR)/bad/open ROUTE_BEFORE=$(SPARE_DIR)/bad/open.def \
 	  $(SPARE_DIR)/bad/open/before/summary.txt
 	grep -x 'opens: 1' $(SPARE_DIR)/bad/open/before/summary.txt
-	$(SPARE_CASE) --kind held-diode --out $(SPARE_DIR)/bad/held.def --nets $(SPARE_DIR)/bad/held_nets.txt
 	! $(SPARE_ROUTE) ROUTE_DEF=$(SPARE_DIR)/bad/held.def ROUTE_NETS=$(SPARE_DIR)/bad/held_nets.txt \
 	  ROUTE_OUT=$(SPARE_DIR)/bad/held $(SPARE_DIR)/bad/held/$(TOP).def > /dev/null
 	grep 'FAIL  li1, via3, met4, via4 and met5 in NETS as in the start database: .* [1-9][0-9]* lost' \
@@ -493,3 +499,13 @@ spare-rehearsal:
 	  $(SPARE_DIR)/timing/after/figures.txt > $(SPARE_DIR)/bad/slew.txt
 	! $(SPARE_FIGURES) --after $(SPARE_DIR)/bad/slew.txt > $(SPARE_DIR)/bad/slew.log
 	grep 'FAIL  slew on' $(SPARE_DIR)/bad/slew.log
+	item="( $$(sed -n 's/^spares: \(.*\) D from .*/\1/p' $(SPARE_DIR)/case.txt) D )" \
+	delayed=$$(sed -n 's/^spares: .* X from nothing to //p' $(SPARE_DIR)/case.txt) \
+	net=$$(sed -n 's/^spares: .* DIODE from .* to //p' $(SPARE_DIR)/case.txt) \
+	awk 'BEGIN {item = ENVIRON["item"]; delayed = ENVIRON["delayed"]; net = ENVIRON["net"]} \
+	  $$1 == "-" && $$2 == delayed {at = index($$0, " " item); $$0 = substr($$0, 1, at - 1) substr($$0, at + 1 + length(item))} \
+	  $$1 == "-" && $$2 == net {at = index($$0, "- " net " ") + length(net) + 2; \
+	  $$0 = substr($$0, 1, at) item " " substr($$0, at + 1)} {print}' \
+	  $(SPARE_DIR)/route/$(TOP).def > $(SPARE_DIR)/bad/wrong_net.def
+	! $(SPARE_EQUIV) EQUIV_DEF=$(SPARE_DIR)/bad/wrong_net.def EQUIV_OUT=$(SPARE_DIR)/bad/equiv > /dev/null
+	grep -x 'proof: not equivalent' $(SPARE_DIR)/bad/equiv/proof.txt
