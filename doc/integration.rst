@@ -175,6 +175,8 @@ A metal-only change is described cell by cell (``eco/revc.eco`` for revision C).
 
 Revision C uses 33 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' lengths and order are revision A's.
 
+The delay cells and diodes, which revision C did not need, are rehearsed on revision C's layout by ``make spare-rehearsal``. It puts a spare delay cell in series with a register's data input and joins a spare diode to a long net, routes, splices and reads the layout back as above, and proves its netlist equivalent to revision C's. At ff_n40C_1v95 the register's hold slack must grow by the delay cell's delay within 20%, the design's worst setup and hold slack may lose at most 10 ps, and the diode's net must stay within its max transition. A diode joined to a net whose wiring reaches met4 fails the splice check, because routing the net again loses its via3 and met4 shapes. The figures are in the run record Checks of the spare rehearsal.
+
 Hand-off views
 --------------
 

@@ -86,7 +86,7 @@ It runs the model's checks, regenerates the cases and compares them, runs the te
 | `make -f flow/Makefile route` | the flow to GDS with the clock report; each stage reruns only when its inputs change |
 | `make cases` | regenerates the cases from the model |
 | `make metal-route-test` | a metal-only change's routing on revision B's routed database (`build/eco/final`, so after `make eco`, or `METAL_START` and `METAL_BUILD`): 20 nets stripped and two gate inputs rewired, each routed on met1 to met3, spliced and read back, and the checks' bad inputs (under a minute) |
-| `make spare-rehearsal` | a spare delay cell put in series with a register's data input and a spare diode joined to a long net on revision C's routed database (`build/eco/revc/final`, or `SPARE_START` and `SPARE_BUILD`), routed on met1 to met3, spliced and read back, the register's hold slack at the fast corner before and after, and an open found on a bad input (about two minutes) |
+| `make spare-rehearsal` | a spare delay cell put in series with a register's data input and a spare diode joined to a long net on revision C's routed database (`build/eco/revc/final`, or `SPARE_START` and `SPARE_BUILD`), routed on met1 to met3, spliced, read back and proved equivalent to revision C's netlist; at the fast corner the register's hold and setup slack, the design's worst slack (at most 10 ps lost) and the diode net's slew before and after; and five bad inputs that must fail: an open, a diode on a net with met4 wiring, two figures past their bounds and a register input on the wrong net (about three minutes) |
 
 The nets of a metal-only change are routed by `make -f tools/metal_route.mk ROUTE_DEF=patched.def ROUTE_NETS=nets.txt ROUTE_OUT=folder`, with one changed net a line, spelled as in the DEF. The patched DEF carries the change's connectivity, and the changed nets may have no wiring or stale wiring. The spliced layout is `ROUTE_OUT/ranging_detector.def`, with the splice check in `splice.txt` and the changed nets' wire length by layer in `lengths.txt`. tools/README.rst gives the other variables.
 
