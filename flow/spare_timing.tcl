@@ -17,6 +17,8 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024
 read_def $::env(TIMING_DEF)
 read_libraries 0
 extract_parasitics -ext_model_file $kit/../libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+write_spef $out/$top.spef
+read_spef $out/$top.spef
 
 # the constraints are read once here, so no warning is expected
 set ::clock_tree_built 1
