@@ -91,6 +91,8 @@ Hold at the register
 
 The path is the register's own feedback through ``_1244_`` and ``u_axi._1186_``. The delay cell adds 0.351 ns, and the slack grew by 0.349 ns, because the register's hold time is 2 ps larger with the sharper slew at D (0.032 ns against 0.055 ns).
 
+These figures were taken without wire loads. The step extracted the layout but did not read the parasitics back into the timer, which the run record Checks of the spare rehearsal found and fixed. With them, the same register's hold slack is 0.330 ns before and 0.696 ns after.
+
 Checks seen failing
 -------------------
 

@@ -1,7 +1,7 @@
 023 Checks of the spare rehearsal
 =================================
 
-The spare rehearsal on revision C's routed database puts the unused delay cell ``spare_axi_0_delay_0`` in series with the data input of ``u_axi.map_search_length[13]$_DFFE_PP_`` and joins the unused diode ``spare_cover_10_diode_0`` to ``net8963``, as the run record Spare delay cell and spare diode in a metal-only change describes. ``make spare-rehearsal`` now also requires the splice check to fail on a diode joined to a net with wiring on met4, times the whole design and the diode's net, and proves the spliced layout's netlist equivalent to revision C's. It was run twice at commit 52be713, on a copy of a finished build whose revision C database gives the same choices and figures as that run record, with at most 4 threads at any time. The first run took 175 s and the second 143 s.
+The spare rehearsal on revision C's routed database puts the unused delay cell ``spare_axi_0_delay_0`` in series with the data input of ``u_axi.map_search_length[13]$_DFFE_PP_`` and joins the unused diode ``spare_cover_10_diode_0`` to ``net8963``, as the run record Spare delay cell and spare diode in a metal-only change describes. ``make spare-rehearsal`` now also requires the splice check to fail on a diode joined to a net with wiring on met4, times the whole design and the diode's net, and proves the spliced layout's netlist equivalent to revision C's. It was run twice at commit 52be713, on a copy of a finished build whose revision C database gives the same choices as that run record, with at most 4 threads at any time. The first run took 175 s and the second 143 s. Those two runs timed the layout without wire parasitics, as run 022 had done (see Timing at the fast corner), so the timing figures below come from a third run at commit d98a539, which took 197 s. Every file of that run outside the timing step equals the first run's byte for byte.
 
 Diode on a net with wiring on met4
 ----------------------------------
@@ -21,33 +21,35 @@ Timing at the fast corner
 
 ``flow/spare_timing.tcl`` now reports, in the same session as the register's hold, the register's setup, the worst setup and hold slack of the whole design and the slew on the diode's net against the least max transition of its pins. The two sessions run side by side with 2 threads each. ``scripts/spare_figures.py`` compares them.
 
+The first two runs found a worst hold slack of -0.522 ns at ff, from ``u_seq.event_malformed$_DFF_P_`` on ``clk`` to ``u_axi.irq_status[2]$_DFF_P_`` on ``s_axi_aclk``, where sign-off gives +0.185 ns for that path and +0.080 ns for the design. The ``clk`` leaf arrived at 0.815 ns in the step and at 1.848 ns in sign-off, and the step's trunk nets carried 8 fF where sign-off's parasitics give 109 fF. The step extracted the layout but never read the result into the timer, so every net had its pin loads alone. The same session with sign-off's parasitics of revision C gave +0.185 ns on that path. The step now writes the extracted parasitics and reads them back, as the views and the final report do, and its worst hold slack is +0.077 ns. Run 022's figures (0.288 and 0.637 ns) were taken the same way without wire loads.
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure at ff_n40C_1v95
+   * - Figure at ff_n40C_1v95 (commit d98a539)
      - Revision C
      - After
    * - hold slack at the register's D
-     - 0.288 ns
-     - 0.637 ns
+     - 0.330 ns
+     - 0.696 ns
    * - setup slack at the register's D
-     - 22.729 ns
-     - 22.357 ns
+     - 22.381 ns
+     - 21.997 ns
    * - worst hold slack of the design
-     - -0.522 ns
-     - -0.522 ns
+     - 0.077 ns
+     - 0.077 ns
    * - worst setup slack of the design
-     - 4.458 ns
-     - 4.458 ns
+     - 4.209 ns
+     - 4.209 ns
    * - slew on ``net8963``, against a max transition of 1.000 ns
-     - 0.028 ns
-     - 0.029 ns
+     - 0.230 ns
+     - 0.249 ns
 
-The hold gain of 0.349 ns lies within 20% of the delay cell's 0.351 ns on the hold path, and the setup slack falls by 0.372 ns, about the delay cell's 0.371 ns on the setup path. The worst setup path runs from ``mac_ready`` to ``u_back.u_report_link.head[0]$_DFFE_PP_``, and the worst hold path from ``u_seq.event_malformed$_DFF_P_`` on ``clk`` to ``u_axi.irq_status[2]$_DFF_P_`` on ``s_axi_aclk``. The change reaches neither, and their reports are equal line by line before and after.
+The hold gain of 0.366 ns lies within 20% of the delay cell's 0.342 ns on the hold path, and the setup slack falls by 0.384 ns, about the delay cell's 0.382 ns on the setup path. The worst setup path at this corner runs from ``mac_ready`` to ``u_back.u_report_link.head[17]$_DFFE_PP_``, and the worst hold path from ``u_sum_bank3.read_data[8]$_DFF_P_`` to ``u_back.u_estimator.u_multiplier.product[27]$_DFF_P_``. The change reaches neither, and their reports are equal line by line before and after.
 
 The design's worst slack may lose at most 10 ps. Apart from the register's own path, the change alters two loads, the delay cell's input in place of the register's data pin on ``u_axi._0514_`` and the diode's 0.8 fF on ``net8963``, and the coupling of the rerouted wires to their neighbours. Each of these should move a path by far less than 10 ps, which is a fifth of the 50 ps hold uncertainty and under 3% of the delay cell's delay, so a larger loss means that the change reached a path it was not meant to. The loss was 0.000 ns for both setup and hold. ``net8963`` ends only at the SCE pins of three spare flops and carries no timed path in functional mode, so only its slew is checked.
 
-The worst hold slack of -0.522 ns is this step's own figure and is not sign-off's, which gives +0.080 ns at ff for revision C. The step reads the functional constraints with the kit's min RC rules in OpenROAD's timer, where the ``clk`` leaf of ``u_seq.event_malformed$_DFF_P_`` arrives at 0.815 ns and the ``s_axi_aclk`` leaf of ``u_axi.irq_status[2]$_DFF_P_`` at 1.568 ns. The cause of the difference was not examined here. The rule compares the step with itself, so it is not affected.
+The step still differs from sign-off by 3 ps in the worst hold slack. Sign-off sets the cut layers' resistance before extracting, and the step keeps the kit's technology values.
 
 Proof
 -----
@@ -91,7 +93,7 @@ Not checked
 -----------
 
 - Timing was taken at ff_n40C_1v95 alone. The register's setup and the design's worst slack at ss and tt were not reported, and the delay cell is slowest at ss.
-- The worst hold slack of this step (-0.522 ns) differs from sign-off's at ff (+0.080 ns), and the reason was not found.
+- The timing step's parasitics come from the kit's min rules without sign-off's cut resistances, so its figures are close to sign-off's but not equal to them.
 - The spliced layout was checked by the router's rule, wiring and antenna checks, not by sign-off's DRC and LVS.
 - The diode's effect on antennas was not measured, because the read-back found no antenna violation before or after.
 - The timing checks were seen failing on edited figures, not on a layout that loses slack or breaks a max transition.

@@ -6,7 +6,7 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the reference model, the testbench and its cases, the documents, and a rehearsal rule that reads revision C's layout without changing it (runs 021 and 022).
+Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the reference model, the testbench and its cases, the documents, and a rehearsal rule with its checks that reads revision C's layout without changing it (runs 021 to 023).
 
 At commit 87a36df, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN, with one item open as a tool item (see Status), and so FAIL under the release bars. Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
@@ -47,6 +47,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 020 | release 1.1: one clean `make release` of the three revisions on a new machine, A and B PASS, C only the li1 tool item |
 | 021 | revision B's wrap term caught on every tracker entry: sign-off's function checks of B and C again |
 | 022 | a spare delay cell and a spare diode used in a metal-only rehearsal on revision C's layout |
+| 023 | the rehearsal's checks: a diode on a met4 net refused, the result proved equivalent, the whole design timed with wire loads, a second run byte-identical |
 
 ## Status
 
@@ -60,7 +61,7 @@ Open:
 - Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 for revision A. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst). Revisions B and C caught 26 of 30 in run 020, with one more survivor, the wrap term of tracker entry 2; revision B's `early` case now reaches every entry's wrap term, and both catch 27 of 30 (run 021).
 - Revision B's cases cannot all run unchanged on revision C: the preamble case writes 1 to the reserved `IRQ_ENABLE[4]` and expects 0, which is how software tells revision C apart. `make sim-revb-on-revc` passes only on exactly that difference.
 - Revision C's bench places core resets, register resets and enable writes against a collided take at the edges that decide them. No RTL fault was found that fails first in the two core resets placed at the take's own edge and three edges after it, and the bench does not place a reset against a take under `+scan_mode`, a register reset against a take between `s_axi_aclk` edges, or a race write that changes other bits with bit 4; the `collided` case runs at phase 1 only by hand (tb/README.rst).
-- The spare diodes and delay cells were not needed by revision C. A rehearsal on revision C's layout (`make spare-rehearsal`, run 022) put a spare delay cell in series with one register's data input (hold slack at ff from 0.288 to 0.637 ns) and a spare diode on a 1,048 um net, routed on met1 to met3 with every other wire held. It checked only that register's hold and the router's own checks, with no proof and no sign-off, and the spare placement has been tried against one real change only.
+- The spare diodes and delay cells were not needed by revision C. A rehearsal on revision C's layout (`make spare-rehearsal`, runs 022 and 023) puts a spare delay cell in series with one register's data input (hold slack at ff from 0.330 to 0.696 ns) and a spare diode on a 1,048 um net, routed on met1 to met3 with every other wire held, and proves the result equivalent to revision C's netlist. It is timed at ff alone, with the kit's extraction rather than sign-off's, and is not run through sign-off's DRC and LVS. The spare placement has been tried against one real change only. Run 022's figures (0.288 to 0.637 ns) were taken without wire loads.
 - The models hold no power and no shift mode (doc/integration.rst lists the views' limits). The model is not cycle-accurate in the back end; the transform's rotated-path saturation cannot be reached from the ports.
 
 ## Use
