@@ -178,11 +178,18 @@ $(REVC_DIR)/runs.txt: designs/ranging_detector_revc.json
 	  grep -q -- "+case=$$case\( \|$$\)" $@ || { echo "$< runs no +case=$$case"; rm -f $@; exit 1; }; \
 	done
 
-sim-revc: eco-rtl-revc $(REVC_DIR)/runs.txt
-	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" sim-runs
+# the design file's runs and the collided case at phase 1, which sign-off's limit of twelve runs leaves out
+$(REVC_DIR)/runs_all.txt: $(REVC_DIR)/runs.txt Makefile
+	cp $< $@.new
+	echo "+case=collided +phase=1 +cases=$(REVC_CASES)" >> $@.new
+	mv $@.new $@
 
-sim-four-state-revc: eco-rtl-revc $(REVC_DIR)/runs.txt
-	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" sim-four-state-runs
+sim-revc: eco-rtl-revc $(REVC_DIR)/runs_all.txt
+	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" sim-runs
+
+sim-four-state-revc: eco-rtl-revc $(REVC_DIR)/runs_all.txt
+	$(REVC_SIM) SIM_RUNS=$(REVC_DIR)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(REVC_CASES)" \
+	  sim-four-state-runs
 
 cycle-match-revc: eco-rtl-revc
 	$(REVC_SIM) SIM_TRACKER=$(REVC_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(REVC_RTL)/base/peak_tracker.sv sim-cycle-match
