@@ -819,19 +819,25 @@ def collided(revision):
     def next_start():
         return max(end + 9000 - length + 1, case.next_axi + 300)
 
+    # a zone for each IRQ_ENABLE value, race-written at the edge that samples the zone's collided take
+    def enable_races(*pairs):
+        nonlocal end
+        for shift, enable in pairs:
+            end = case.zone(0, 512, 0, single(shift), sigma, start=next_start())
+            case.write(rm.IRQ_ENABLE, enable, cycle=end + 600, race=True)
+            after = end + 7400
+            case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+            case.read(rm.IRQ_ENABLE)
+            case.irq_check(after)
+        return after
+
     case.control(cycle=end + 7700)
     case.program(0, **setup)
     case.write(rm.IRQ_STATUS, 0x1F)
 
     # IRQ_ENABLE written 0 to 1, then 1 to 0, at the edge that samples the take. The first leaves the bit at 0
     # and the second sets it, and irq follows once the enable is back.
-    for shift, enable in ((1.25, 0x10), (1.5, 0x00)):
-        end = case.zone(0, 512, 0, single(shift), sigma, start=next_start())
-        case.write(rm.IRQ_ENABLE, enable, cycle=end + 600, race=True)
-        after = end + 7400
-        case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
-        case.read(rm.IRQ_ENABLE)
-        case.irq_check(after)
+    after = enable_races((1.25, 0x10), (1.5, 0x00))
     case.write(rm.IRQ_ENABLE, 0x10, cycle=after + 300)
     case.irq_check(after + 600)
     case.write(rm.IRQ_STATUS, 0x1F, cycle=after + 900)
@@ -874,11 +880,33 @@ def collided(revision):
         case.read(rm.IRQ_ENABLE, cycle=take + 300)
         case.read(rm.IRQ_STATUS, mask=0x1F)
         case.irq_check(take + 300)
+
+    # race writes of IRQ_ENABLE that change bits 3 to 0 with bit 4, from 0x01 to 0x1E and back. The other bits
+    # take effect, and the event counts with the bit 4 held before the write.
+    case.control(cycle=end + 8000)
+    case.program(0, **setup)
+    case.write(rm.IRQ_STATUS, 0x1F)
+    case.write(rm.IRQ_ENABLE, 0x01)
+    after = enable_races((5.0, 0x1E), (5.25, 0x01))
+
+    # a race clear of bits 4 and 0 together, read while the zone's last report waits: the event keeps bit 4 and
+    # bit 0 is cleared
+    case.write(rm.IRQ_ENABLE, 0x11, cycle=after + 300)
+    start = next_start()
+    case.ready(0, start)
+    end = case.zone(0, 512, 0, single(5.5), sigma, start=start)
+    take = end + 7400
+    case.write(rm.IRQ_STATUS, 0x11, cycle=take - 300, race=True)
+    case.ready(1, take)
+    case.ready(0, take + 2)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
+    case.irq_check(take + 300)
+    case.ready(1, take + 600)
     case.requires = (["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
                                      for clear, aligned in placements]
                      + ["placed_register_reset_%d" % sampled for sampled in sampled_edges])
     case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event",
-                         "axi_reset_keeps_event"]
+                         "axi_reset_keeps_event", "race_clear_lost", "race_enable_bit4_only"]
     return case
 
 

@@ -1007,7 +1007,9 @@ class Model:
                 self.collision_event(time, enabled)
                 self.axi_perform(time, op)
             else:
+                before = self.regs[op.address]
                 self.axi_perform(time, op)
+                self.race_write_faults(op, before, enabled)
                 if "race_enable_next" in self.faults:
                     enabled = self.collision_enabled()
                 self.collision_event(time, enabled)
@@ -1025,6 +1027,13 @@ class Model:
             self.waiting = None
             self.at(time + 1, P_BACK, self.on_report, job, index, self.generation)
         self.schedule_take(time + 1)
+
+    # faults in which a race write that changes other bits besides bit 4 loses some of its effect
+    def race_write_faults(self, op, before, enabled):
+        if op.address == IRQ_STATUS and enabled and "race_clear_lost" in self.faults:
+            self.regs[IRQ_STATUS] = before
+        if op.address == IRQ_ENABLE and "race_enable_bit4_only" in self.faults:
+            self.regs[IRQ_ENABLE] = (before & ~IRQ_COLLIDED) | (self.regs[IRQ_ENABLE] & IRQ_COLLIDED)
 
     def on_ready(self, time, value):
         self.mac_ready = bool(value)

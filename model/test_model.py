@@ -677,6 +677,23 @@ def test_collision_irq_enable_race():
         assert model.regs[rm.IRQ_ENABLE] == data and model.regs[rm.IRQ_STATUS] == status
 
 
+def test_collision_irq_race_other_bits():
+    cases = ((rm.IRQ_ENABLE, 0x01, 0x00, 0x1E, (), 0x1E, 0x00),
+             (rm.IRQ_ENABLE, 0x1E, 0x00, 0x01, (), 0x01, rm.IRQ_COLLIDED),
+             (rm.IRQ_ENABLE, 0x01, 0x00, 0x1E, ("race_enable_bit4_only",), 0x11, 0x00),
+             (rm.IRQ_ENABLE, 0x1E, 0x00, 0x01, ("race_enable_bit4_only",), 0x0E, rm.IRQ_COLLIDED),
+             (rm.IRQ_STATUS, 0x11, 0x11, 0x11, (), 0x11, rm.IRQ_COLLIDED),
+             (rm.IRQ_STATUS, 0x11, 0x11, 0x11, ("race_clear_lost",), 0x11, 0x11))
+    for address, enable, status, data, faults, enable_after, status_after in cases:
+        model = rm.Model(revision="C", faults=faults)
+        model.regs[rm.IRQ_ENABLE] = enable
+        model.regs[rm.IRQ_STATUS] = status
+        op = rm.AxiOp(100, rm.OP_AXW, rm.RACE_FLAG | (0x1 << 48) | (address << 32) | data)
+        model.on_axi_land(108, op)
+        collided_take(model, 300)
+        assert model.regs[rm.IRQ_ENABLE] == enable_after and model.regs[rm.IRQ_STATUS] == status_after
+
+
 def test_collision_irq_placed_reset():
     cases = ((0, False, 0), (1, False, 0), (2, False, 0), (3, False, rm.IRQ_COLLIDED),
              (0, True, 0), (1, True, 0), (2, True, rm.IRQ_COLLIDED), (3, True, rm.IRQ_COLLIDED))
