@@ -190,8 +190,8 @@ class Case:
             flags = rm.PLACED_FLAG | (clear << 16) | (rm.PLACED_ALIGNED if aligned else 0)
         self.add(cycle, rm.OP_CRST, flags | length)
 
-    def axi_reset(self, cycle, length, sampled=None):
-        flags = 0 if sampled is None else rm.PLACED_FLAG | (sampled << 16)
+    def axi_reset(self, cycle, length, sampled=None, between=False):
+        flags = 0 if sampled is None else rm.PLACED_FLAG | (sampled << 16) | (rm.PLACED_BETWEEN if between else 0)
         self.add(cycle, rm.OP_ARST, flags | length)
         self.next_axi = max(self.next_axi, cycle + 2 * length + 6)
 
@@ -861,25 +861,31 @@ def collided(revision):
     case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
     case.irq_check(end + 7400)
 
-    # register resets placed against a collided take with IRQ_ENABLE[4] at 1. The event is sampled one edge
-    # before the clear, at its first and last edges and one edge after it, and the bit is 0 after every one.
-    sampled_edges = (0, 1, 4, 5)
-    for index, sampled in enumerate(sampled_edges):
-        case.control(cycle=end + 8000)
-        case.program(0, **setup)
-        case.write(rm.IRQ_STATUS, 0x1F)
-        case.write(rm.IRQ_ENABLE, 0x10)
-        start = next_start()
-        case.ready(0, start)
-        end = case.zone(0, 512, 0, single(4.0 + 0.25 * index), sigma, start=start)
-        take = end + 7400
-        case.irq_check(take - 300)
-        case.read(rm.IRQ_ENABLE, cycle=take - 300)
-        case.ready(1, take)
-        case.axi_reset(take, 4, sampled=sampled)
-        case.read(rm.IRQ_ENABLE, cycle=take + 300)
-        case.read(rm.IRQ_STATUS, mask=0x1F)
-        case.irq_check(take + 300)
+    # register resets placed against a collided take with IRQ_ENABLE[4] at 1, each given by the s_axi_aclk edge
+    # that samples the event, counted from the last edge before the clear, and by a take between two edges
+    def register_resets(first_shift, placements):
+        nonlocal end
+        for index, (sampled, between) in enumerate(placements):
+            case.control(cycle=end + 8000)
+            case.program(0, **setup)
+            case.write(rm.IRQ_STATUS, 0x1F)
+            case.write(rm.IRQ_ENABLE, 0x10)
+            start = next_start()
+            case.ready(0, start)
+            end = case.zone(0, 512, 0, single(first_shift + 0.25 * index), sigma, start=start)
+            take = end + 7400
+            case.irq_check(take - 300)
+            case.read(rm.IRQ_ENABLE, cycle=take - 300)
+            case.ready(1, take)
+            case.axi_reset(take, 4, sampled=sampled, between=between)
+            case.read(rm.IRQ_ENABLE, cycle=take + 300)
+            case.read(rm.IRQ_STATUS, mask=0x1F)
+            case.irq_check(take + 300)
+
+    # The event of a take on an s_axi_aclk edge is sampled one edge before the clear, at its first and last edges
+    # and one edge after it, and the bit is 0 after every one.
+    first_placements = [(sampled, False) for sampled in (0, 1, 4, 5)]
+    register_resets(4.0, first_placements)
 
     # race writes of IRQ_ENABLE that change bits 3 to 0 with bit 4, from 0x01 to 0x1E and back. The other bits
     # take effect, and the event counts with the bit 4 held before the write.
@@ -902,9 +908,14 @@ def collided(revision):
     case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
     case.irq_check(take + 300)
     case.ready(1, take + 600)
+
+    # the same at the second and third clearing edges, and against a take between two s_axi_aclk edges
+    later_placements = [(2, False), (3, False)] + [(sampled, True) for sampled in range(6)]
+    register_resets(5.75, later_placements)
     case.requires = (["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
                                      for clear, aligned in placements]
-                     + ["placed_register_reset_%d" % sampled for sampled in sampled_edges])
+                     + ["placed_register_reset_%s%d" % ("between_" if between else "", sampled)
+                        for sampled, between in first_placements + later_placements])
     case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event",
                          "axi_reset_keeps_event", "race_clear_lost", "race_enable_bit4_only"]
     return case

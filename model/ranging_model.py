@@ -51,8 +51,10 @@ RACE_FLAG = 1 << 45
 PLACED_FLAG = 1 << 45
 PLACED_ALIGNED = 1 << 18
 
-# a register reset record with bit 45 waits in the same way and takes the report on an s_axi_aclk edge, and the
-# edge that samples the event lies payload bits [18:16] s_axi_aclk edges after the last edge before the clear
+# a register reset record with bit 45 waits in the same way and takes the report on an s_axi_aclk edge, or between
+# two with bit 19 set, and the edge that samples the event lies payload bits [18:16] s_axi_aclk edges after the last
+# edge before the clear
+PLACED_BETWEEN = 1 << 19
 
 TYPE_ARRIVAL = 0
 TYPE_NONE = 1
@@ -1099,24 +1101,25 @@ class Model:
 
     def on_axi_reset_record(self, time, payload):
         if payload & PLACED_FLAG:
-            self.placed_axi = ((payload >> 16) & 7, payload & 0xFFFF)
+            self.placed_axi = ((payload >> 16) & 7, bool(payload & PLACED_BETWEEN), payload & 0xFFFF)
             return
         self.on_axi_reset(time, payload & 0xFFFF)
 
-    # The event of a take on an s_axi_aclk edge is sampled two clk edges later, and the register reset clears from
+    # The event of a take on an s_axi_aclk edge is sampled two clk edges later (three after a take between two
+    # edges), and the register reset clears from
     # its third s_axi_aclk edge for length edges. An event sampled ahead of the clear is set and then cleared, and one
     # sampled at a clearing edge or later is lost or meets IRQ_ENABLE[4] at 0. The bench holds the link until the
     # registers are free again.
     def placed_axi_reset(self, time):
-        edge, length = self.placed_axi
+        edge, between, length = self.placed_axi
         self.placed_axi = None
-        self.coverage["placed_register_reset_%d" % edge] += 1
+        self.coverage["placed_register_reset_%s%d" % ("between_" if between else "", edge)] += 1
         if edge == 0:
             self.collision_event(time)
         else:
             self.note(time, "irq_collided_take")
             self.axi_reset_event = "axi_reset_keeps_event" in self.faults and edge <= length
-        begin = time - 2 * edge
+        begin = time + int(between) - 2 * edge
         self.on_axi_reset(begin, length)
         self.take_after = begin + 2 * length + 6
 

@@ -716,24 +716,27 @@ def test_collision_irq_placed_reset():
 
 def test_collision_irq_placed_register_reset():
     for sampled in range(7):
-        for faults in ((), ("axi_reset_keeps_event",)):
-            model = rm.Model(revision="C", faults=faults)
-            model.regs[rm.IRQ_ENABLE] = 0x10
-            model.on_axi_reset_record(100, rm.PLACED_FLAG | (sampled << 16) | 4)
-            assert model.placed_axi == (sampled, 4) and not model.axi_resets
-            for collided, last in ((1, 0), (0, 1)):
-                model.queue.append(rm.QueueItem(rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided), 150,
-                                                False, last))
-            model.on_take(200, model.take_token)
-            while model.events:
-                time, _, _, handler, args = heapq.heappop(model.events)
-                handler(time, *args)
-            kept = faults and 1 <= sampled <= 4
-            assert model.placed_axi is None and model.axi_resets == [(200 - 2 * sampled, 214 - 2 * sampled)]
-            assert model.regs[rm.IRQ_ENABLE] == 0
-            assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if kept else 0) | rm.IRQ_TAKEN
-            assert model.taken_at[-1] == 214 - 2 * sampled
-            assert not model.violations
+        for between in (False, True):
+            for faults in ((), ("axi_reset_keeps_event",)):
+                model = rm.Model(revision="C", faults=faults)
+                model.regs[rm.IRQ_ENABLE] = 0x10
+                flags = rm.PLACED_FLAG | (sampled << 16) | (rm.PLACED_BETWEEN if between else 0)
+                model.on_axi_reset_record(100, flags | 4)
+                assert model.placed_axi == (sampled, between, 4) and not model.axi_resets
+                for collided, last in ((1, 0), (0, 1)):
+                    model.queue.append(rm.QueueItem(rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided), 150,
+                                                    False, last))
+                model.on_take(200, model.take_token)
+                while model.events:
+                    time, _, _, handler, args = heapq.heappop(model.events)
+                    handler(time, *args)
+                kept = faults and 1 <= sampled <= 4
+                begin = 200 + between - 2 * sampled
+                assert model.placed_axi is None and model.axi_resets == [(begin, begin + 14)]
+                assert model.regs[rm.IRQ_ENABLE] == 0
+                assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if kept else 0) | rm.IRQ_TAKEN
+                assert model.taken_at[-1] == begin + 14
+                assert not model.violations
 
 
 def test_collision_irq_resets():

@@ -237,6 +237,7 @@ module ranging_detector_tb;
   // a register reset placed against a collided report's take
   bit axi_placed_armed;
   int axi_placed_sampled;
+  int axi_placed_between;
   int axi_placed_length;
   int axi_placed_take;
   int axi_placed_clear;
@@ -306,6 +307,7 @@ module ranging_detector_tb;
     bit [7:0] sequence_number;
     bit [31:0] noise;
     string message;
+    int lead;
 
     rst_n = edge_next >= core_reset_end;
     if (!s_axi_aresetn && edge_next >= axi_reset_end) s_axi_aresetn = 1'b1;
@@ -359,6 +361,7 @@ module ranging_detector_tb;
           if (record[45]) begin
             axi_placed_armed = 1'b1;
             axi_placed_sampled = int'(record[18:16]);
+            axi_placed_between = int'(record[19]);
             axi_placed_length = int'(record[15:0]);
             axi_placed_take = -1;
           end else begin
@@ -449,14 +452,16 @@ module ranging_detector_tb;
     end
 
     // A placed register reset takes the next collided arrival report alone on an s_axi_aclk edge, whose event is
-    // sampled two clk edges later, and lowers s_axi_aresetn so that this sampling edge lies axi_placed_sampled
-    // s_axi_aclk edges after the last one before the clear. The clear shows as arready falling.
+    // sampled two clk edges later, or between two edges, three clk edges ahead of its sampling. It lowers
+    // s_axi_aresetn so that the sampling edge lies axi_placed_sampled s_axi_aclk edges after the last one before
+    // the clear. The clear shows as arready falling.
     if (axi_placed_armed && axi_placed_take < 0 && edge_next >= 3 && valid_now === 1'b1 && data_now[63:62] == 2'd0
         && data_now[58]) begin
       axi_placed_take = edge_next;
-      if (2 * axi_placed_sampled + 2 * sync_edges > 6) axi_placed_take += 2 * axi_placed_sampled + 2 * sync_edges - 6;
-      if (axi_placed_take % 2 != 0) axi_placed_take++;
-      axi_placed_clear = axi_placed_take + 4 - 2 * axi_placed_sampled;
+      lead = 2 * axi_placed_sampled + 2 * sync_edges - 6 - axi_placed_between;
+      if (lead > 0) axi_placed_take += lead;
+      if (axi_placed_take % 2 != axi_placed_between) axi_placed_take++;
+      axi_placed_clear = axi_placed_take + 4 + axi_placed_between - 2 * axi_placed_sampled;
     end
     if (axi_placed_take >= 0) begin
       mac_ready = edge_next == axi_placed_take;
@@ -863,6 +868,7 @@ module ranging_detector_tb;
     placed_take = -1;
     axi_placed_armed = 1'b0;
     axi_placed_sampled = 0;
+    axi_placed_between = 0;
     axi_placed_length = 0;
     axi_placed_take = -1;
     axi_placed_clear = 0;
