@@ -178,10 +178,12 @@ $(REVC_DIR)/runs.txt: designs/ranging_detector_revc.json
 	  grep -q -- "+case=$$case\( \|$$\)" $@ || { echo "$< runs no +case=$$case"; rm -f $@; exit 1; }; \
 	done
 
-# the design file's runs and the collided case at phase 1, which sign-off's limit of twelve runs leaves out
+# the design file's runs and the collided case at phase 1 and with the reset synchronizers bypassed, which
+# sign-off's limit of twelve runs leaves out
 $(REVC_DIR)/runs_all.txt: $(REVC_DIR)/runs.txt Makefile
 	cp $< $@.new
 	echo "+case=collided +phase=1 +cases=$(REVC_CASES)" >> $@.new
+	echo "+case=collided +scan_mode +cases=$(REVC_CASES)" >> $@.new
 	mv $@.new $@
 
 sim-revc: eco-rtl-revc $(REVC_DIR)/runs_all.txt

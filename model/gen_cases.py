@@ -912,6 +912,11 @@ def collided(revision):
     # the same at the second and third clearing edges, and against a take between two s_axi_aclk edges
     later_placements = [(2, False), (3, False)] + [(sampled, True) for sampled in range(6)]
     register_resets(5.75, later_placements)
+
+    # a last zone that nothing reads after, so that a run with +scan_mode can keep its last report waiting
+    case.control(cycle=end + 8000)
+    case.program(0, **setup)
+    case.zone(0, 512, 0, single(7.75), sigma, start=next_start())
     case.requires = (["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
                                      for clear, aligned in placements]
                      + ["placed_register_reset_%s%d" % ("between_" if between else "", sampled)
