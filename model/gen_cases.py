@@ -895,34 +895,50 @@ def collided(revision):
     case.write(rm.IRQ_ENABLE, 0x01)
     after = enable_races((5.0, 0x1E), (5.25, 0x01))
 
-    # a race clear of bits 4 and 0 together, read while the zone's last report waits: the event keeps bit 4 and
-    # bit 0 is cleared
+    # a zone whose collided report is taken alone, in a window of two cycles, with a race clear of IRQ_STATUS,
+    # which is read while the zone's last report waits
+    def race_clear(shift, data):
+        nonlocal end
+        start = next_start()
+        case.ready(0, start)
+        end = case.zone(0, 512, 0, single(shift), sigma, start=start)
+        take = end + 7400
+        case.write(rm.IRQ_STATUS, data, cycle=take - 300, race=True)
+        case.ready(1, take)
+        case.ready(0, take + 2)
+        case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
+        case.irq_check(take + 300)
+        case.ready(1, take + 600)
+
+    # a race clear of bits 4 and 0 together: the event keeps bit 4 and bit 0 is cleared
     case.write(rm.IRQ_ENABLE, 0x11, cycle=after + 300)
-    start = next_start()
-    case.ready(0, start)
-    end = case.zone(0, 512, 0, single(5.5), sigma, start=start)
-    take = end + 7400
-    case.write(rm.IRQ_STATUS, 0x11, cycle=take - 300, race=True)
-    case.ready(1, take)
-    case.ready(0, take + 2)
-    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
-    case.irq_check(take + 300)
-    case.ready(1, take + 600)
+    race_clear(5.5, 0x11)
 
     # the same at the second and third clearing edges, and against a take between two s_axi_aclk edges
     later_placements = [(2, False), (3, False)] + [(sampled, True) for sampled in range(6)]
     register_resets(5.75, later_placements)
 
-    # a last zone that nothing reads after, so that a run with +scan_mode can keep its last report waiting
+    # Every bit of IRQ_STATUS is set ahead of a race clear of all five: a collided take sets bit 4 and the last
+    # reports bit 0, a zone that starts 100 cycles after an accepted zone's end is dropped, one of half A alone is
+    # malformed, and one that ends 7,000 cycles after the accepted zone is late. The event keeps bit 4 alone. The
+    # race clear's zone comes last, because a run with +scan_mode keeps the case's last report waiting.
     case.control(cycle=end + 8000)
     case.program(0, **setup)
-    case.zone(0, 512, 0, single(7.75), sigma, start=next_start())
+    case.write(rm.IRQ_STATUS, 0x1F)
+    case.write(rm.IRQ_ENABLE, 0x10)
+    accepted = case.zone(0, 512, 0, single(7.75), sigma, start=next_start())
+    case.zone(0, 512, 0, single(8.0), sigma, start=accepted + 100)
+    case.stream(accepted + 2000, 0, [(0, 512, 0)], case.modem_source(0, 512, single(8.25), sigma))
+    end = case.zone(0, 512, 0, single(8.5), sigma, end=accepted + 7000)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
+    case.irq_check(end + 7400)
+    race_clear(8.75, 0x1F)
     case.requires = (["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
                                      for clear, aligned in placements]
                      + ["placed_register_reset_%s%d" % ("between_" if between else "", sampled)
                         for sampled, between in first_placements + later_placements])
     case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event",
-                         "axi_reset_keeps_event", "race_clear_lost", "race_enable_bit4_only"]
+                         "axi_reset_keeps_event", "race_clear_lost", "race_enable_bit4_only", "race_clear_keeps_middle"]
     return case
 
 

@@ -1034,6 +1034,8 @@ class Model:
     def race_write_faults(self, op, before, enabled):
         if op.address == IRQ_STATUS and enabled and "race_clear_lost" in self.faults:
             self.regs[IRQ_STATUS] = before
+        if op.address == IRQ_STATUS and enabled and "race_clear_keeps_middle" in self.faults:
+            self.regs[IRQ_STATUS] |= before & (IRQ_DROPPED | IRQ_MALFORMED | IRQ_LATE)
         if op.address == IRQ_ENABLE and "race_enable_bit4_only" in self.faults:
             self.regs[IRQ_ENABLE] = (before & ~IRQ_COLLIDED) | (self.regs[IRQ_ENABLE] & IRQ_COLLIDED)
 

@@ -683,7 +683,9 @@ def test_collision_irq_race_other_bits():
              (rm.IRQ_ENABLE, 0x01, 0x00, 0x1E, ("race_enable_bit4_only",), 0x11, 0x00),
              (rm.IRQ_ENABLE, 0x1E, 0x00, 0x01, ("race_enable_bit4_only",), 0x0E, rm.IRQ_COLLIDED),
              (rm.IRQ_STATUS, 0x11, 0x11, 0x11, (), 0x11, rm.IRQ_COLLIDED),
-             (rm.IRQ_STATUS, 0x11, 0x11, 0x11, ("race_clear_lost",), 0x11, 0x11))
+             (rm.IRQ_STATUS, 0x11, 0x11, 0x11, ("race_clear_lost",), 0x11, 0x11),
+             (rm.IRQ_STATUS, 0x10, 0x1F, 0x1F, (), 0x10, rm.IRQ_COLLIDED),
+             (rm.IRQ_STATUS, 0x10, 0x1F, 0x1F, ("race_clear_keeps_middle",), 0x10, 0x1E))
     for address, enable, status, data, faults, enable_after, status_after in cases:
         model = rm.Model(revision="C", faults=faults)
         model.regs[rm.IRQ_ENABLE] = enable

@@ -59,7 +59,7 @@ Open:
 - Every SRAM path, the SRAM power and the IR drop rest on the SRAMs' typical-only views and are estimates; the power counts each SRAM's power twice, as above.
 - Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 for revision A. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst). Revisions B and C caught 26 of 30 in run 020, with one more survivor, the wrap term of tracker entry 2; revision B's `early` case now reaches every entry's wrap term, and both catch 27 of 30 (run 021).
 - Revision B's cases cannot all run unchanged on revision C: the preamble case writes 1 to the reserved `IRQ_ENABLE[4]` and expects 0, which is how software tells revision C apart. `make sim-revb-on-revc` passes only on exactly that difference.
-- Revision C's bench places core resets, register resets and race writes against a collided take at the edges that decide them, and `make sim-revc` also runs the `collided` case at phase 1 and with `+scan_mode`. Only a pair of RTL changes was found that fails first at the core reset placed at an aligned take's own edge, and no change that fails first at the one three edges after it. A race clear meets bit 4 together with bit 0 only, because the case has no dropped, malformed or late zone (tb/README.rst).
+- Revision C's bench places core resets, register resets and race writes against a collided take at the edges that decide them, and `make sim-revc` also runs the `collided` case at phase 1 and with `+scan_mode`. Only a pair of RTL changes was found that fails first at the core reset placed at an aligned take's own edge, and no change that fails first at the one three edges after it. Register resets placed with the event at the second or third clearing edge catch no fault that the other placements miss (tb/README.rst).
 - The spare diodes and delay cells were not needed by revision C. A rehearsal on revision C's layout (`make spare-rehearsal`, run 022) put a spare delay cell in series with one register's data input (hold slack at ff from 0.288 to 0.637 ns) and a spare diode on a 1,048 um net, routed on met1 to met3 with every other wire held. It checked only that register's hold and the router's own checks, with no proof and no sign-off, and the spare placement has been tried against one real change only.
 - The models hold no power and no shift mode (doc/integration.rst lists the views' limits). The model is not cycle-accurate in the back end; the transform's rotated-path saturation cannot be reached from the ports.
 
