@@ -190,8 +190,8 @@ class Case:
             flags = rm.PLACED_FLAG | (clear << 16) | (rm.PLACED_ALIGNED if aligned else 0)
         self.add(cycle, rm.OP_CRST, flags | length)
 
-    def axi_reset(self, cycle, length, sampled=None):
-        flags = 0 if sampled is None else rm.PLACED_FLAG | (sampled << 16)
+    def axi_reset(self, cycle, length, sampled=None, between=False):
+        flags = 0 if sampled is None else rm.PLACED_FLAG | (sampled << 16) | (rm.PLACED_BETWEEN if between else 0)
         self.add(cycle, rm.OP_ARST, flags | length)
         self.next_axi = max(self.next_axi, cycle + 2 * length + 6)
 
@@ -819,19 +819,25 @@ def collided(revision):
     def next_start():
         return max(end + 9000 - length + 1, case.next_axi + 300)
 
+    # a zone for each IRQ_ENABLE value, race-written at the edge that samples the zone's collided take
+    def enable_races(*pairs):
+        nonlocal end
+        for shift, enable in pairs:
+            end = case.zone(0, 512, 0, single(shift), sigma, start=next_start())
+            case.write(rm.IRQ_ENABLE, enable, cycle=end + 600, race=True)
+            after = end + 7400
+            case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
+            case.read(rm.IRQ_ENABLE)
+            case.irq_check(after)
+        return after
+
     case.control(cycle=end + 7700)
     case.program(0, **setup)
     case.write(rm.IRQ_STATUS, 0x1F)
 
     # IRQ_ENABLE written 0 to 1, then 1 to 0, at the edge that samples the take. The first leaves the bit at 0
     # and the second sets it, and irq follows once the enable is back.
-    for shift, enable in ((1.25, 0x10), (1.5, 0x00)):
-        end = case.zone(0, 512, 0, single(shift), sigma, start=next_start())
-        case.write(rm.IRQ_ENABLE, enable, cycle=end + 600, race=True)
-        after = end + 7400
-        case.read(rm.IRQ_STATUS, mask=0x1F, cycle=after)
-        case.read(rm.IRQ_ENABLE)
-        case.irq_check(after)
+    after = enable_races((1.25, 0x10), (1.5, 0x00))
     case.write(rm.IRQ_ENABLE, 0x10, cycle=after + 300)
     case.irq_check(after + 600)
     case.write(rm.IRQ_STATUS, 0x1F, cycle=after + 900)
@@ -855,30 +861,84 @@ def collided(revision):
     case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
     case.irq_check(end + 7400)
 
-    # register resets placed against a collided take with IRQ_ENABLE[4] at 1. The event is sampled one edge
-    # before the clear, at its first and last edges and one edge after it, and the bit is 0 after every one.
-    sampled_edges = (0, 1, 4, 5)
-    for index, sampled in enumerate(sampled_edges):
-        case.control(cycle=end + 8000)
-        case.program(0, **setup)
-        case.write(rm.IRQ_STATUS, 0x1F)
-        case.write(rm.IRQ_ENABLE, 0x10)
+    # register resets placed against a collided take with IRQ_ENABLE[4] at 1, each given by the s_axi_aclk edge
+    # that samples the event, counted from the last edge before the clear, and by a take between two edges
+    def register_resets(first_shift, placements):
+        nonlocal end
+        for index, (sampled, between) in enumerate(placements):
+            case.control(cycle=end + 8000)
+            case.program(0, **setup)
+            case.write(rm.IRQ_STATUS, 0x1F)
+            case.write(rm.IRQ_ENABLE, 0x10)
+            start = next_start()
+            case.ready(0, start)
+            end = case.zone(0, 512, 0, single(first_shift + 0.25 * index), sigma, start=start)
+            take = end + 7400
+            case.irq_check(take - 300)
+            case.read(rm.IRQ_ENABLE, cycle=take - 300)
+            case.ready(1, take)
+            case.axi_reset(take, 4, sampled=sampled, between=between)
+            case.read(rm.IRQ_ENABLE, cycle=take + 300)
+            case.read(rm.IRQ_STATUS, mask=0x1F)
+            case.irq_check(take + 300)
+
+    # The event of a take on an s_axi_aclk edge is sampled one edge before the clear, at its first and last edges
+    # and one edge after it, and the bit is 0 after every one.
+    first_placements = [(sampled, False) for sampled in (0, 1, 4, 5)]
+    register_resets(4.0, first_placements)
+
+    # race writes of IRQ_ENABLE that change bits 3 to 0 with bit 4, from 0x01 to 0x1E and back. The other bits
+    # take effect, and the event counts with the bit 4 held before the write.
+    case.control(cycle=end + 8000)
+    case.program(0, **setup)
+    case.write(rm.IRQ_STATUS, 0x1F)
+    case.write(rm.IRQ_ENABLE, 0x01)
+    after = enable_races((5.0, 0x1E), (5.25, 0x01))
+
+    # a zone whose collided report is taken alone, in a window of two cycles, with a race clear of IRQ_STATUS,
+    # which is read while the zone's last report waits
+    def race_clear(shift, data):
+        nonlocal end
         start = next_start()
         case.ready(0, start)
-        end = case.zone(0, 512, 0, single(4.0 + 0.25 * index), sigma, start=start)
+        end = case.zone(0, 512, 0, single(shift), sigma, start=start)
         take = end + 7400
-        case.irq_check(take - 300)
-        case.read(rm.IRQ_ENABLE, cycle=take - 300)
+        case.write(rm.IRQ_STATUS, data, cycle=take - 300, race=True)
         case.ready(1, take)
-        case.axi_reset(take, 4, sampled=sampled)
-        case.read(rm.IRQ_ENABLE, cycle=take + 300)
-        case.read(rm.IRQ_STATUS, mask=0x1F)
+        case.ready(0, take + 2)
+        case.read(rm.IRQ_STATUS, mask=0x1F, cycle=take + 300)
         case.irq_check(take + 300)
+        case.ready(1, take + 600)
+
+    # a race clear of bits 4 and 0 together: the event keeps bit 4 and bit 0 is cleared
+    case.write(rm.IRQ_ENABLE, 0x11, cycle=after + 300)
+    race_clear(5.5, 0x11)
+
+    # the same at the second and third clearing edges, and against a take between two s_axi_aclk edges
+    later_placements = [(2, False), (3, False)] + [(sampled, True) for sampled in range(6)]
+    register_resets(5.75, later_placements)
+
+    # Every bit of IRQ_STATUS is set ahead of a race clear of all five: a collided take sets bit 4 and the last
+    # reports bit 0, a zone that starts 100 cycles after an accepted zone's end is dropped, one of half A alone is
+    # malformed, and one that ends 7,000 cycles after the accepted zone is late. The event keeps bit 4 alone. The
+    # race clear's zone comes last, because a run with +scan_mode keeps the case's last report waiting.
+    case.control(cycle=end + 8000)
+    case.program(0, **setup)
+    case.write(rm.IRQ_STATUS, 0x1F)
+    case.write(rm.IRQ_ENABLE, 0x10)
+    accepted = case.zone(0, 512, 0, single(7.75), sigma, start=next_start())
+    case.zone(0, 512, 0, single(8.0), sigma, start=accepted + 100)
+    case.stream(accepted + 2000, 0, [(0, 512, 0)], case.modem_source(0, 512, single(8.25), sigma))
+    end = case.zone(0, 512, 0, single(8.5), sigma, end=accepted + 7000)
+    case.read(rm.IRQ_STATUS, mask=0x1F, cycle=end + 7400)
+    case.irq_check(end + 7400)
+    race_clear(8.75, 0x1F)
     case.requires = (["collided"] + ["placed_reset_%s_%d" % ("aligned" if aligned else "between", clear)
                                      for clear, aligned in placements]
-                     + ["placed_register_reset_%d" % sampled for sampled in sampled_edges])
+                     + ["placed_register_reset_%s%d" % ("between_" if between else "", sampled)
+                        for sampled, between in first_placements + later_placements])
     case.sensitive_to = ["collided_unmasked", "race_clear_wins", "race_enable_next", "reset_keeps_event",
-                         "axi_reset_keeps_event"]
+                         "axi_reset_keeps_event", "race_clear_lost", "race_enable_bit4_only", "race_clear_keeps_middle"]
     return case
 
 

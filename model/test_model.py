@@ -677,6 +677,25 @@ def test_collision_irq_enable_race():
         assert model.regs[rm.IRQ_ENABLE] == data and model.regs[rm.IRQ_STATUS] == status
 
 
+def test_collision_irq_race_other_bits():
+    cases = ((rm.IRQ_ENABLE, 0x01, 0x00, 0x1E, (), 0x1E, 0x00),
+             (rm.IRQ_ENABLE, 0x1E, 0x00, 0x01, (), 0x01, rm.IRQ_COLLIDED),
+             (rm.IRQ_ENABLE, 0x01, 0x00, 0x1E, ("race_enable_bit4_only",), 0x11, 0x00),
+             (rm.IRQ_ENABLE, 0x1E, 0x00, 0x01, ("race_enable_bit4_only",), 0x0E, rm.IRQ_COLLIDED),
+             (rm.IRQ_STATUS, 0x11, 0x11, 0x11, (), 0x11, rm.IRQ_COLLIDED),
+             (rm.IRQ_STATUS, 0x11, 0x11, 0x11, ("race_clear_lost",), 0x11, 0x11),
+             (rm.IRQ_STATUS, 0x10, 0x1F, 0x1F, (), 0x10, rm.IRQ_COLLIDED),
+             (rm.IRQ_STATUS, 0x10, 0x1F, 0x1F, ("race_clear_keeps_middle",), 0x10, 0x1E))
+    for address, enable, status, data, faults, enable_after, status_after in cases:
+        model = rm.Model(revision="C", faults=faults)
+        model.regs[rm.IRQ_ENABLE] = enable
+        model.regs[rm.IRQ_STATUS] = status
+        op = rm.AxiOp(100, rm.OP_AXW, rm.RACE_FLAG | (0x1 << 48) | (address << 32) | data)
+        model.on_axi_land(108, op)
+        collided_take(model, 300)
+        assert model.regs[rm.IRQ_ENABLE] == enable_after and model.regs[rm.IRQ_STATUS] == status_after
+
+
 def test_collision_irq_placed_reset():
     cases = ((0, False, 0), (1, False, 0), (2, False, 0), (3, False, rm.IRQ_COLLIDED),
              (0, True, 0), (1, True, 0), (2, True, rm.IRQ_COLLIDED), (3, True, rm.IRQ_COLLIDED))
@@ -699,24 +718,27 @@ def test_collision_irq_placed_reset():
 
 def test_collision_irq_placed_register_reset():
     for sampled in range(7):
-        for faults in ((), ("axi_reset_keeps_event",)):
-            model = rm.Model(revision="C", faults=faults)
-            model.regs[rm.IRQ_ENABLE] = 0x10
-            model.on_axi_reset_record(100, rm.PLACED_FLAG | (sampled << 16) | 4)
-            assert model.placed_axi == (sampled, 4) and not model.axi_resets
-            for collided, last in ((1, 0), (0, 1)):
-                model.queue.append(rm.QueueItem(rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided), 150,
-                                                False, last))
-            model.on_take(200, model.take_token)
-            while model.events:
-                time, _, _, handler, args = heapq.heappop(model.events)
-                handler(time, *args)
-            kept = faults and 1 <= sampled <= 4
-            assert model.placed_axi is None and model.axi_resets == [(200 - 2 * sampled, 214 - 2 * sampled)]
-            assert model.regs[rm.IRQ_ENABLE] == 0
-            assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if kept else 0) | rm.IRQ_TAKEN
-            assert model.taken_at[-1] == 214 - 2 * sampled
-            assert not model.violations
+        for between in (False, True):
+            for faults in ((), ("axi_reset_keeps_event",)):
+                model = rm.Model(revision="C", faults=faults)
+                model.regs[rm.IRQ_ENABLE] = 0x10
+                flags = rm.PLACED_FLAG | (sampled << 16) | (rm.PLACED_BETWEEN if between else 0)
+                model.on_axi_reset_record(100, flags | 4)
+                assert model.placed_axi == (sampled, between, 4) and not model.axi_resets
+                for collided, last in ((1, 0), (0, 1)):
+                    model.queue.append(rm.QueueItem(rm.report_word(rm.TYPE_ARRIVAL, last, collided=collided), 150,
+                                                    False, last))
+                model.on_take(200, model.take_token)
+                while model.events:
+                    time, _, _, handler, args = heapq.heappop(model.events)
+                    handler(time, *args)
+                kept = faults and 1 <= sampled <= 4
+                begin = 200 + between - 2 * sampled
+                assert model.placed_axi is None and model.axi_resets == [(begin, begin + 14)]
+                assert model.regs[rm.IRQ_ENABLE] == 0
+                assert model.regs[rm.IRQ_STATUS] == (rm.IRQ_COLLIDED if kept else 0) | rm.IRQ_TAKEN
+                assert model.taken_at[-1] == begin + 14
+                assert not model.violations
 
 
 def test_collision_irq_resets():
