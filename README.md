@@ -6,7 +6,7 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the reference model, the testbench and its cases, the documents, and a rehearsal rule with its checks that reads revision C's layout without changing it (runs 021 to 023).
+Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the reference model, the testbench and its cases, the documents, and a rehearsal rule with its checks that reads revision C's layout without changing it (runs 021 to 024).
 
 At commit 87a36df, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN, with one item open as a tool item (see Status), and so FAIL under the release bars. Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
@@ -48,6 +48,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 021 | revision B's wrap term caught on every tracker entry: sign-off's function checks of B and C again |
 | 022 | a spare delay cell and a spare diode used in a metal-only rehearsal on revision C's layout |
 | 023 | the rehearsal's checks: a diode on a met4 net refused, the result proved equivalent, the whole design timed with wire loads, a second run byte-identical |
+| 024 | sign-off's function checks of revision C on the grown `collided` case |
 
 ## Status
 
