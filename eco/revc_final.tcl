@@ -3,6 +3,13 @@ read_libraries
 read_def $::env(REVC_DEF)
 set block [ord::get_db_block]
 set out $build/final
+if {[info exists ::env(FINAL_OUT)]} {
+    set out $::env(FINAL_OUT)
+}
+set name "revision C"
+if {[info exists ::env(FINAL_NAME)]} {
+    set name $::env(FINAL_NAME)
+}
 file mkdir $out
 
 # the spliced layout as it stands: no cell added, removed, resized or moved, every pin on a net
@@ -14,4 +21,4 @@ fail_on $antennas "antenna violations in the spliced layout"
 
 write_db $out/$top.odb
 write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*} $out/$top.v
-puts "revision C: [llength [$block getInsts]] instances, [llength [$block getNets]] nets written"
+puts "$name: [llength [$block getInsts]] instances, [llength [$block getNets]] nets written"
