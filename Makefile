@@ -518,3 +518,25 @@ spare-rehearsal:
 	  $(SPARE_DIR)/route/$(TOP).def > $(SPARE_DIR)/bad/wrong_net.def
 	! $(SPARE_EQUIV) EQUIV_DEF=$(SPARE_DIR)/bad/wrong_net.def EQUIV_OUT=$(SPARE_DIR)/bad/equiv > /dev/null
 	grep -x 'proof: not equivalent' $(SPARE_DIR)/bad/equiv/proof.txt
+
+# the spare rehearsal's spliced layout made into a database, netlist and GDS as revision C's are, for sign-off
+.PHONY: spare-rehearsal-final
+SPARE_FINAL := $(SPARE_DIR)/final
+SPARE_START_GDS ?= $(REVC_FINAL)/$(TOP).gds
+$(eval $(call spliced_final,$(SPARE_FINAL),$(SPARE_DIR)/route/$(TOP).def,$(SPARE_BUILD),spare rehearsal))
+
+$(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/done flow/stream.py
+	klayout -zz -r flow/stream.py -rd layout_def=$(SPARE_FINAL)/$(TOP).def -rd out=$@ \
+	  -rd lefs="$(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(ECO_SRAMS),$(abspath $(SPARE_BUILD))/views/$(m).lef)" \
+	  -rd gds="$(ECO_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(ECO_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)" \
+	  -rd tech=$(ECO_PLATFORM)/sky130hd.lyt > $(SPARE_FINAL)/stream.log 2>&1 || { tail -5 $(SPARE_FINAL)/stream.log; exit 1; }
+	@tail -3 $(SPARE_FINAL)/stream.log
+
+# sign-off's frozen check counts each new mcon via as a li1 change, so the held masks are compared with the start's
+# GDS here
+$(SPARE_FINAL)/masks.txt: $(SPARE_FINAL)/$(TOP).gds scripts/mask_compare.py
+	$(PYTHON_EXE) scripts/mask_compare.py --before $(SPARE_START_GDS) --after $< --held $(REVC_HELD_MASKS) \
+	  --report $@.new
+	mv $@.new $@
+
+spare-rehearsal-final: $(SPARE_FINAL)/masks.txt
