@@ -92,8 +92,8 @@ The case maker runs twice side by side, once for the case and once for the held-
 Not checked
 -----------
 
-- Timing was taken at ff_n40C_1v95 alone. The register's setup and the design's worst slack at ss and tt were not reported, and the delay cell is slowest at ss.
+- Timing was taken at ff_n40C_1v95 alone. The register's setup and the design's worst slack at ss and tt were not reported, and the delay cell is slowest at ss. Sign-off's timing of the spliced layout at all three corners is in the run record Sign-off of the spare rehearsal's layout.
 - The timing step's parasitics come from the kit's min rules without sign-off's cut resistances, so its figures are close to sign-off's but not equal to them.
-- The spliced layout was checked by the router's rule, wiring and antenna checks, not by sign-off's DRC and LVS.
+- The spliced layout was checked by the router's rule, wiring and antenna checks, not by sign-off's DRC and LVS. Sign-off's DRC and LVS of it are in the run record Sign-off of the spare rehearsal's layout.
 - The diode's effect on antennas was not measured, because the read-back found no antenna violation before or after.
 - The timing checks were seen failing on edited figures, not on a layout that loses slack or breaks a max transition.
