@@ -6,7 +6,7 @@ The ranging detector is the upstream OFDMA initial and fine ranging detector of 
 
 ## Targets and results
 
-Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the reference model, the testbench and its cases, the documents, and a rehearsal rule with its checks that reads revision C's layout without changing it (runs 021 to 024).
+Release 1.1 is commit 87a36df: spare cells in revision A's layout and revision C as a metal-only change on them. Its one clean `make release` run, from a fresh clone on a new machine, gave SIGNOFF PASS for revisions A and B with the release bars, and revision C failed only the tool item below (run 020). Every figure in the table comes from that run and equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Release 1.0 is commit a2b8922 (run 014) and stands for the layouts without spare cells. Later commits change only the reference model, the testbench and its cases, the documents, and a rehearsal rule with its checks and sign-off that reads revision C's layout without changing it (runs 021 to 025).
 
 At commit 87a36df, revision A (`ranging_detector`) and revision B (`ranging_detector_revb`) give SIGNOFF PASS, and revision C (`ranging_detector_revc`) gives SIGNOFF OPEN, with one item open as a tool item (see Status), and so FAIL under the release bars. Figures marked with † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
@@ -49,6 +49,7 @@ The power figure is conservative. Sign-off adds the requirements' 6 mW for each 
 | 022 | a spare delay cell and a spare diode used in a metal-only rehearsal on revision C's layout |
 | 023 | the rehearsal's checks: a diode on a met4 net refused, the result proved equivalent, the whole design timed with wire loads, a second run byte-identical |
 | 024 | sign-off's function checks of revision C on the grown `collided` case |
+| 025 | sign-off of the spare rehearsal's layout: FAIL on revision C's li1 tool item alone, with DRC, LVS and antennas clean |
 
 ## Status
 
@@ -62,7 +63,7 @@ Open:
 - Sign-off's mutant check keeps three survivors that only the testbench's probes can see (engine 0's clock gate enable stuck at 1, engine 1's busy term inverted, the estimator's read request stuck at 1); sign-off's bench may not reach inside the design, so its figure stays at 27 of 30 for revision A. `make sim` catches all three. The fourth survivor cannot reach the ports (tb/README.rst). Revisions B and C caught 26 of 30 in run 020, with one more survivor, the wrap term of tracker entry 2; revision B's `early` case now reaches every entry's wrap term, and both catch 27 of 30 (run 021).
 - Revision B's cases cannot all run unchanged on revision C: the preamble case writes 1 to the reserved `IRQ_ENABLE[4]` and expects 0, which is how software tells revision C apart. `make sim-revb-on-revc` passes only on exactly that difference.
 - Revision C's bench places core resets, register resets and race writes against a collided take at the edges that decide them, and `make sim-revc` also runs the `collided` case at phase 1 and with `+scan_mode`. Only a pair of RTL changes was found that fails first at the core reset placed at an aligned take's own edge, and no change that fails first at the one three edges after it. Register resets placed with the event at the second or third clearing edge catch no fault that the other placements miss (tb/README.rst).
-- The spare diodes and delay cells were not needed by revision C. A rehearsal on revision C's layout (`make spare-rehearsal`, runs 022 and 023) puts a spare delay cell in series with one register's data input (hold slack at ff from 0.330 to 0.696 ns) and a spare diode on a 1,048 um net, routed on met1 to met3 with every other wire held, and proves the result equivalent to revision C's netlist. It is timed at ff alone, with the kit's extraction rather than sign-off's, and is not run through sign-off's DRC and LVS. The spare placement has been tried against one real change only. Run 022's figures (0.288 to 0.637 ns) were taken without wire loads.
+- The spare diodes and delay cells were not needed by revision C. A rehearsal on revision C's layout (`make spare-rehearsal`, runs 022 and 023) puts a spare delay cell in series with one register's data input (hold slack at ff from 0.330 to 0.696 ns) and a spare diode on a 1,048 um net, routed on met1 to met3 with every other wire held, and proves the result equivalent to revision C's netlist. Its own timing step runs at ff alone. Sign-off of the rehearsal's layout (`make spare-rehearsal-final`, run 025) passes DRC, LVS, antennas and timing at all three corners, with setup at ss and hold at ff equal to revision C's, and fails only revision C's li1 tool item, which was listed in `signoff/pending` after the run had started. Its verdict is SIGNOFF FAIL, so the rehearsal's layout is not signed off, and no whole run has been made with the row in place. The spare placement has been tried against one real change only. Run 022's figures (0.288 to 0.637 ns) were taken without wire loads.
 - The models hold no power and no shift mode (doc/integration.rst lists the views' limits). The model is not cycle-accurate in the back end; the transform's rotated-path saturation cannot be reached from the ports.
 
 ## Use
@@ -89,6 +90,7 @@ It runs the model's checks, regenerates the cases and compares them, runs the te
 | `make cases` | regenerates the cases from the model |
 | `make metal-route-test` | a metal-only change's routing on revision B's routed database (`build/eco/final`, so after `make eco`, or `METAL_START` and `METAL_BUILD`): 20 nets stripped and two gate inputs rewired, each routed on met1 to met3, spliced and read back, and the checks' bad inputs (under a minute) |
 | `make spare-rehearsal` | a spare delay cell put in series with a register's data input and a spare diode joined to a long net on revision C's routed database (`build/eco/revc/final`, or `SPARE_START` and `SPARE_BUILD`), routed on met1 to met3, spliced, read back and proved equivalent to revision C's netlist; at the fast corner the register's hold and setup slack, the design's worst slack (at most 10 ps lost) and the diode net's slew before and after; and five bad inputs that must fail: an open, a diode on a net with met4 wiring, two figures past their bounds and a register input on the wrong net (about three minutes) |
+| `make spare-rehearsal-final` | the spare rehearsal's spliced DEF (`build/spare_rehearsal/route`, so after `make spare-rehearsal`) made into a database, netlist and GDS in `build/spare_rehearsal/final` as revision C's are, with every mask compared to revision C's GDS, for `signoff/ranging_detector_spare.toml` (about nine minutes) |
 
 The nets of a metal-only change are routed by `make -f tools/metal_route.mk ROUTE_DEF=patched.def ROUTE_NETS=nets.txt ROUTE_OUT=folder`, with one changed net a line, spelled as in the DEF. The patched DEF carries the change's connectivity, and the changed nets may have no wiring or stale wiring. The spliced layout is `ROUTE_OUT/ranging_detector.def`, with the splice check in `splice.txt` and the changed nets' wire length by layer in `lengths.txt`. tools/README.rst gives the other variables.
 
