@@ -35,7 +35,15 @@ The item now stands in ``signoff/pending`` as a tool item in the words of revisi
     OPEN  frozen       10 of 11 items passed, 125 s
     SIGNOFF PARTIAL ranging_detector_spare (not signed off): 0 passed; open: frozen; not run: lock, design, ...
 
-Neither verdict is a sign-off. A whole run with the row in place, which would give SIGNOFF OPEN at best, was not made.
+A second whole run, at commit 5b91b6a with the row in place and without ``--record``, took about 55 minutes with ``-j 8`` and gave SIGNOFF OPEN. Its record check compared the 16 recorded figures and passed::
+
+    OPEN  frozen       10 of 11 items passed, 448 s
+    PASS  lvs          216 of 216 items passed, 2671 s
+    PASS  drc          3 of 3 items passed, 3110 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN ranging_detector_spare (not signed off): 30 passed; open: frozen; not applicable: rebuilt, levels, faults
+
+None of these verdicts is a sign-off.
 
 Figures
 -------
@@ -77,4 +85,4 @@ Not checked
 
 - Sign-off reports the worst path of each corner. The register's own setup and hold slack at ss and tt were not reported.
 - Revision C's own checks outside sign-off (the clock comparison, the scan flush, the reset check and the routed floorplan check) were not run on the rehearsal's layout, and no hand-off views were made from it.
-- The release bars were not applied, and the layout is not signed off.
+- The release bars were not applied, and the layout is not signed off: its best verdict is SIGNOFF OPEN on the li1 tool item.

@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023-spare-checks,2026-12-24,d98a539,rev C spare rehearsal checks: diode on a met4 net refused by the splice check; proof equivalent to rev C; timing with wire loads (worst hold at ff +0.077 ns; register hold 0.330 to 0.696 ns); second run byte-identical,-,-,0.077,-,0,-
 024-collided-signoff,2026-12-24,7b71b3d,sign-off bench/coverage/gatesim/mutants rev C on the grown collided case: all pass (27 of 30),-,-,-,-,-,-
 025-spare-signoff,2026-12-24,428d345,sign-off FAIL of the rev C spare rehearsal's layout with --record: only frozen li1 (the tool item; open with --only frozen once in the pending list); DRC LVS and antennas clean; timing as rev C,0.722,0.000,0.080,-,0,371573
+025-spare-signoff,2026-12-24,5b91b6a,whole sign-off of the rev C spare rehearsal's layout with the li1 tool item pending: SIGNOFF OPEN (30 passed; record compared),0.722,0.000,0.080,-,0,371573
