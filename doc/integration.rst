@@ -73,7 +73,7 @@ Clocks
    * - on-chip variation
      - 5% on cells and wires, 10% on the SRAMs, early and late
 
-The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. The insertion delays at each corner are in the README's table and in the timing models.
+The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. At ss, ``clk``'s mean insertion delay is 5.01 ns with a spread of 0.68 ns in each revision, and sign-off's clock skew is 0.597 to 0.599 ns (runs 017 and 018, reproduced in run 020). The timing models carry the insertion delays at every corner.
 
 Port budgets
 ------------
@@ -124,14 +124,14 @@ Each reset is active low, may be asserted and released at any time, and is synch
 Modes and scan
 --------------
 
-The block has two modes, ``func`` with ``scan_en`` and ``scan_mode`` at 0, and ``shift`` with both at 1. The chip's test controller must hold both at 0 in functional operation. Every flip-flop is a scan flip-flop on one of five chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 3 run on ``clk`` and chain 4 on ``s_axi_aclk``. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects shift in every scan flip-flop and opens every unit clock gate. The chain lengths are in the README's table.
+The block has two modes, ``func`` with ``scan_en`` and ``scan_mode`` at 0, and ``shift`` with both at 1. The chip's test controller must hold both at 0 in functional operation. Every flip-flop is a scan flip-flop on one of five chains, from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 3 run on ``clk`` and chain 4 on ``s_axi_aclk``. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` selects shift in every scan flip-flop and opens every unit clock gate. In revision A, chains 0 to 3 hold 1,188, 1,188, 1,188 and 1,189 flip-flops and chain 4 holds 285, spare flops included. Revision B's one added register lengthens chain 4 to 286, and revision C keeps revision B's chains.
 
 Power
 -----
 
 The block is fed only at its met5 pins on the west and east edges. Each pin is the end of a horizontal met5 strap of the block's grid, 1.6 um wide and 4 um deep, and the straps of each supply repeat every 27.2 um. The east edge has no pins beside the keep-out. The chip's met5 grid must join every pin on both edges, because the block's drop analysis takes each pin as a source.
 
-The requirements hold the static drop to 3% per rail over the chip, and the drops of the chip's grid and of the block's add. The block's own drop, from its pins to its cells and macros, is taken at ss_100C_1v60 with the workload's power and 6 mW for each 512x32 SRAM and 3 mW for the 1024x8 on top of the SRAMs' own Liberty power, which counts each SRAM's power twice and makes the figure conservative. It is about 0.16% (figures in the README's table), so the chip's grid may take up to 2.8% per rail up to the block's pins.
+The requirements hold the static drop to 3% per rail over the chip, and the drops of the chip's grid and of the block's add. The block's own drop, from its pins to its cells and macros, is taken at ss_100C_1v60 with the workload's power and 6 mW for each 512x32 SRAM and 3 mW for the 1024x8 on top of the SRAMs' own Liberty power, which counts each SRAM's power twice and makes the figure conservative. These come to 51 mW, against 38.8 mW of Liberty power for the SRAMs. Of revision A's 114.9 mW, the standard cells take 17.8 mW (8.1 mW sequential, 9.7 mW combinational), the clock network 7.3 mW and the SRAMs 89.8 mW, and revisions B and C differ by less than 0.1 mW. The block's own drop is 0.158% (2.52 mV) in each revision (run 020), so the chip's grid may take up to 2.8% per rail up to the block's pins.
 
 Metal fill and density
 ----------------------
@@ -171,11 +171,13 @@ Spare cells and metal-only changes
 
 From release 1.1 on, revision A's layout holds 40 clusters of spare cells (specification, Spare cells), and revisions B and C inherit them. Each cluster has one sky130_fd_sc_hd__sdfxtp_1 flop, two each of nand2_1, nor2_1 and inv_1, one each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1, buf_4 and dlygate4sd3_1, one diode_2 and its own conb_1 tie cell. The instances are named ``spare_<region>_<n>_<kind>_<k>`` with the regions ``tracker`` (8 clusters), ``axi`` (6, flops on ``s_axi_aclk``), ``estimator`` (2), ``report`` (2), ``channel`` (10, one for each face where a bank's read data leaves) and ``cover`` (12). Every register of the design is within 300 um of a cluster. Unused gates have their inputs on their cluster's tie nets (``spare_<region>_<n>_low`` and ``_high``) and their outputs open. Unused flops have their data input tied low and their output on their scan chain only, and sit on the nearest ungated leaf of their domain's clock tree.
 
-A metal-only change is described cell by cell (``eco/revc.eco`` for revision C). ``scripts/eco_match.py`` finds the nets of the routed start that compute each tapped function and keeps only those that equal it over every value of the registers and ports that either reads, ``scripts/spare_plan.py`` takes the nearest unused spare of each kind and writes the start's DEF with the new connections, and the changed nets alone are routed on met1 to met3 with every other net held as fixed wiring, then spliced back (``tools/metal_route.mk``). A tapped net whose wiring reaches met4 is refused, since routing it again would change a held layer. The result is proved equivalent to the patched RTL, compared mask by mask with the start's GDS, and signed off with a frozen table that holds the base layers, li1, via3, met4, via4 and met5.
+A metal-only change is described cell by cell (``eco/revc.eco`` for revision C, with the functions that it taps in ``eco/revc_targets.txt``). ``scripts/eco_match.py`` finds the nets of the routed start that compute each tapped function and keeps only those that equal it over every value of the registers and ports that either reads, ``scripts/spare_plan.py`` takes the nearest unused spare of each kind and writes the start's DEF with the new connections, and the changed nets alone are routed on met1 to met3 with every other net held as fixed wiring, then spliced back (``tools/metal_route.mk``). A tapped net whose wiring reaches met4 is refused, since routing it again would change a held layer. The result is proved equivalent to the patched RTL, compared mask by mask with the start's GDS, and signed off with a frozen table that holds the base layers, li1, via3, met4, via4 and met5.
 
-Revision C uses 33 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' lengths and order are revision A's.
+``tools/metal_route.mk`` takes the patched DEF, which carries the change's connectivity, and a list of the changed nets, one a line and spelled as in the DEF. These nets may have no wiring or stale wiring. The spliced layout is ``ranging_detector.def`` in the output folder, with the splice check in ``splice.txt`` and the changed nets' wire length by layer in ``lengths.txt``. Its other variables are given in the Tools page's Metal-only changes section. ``make metal-route-test`` tries the method on revision B's routed database (``build/eco/final``, or ``METAL_START`` and ``METAL_BUILD``), where 20 stripped nets and two rewired gate inputs are routed, spliced and read back, and runs the checks' bad inputs.
 
-The delay cells and diodes, which revision C did not need, are rehearsed on revision C's layout by ``make spare-rehearsal``. It puts a spare delay cell in series with a register's data input and joins a spare diode to a long net, routes, splices and reads the layout back as above, and proves its netlist equivalent to revision C's. At ff_n40C_1v95 the register's hold slack must grow by the delay cell's delay within 20%, the design's worst setup and hold slack may lose at most 10 ps, and the diode's net must stay within its max transition. A diode joined to a net whose wiring reaches met4 fails the splice check, because routing the net again loses its via3 and met4 shapes. The figures are in the run record Checks of the spare rehearsal.
+Revision C uses 33 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' order is revision A's and their lengths are revision B's.
+
+The delay cells and diodes, which revision C did not need, are rehearsed on revision C's layout by ``make spare-rehearsal``. It puts a spare delay cell in series with a register's data input and joins a spare diode to a long net, routes, splices and reads the layout back as above, and proves its netlist equivalent to revision C's. It starts from ``build/eco/revc/final``, or from ``SPARE_START`` and ``SPARE_BUILD``. At ff_n40C_1v95 the register's hold slack must grow by the delay cell's delay within 20%, the design's worst setup and hold slack may lose at most 10 ps, and the diode's net must stay within its max transition. A diode joined to a net whose wiring reaches met4 fails the splice check, because routing the net again loses its via3 and met4 shapes. This is one of five bad inputs on which the rehearsal must fail, with an open, two figures past their bounds and a register input on the wrong net. The rehearsal's own timing step runs at ff alone. Its figures are in the run record Checks of the spare rehearsal, and revision C is still the only real change that the spare placement has been tried against.
 
 Hand-off views
 --------------
@@ -206,7 +208,7 @@ The views rest on these and have these limits:
 - Every path through an SRAM is timed with the SRAMs' typical-corner views at all three corners, derated by 10%, because the kit has no other. This holds for the models and for every slack in the README's table that passes through an SRAM.
 - A model's input checks hold the block's derates. Its clock-to-output arcs do not, and take the chip's cell derate like any cell, which must be the block's 5% for the model to agree with the flat layout.
 - A model gives each input pin its whole port net as one capacitance. A port net that runs far into the block therefore reads wrongly through the model (in release 1.0, ``dm_zone_end``'s net ran 690 um to a buffer that repair had put beside its register, and the ss model read its setup 37.5 ps pessimistic and its hold 33.6 ps optimistic). From release 1.1 on, every input whose loads lie more than 60 um from its pin gets a buffer beside the pin after legal placement, and every port reads back within the 25 ps bound at every corner (run 016). A chip that uses release 1.0's ss model should allow 34 ps more on ``dm_zone_end``'s hold.
-- The models hold no power and no shift mode. The block's power is in the README's table.
+- The models hold no power and no shift mode. The block's power is given under Power above.
 - The abstract is a plain rectangle. It has no overlap shape for the keep-out, so a chip that places the PLL inside the block's outline must allow that overlap itself.
 - The only top-level routes to the abstract are those of the read-back's scratch top, made with the project's router to the signal pins alone. The supply pins were not joined, and no chip's own router has been run. Without the cut-outs, where the block's own wires in the obstructions overlap 220 of the 229 signal pins, the same routes leave spacing violations against the obstructions at met2 pins (three, at the offsets of 10 um either way, in each revision's read-back).
 - The constraints were written at the slow corner, where the register nearest the mean arrival was chosen. They name pins inside the block and serve only with its flat netlist.
@@ -215,7 +217,7 @@ The views rest on these and have these limits:
 Read-back
 ---------
 
-``make views-check`` reads each view of the three revisions back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there.
+``make views-check`` reads each view of the three revisions back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there. The views of release 1.1's three revisions, made on a build of the release's layout-making files rather than in the release run, pass every check, with the largest timing model difference 9.6 ps at ss and the abstract routed from the scratch top without violation or open (run 020).
 
 .. list-table::
    :header-rows: 1

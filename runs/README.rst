@@ -1,0 +1,75 @@
+Runs
+====
+
+Each run has a record in this folder, named by its number and subject. ``runs.csv`` gives the main figures of every run, and ``signoff.csv`` holds the figures that sign-off's record check compares against.
+
+Releases
+--------
+
+A release is one clean ``make release`` from a fresh clone with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 70
+
+   * - Release
+     - Commit
+     - Run
+     - Content and verdicts
+   * - 1.0
+     - a2b8922
+     - 014
+     - Revisions A and B on layouts without spare cells, both SIGNOFF PASS with the release bars.
+   * - 1.1
+     - 87a36df
+     - 020
+     - Spare cells in revision A's layout, and revision C as a metal-only change on them. Revisions A and B SIGNOFF PASS with the release bars, and revision C fails only its li1 tool item.
+
+Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
+
+The item is open because sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, since the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins. The project's mask comparison (``scripts/mask_compare.py``, in ``make eco-revc-checks``) finds revision C's li1 mask equal to revision B's over the whole die, and it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items.
+
+After release 1.1
+-----------------
+
+The commits from release 1.1 to commit 5ee7c77 change only the reference model, the testbench and its cases, the documents, and a rehearsal of the spare delay cells and diodes on revision C's layout, with its checks and a sign-off of its own layout (runs 021 to 025). None of them changes a revision's layout. One lets revision C's database script write to another folder. Run again at commit 4430e08, that script gave revision C's database, netlist, DEF, cell counts and timing figures byte for byte as before, and a GDS that differs only in the timestamps of its 532 library and cell headers.
+
+Run table
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Run
+     - What it decided
+   * - 011
+     - the outline at 45% and the face channels' measured track use
+   * - 012
+     - the designed clock structure against the stock tree, and what the clock report's setup skew is
+   * - 013
+     - the ECO rehearsed and counted on the 45% database
+   * - 014
+     - release 1.0: one clean ``make release`` for revisions A and B
+   * - 015
+     - a metal-only change's nets routed on met1 to met3 with every other wire held
+   * - 016
+     - a buffer at each input pin whose loads lie far away, so that the timing models read back within bounds
+   * - 017
+     - spare cells in revision A's layout, revisions A and B signed off again and the ECO counted again
+   * - 018
+     - revision C on spare cells: the spares used, nets and wire, masks and timing
+   * - 019
+     - release 1.1's first clean run: revision A PASS with the release bars, revisions B and C not finished
+   * - 020
+     - release 1.1: one clean ``make release`` of the three revisions on a new machine, A and B PASS, C only the li1 tool item
+   * - 021
+     - revision B's wrap term caught on every tracker entry, with sign-off's function checks of B and C again
+   * - 022
+     - a spare delay cell and a spare diode used in a metal-only rehearsal on revision C's layout
+   * - 023
+     - the rehearsal's checks: a diode on a met4 net refused, the result proved equivalent, the whole design timed with wire loads, a second run byte-identical
+   * - 024
+     - sign-off's function checks of revision C on the grown ``collided`` case
+   * - 025
+     - sign-off of the spare rehearsal's layout: OPEN on revision C's li1 tool item alone, with DRC, LVS and antennas clean
