@@ -310,7 +310,7 @@ REVC_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 # the address bits above the register block's are 1 in one pattern of eight, so that its decodes are seen
 REVC_RARE := --rare 'u_axi\.(aw|ar)_word\[([2-9]|10)\]' --rare scan_mode
 
-.PHONY: eco-revc eco-revc-files eco-revc-checks signoff-revc revc-masks-bad
+.PHONY: eco-revc eco-revc-files eco-revc-checks signoff-revc revc-masks-bad revc-frozen-except-bad
 
 $(REVC_DIR)/match.txt: $(ECO_FINAL)/done eco/revc_targets.txt scripts/eco_match.py
 	@mkdir -p $(@D)
@@ -362,10 +362,40 @@ revc-masks-bad: $(REVC_FINAL)/$(TOP).gds
 	  --report $(REVC_DIR)/masks/bad.txt > /dev/null
 	grep 'FAIL  li1   held, changed: 1 differing polygons' $(REVC_DIR)/masks/bad.txt
 
+# the frozen table's exceptions, which sign-off includes from the build folder: the nets of the change's own list
+# whose mcon vias are added or removed. A list with a port net or a clock net added, or a layout with a scan input
+# of a listed net left open, must be refused, and the earlier file must not outlive the refusal.
+REVC_EXCEPT = python3 scripts/change_except.py --start $(REVC_START)
+REVC_EXCEPT_BAD := $(REVC_DIR)/bad_except
+
+$(REVC_FINAL)/frozen_except.toml: $(REVC_FINAL)/done scripts/change_except.py
+	$(REVC_EXCEPT) --nets $(REVC_PLAN)/nets.txt --routed $(REVC_FINAL)/$(TOP).def --out $@
+
+revc-frozen-except-bad: $(REVC_FINAL)/frozen_except.toml
+	rm -rf $(REVC_EXCEPT_BAD) && mkdir -p $(REVC_EXCEPT_BAD)
+	{ cat $(REVC_PLAN)/nets.txt; echo irq; } > $(REVC_EXCEPT_BAD)/port.txt
+	{ cat $(REVC_PLAN)/nets.txt; awk '/^NETS / {inside = 1} inside && $$1 == "-" && / CLK \)/ {print $$2; exit}' \
+	  $(REVC_FINAL)/$(TOP).def; } > $(REVC_EXCEPT_BAD)/clock.txt
+	awk 'NR == FNR {chosen[$$1] = 1; next} /^NETS / {inside = 1} \
+	  inside && !cut && $$1 == "-" && ($$2 in chosen) && / SCD \)/ {sub(/ \( [^ ]+ SCD \)/, ""); cut = 1} {print}' \
+	  $(REVC_PLAN)/nets.txt $(REVC_FINAL)/$(TOP).def > $(REVC_EXCEPT_BAD)/open_scan.def
+	for case in port clock open_scan; do \
+	  nets=$(REVC_EXCEPT_BAD)/$$case.txt; routed=$(REVC_FINAL)/$(TOP).def; \
+	  [ $$case = open_scan ] && nets=$(REVC_PLAN)/nets.txt routed=$(REVC_EXCEPT_BAD)/open_scan.def; \
+	  cp $< $(REVC_EXCEPT_BAD)/$$case.toml; \
+	  ! $(REVC_EXCEPT) --nets $$nets --routed $$routed --out $(REVC_EXCEPT_BAD)/$$case.toml \
+	    > $(REVC_EXCEPT_BAD)/$$case.log || exit 1; \
+	  test ! -e $(REVC_EXCEPT_BAD)/$$case.toml || exit 1; \
+	done
+	grep -x 'change except: port nets in the list (1): irq' $(REVC_EXCEPT_BAD)/port.log
+	grep 'change except: clock nets in the list (1): ' $(REVC_EXCEPT_BAD)/clock.log
+	grep 'change except: scan chain links changed (1): ' $(REVC_EXCEPT_BAD)/open_scan.log
+
 eco-revc: eco-rtl-revc eco-files
 	$(MAKE) --no-print-directory eco-revc-files
 
-eco-revc-files: $(REVC_FINAL)/$(TOP).gds $(REVC_FINAL)/counts.txt $(REVC_EQUIV_DIR)/done $(REVC_FINAL)/figures.func.txt
+eco-revc-files: $(REVC_FINAL)/$(TOP).gds $(REVC_FINAL)/counts.txt $(REVC_EQUIV_DIR)/done $(REVC_FINAL)/figures.func.txt \
+  $(REVC_FINAL)/frozen_except.toml
 
 # the clock report against revision B's (no new sink), and the scan flush, reset check and routed floorplan
 # check on revision C's netlist and DEF, with the spares that the change uses
@@ -374,7 +404,8 @@ REVC_LAYOUT = $(MAKE) --no-print-directory GATE_FLOW=$(REVC_DIR) GATE_DIR=$(REVC
   ROUTED_DEF=$(REVC_FINAL)/$(TOP).def ROUTED_CHAINS=$(ECO_FINAL)/chains.txt ROUTED_DIR=$(REVC_DIR)/check_routed \
   SPARES_IN_USE=$$(grep -c '^spare ' $(REVC_PLAN)/record.txt)
 
-eco-revc-checks: eco-revc-files $(ECO_CLOCKS) $(REVC_CLOCKS) $(REVC_DIR)/masks/report.txt revc-masks-bad
+eco-revc-checks: eco-revc-files $(ECO_CLOCKS) $(REVC_CLOCKS) $(REVC_DIR)/masks/report.txt revc-masks-bad \
+  revc-frozen-except-bad
 	python3 scripts/clock_compare.py --before $(ECO_DIR)/clocks --corners $(ECO_CLOCK_CORNERS) --after $(REVC_DIR)/clocks
 	$(REVC_LAYOUT) scan-flush reset-xcheck routed-layout-check
 
@@ -518,25 +549,3 @@ spare-rehearsal:
 	  $(SPARE_DIR)/route/$(TOP).def > $(SPARE_DIR)/bad/wrong_net.def
 	! $(SPARE_EQUIV) EQUIV_DEF=$(SPARE_DIR)/bad/wrong_net.def EQUIV_OUT=$(SPARE_DIR)/bad/equiv > /dev/null
 	grep -x 'proof: not equivalent' $(SPARE_DIR)/bad/equiv/proof.txt
-
-# the spare rehearsal's spliced layout made into a database, netlist and GDS as revision C's are, for sign-off
-.PHONY: spare-rehearsal-final
-SPARE_FINAL := $(SPARE_DIR)/final
-SPARE_START_GDS ?= $(REVC_FINAL)/$(TOP).gds
-$(eval $(call spliced_final,$(SPARE_FINAL),$(SPARE_DIR)/route/$(TOP).def,$(SPARE_BUILD),spare rehearsal))
-
-$(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/done flow/stream.py
-	klayout -zz -r flow/stream.py -rd layout_def=$(SPARE_FINAL)/$(TOP).def -rd out=$@ \
-	  -rd lefs="$(ECO_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ECO_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(ECO_SRAMS),$(abspath $(SPARE_BUILD))/views/$(m).lef)" \
-	  -rd gds="$(ECO_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach m,$(ECO_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)" \
-	  -rd tech=$(ECO_PLATFORM)/sky130hd.lyt > $(SPARE_FINAL)/stream.log 2>&1 || { tail -5 $(SPARE_FINAL)/stream.log; exit 1; }
-	@tail -3 $(SPARE_FINAL)/stream.log
-
-# sign-off's frozen check counts each new mcon via as a li1 change, so the held masks are compared with the start's
-# GDS here
-$(SPARE_FINAL)/masks.txt: $(SPARE_FINAL)/$(TOP).gds scripts/mask_compare.py
-	$(PYTHON_EXE) scripts/mask_compare.py --before $(SPARE_START_GDS) --after $< --held $(REVC_HELD_MASKS) \
-	  --report $@.new
-	mv $@.new $@
-
-spare-rehearsal-final: $(SPARE_FINAL)/masks.txt

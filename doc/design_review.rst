@@ -251,5 +251,35 @@ The plan for spare cells and the first metal-only change was read against the re
    * - 39
      - Sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, because the via carries a li1 pad, while the plan holds li1 and lets mcon change. A spare's output has no via until it is used, so no change can pass that item.
      - moderate
-     - Listed as a tool item in the pending list. The li1 mask itself is compared between the two GDS files and is unchanged; the pad lies inside the cell's li1 pin.
+     - Listed as a tool item in the pending list at first. The li1 mask itself is compared between the two GDS files and is unchanged; the pad lies inside the cell's li1 pin. Row 42 replaces the tool item with a frozen exception.
      - the mask comparison (``make eco-revc-checks``)
+
+Compact derivative and revision C's exception
+---------------------------------------------
+
+Rows 40 to 42 came from a review of the plan for the compact derivative (revision C's RTL in a new layout at 55% starting utilization) and for the frozen exception that replaces revision C's li1 tool item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 40
+     - The compact derivative's die limit holds only at its 55% start. A layout that closes only after falling back to a lower start misses the die limit as well, and would pass for a smaller miss than it is.
+     - moderate
+     - No lower start is taken. A derivative that misses 55% is not signed off, and both the starting utilization and the die area stand in the pending list.
+     - the compact derivative's whole sign-off in the release run (open)
+   * - 41
+     - The plan gave the east channels 70 to 90 um without stating the keep-out's shape. A keep-out of 6% drawn over the east column, about 700 by 428 um, leaves five channels of about 64 um (94 met3 tracks) against the 71 that the busiest channel of the 45% layout used, and 90 um channels would need a keep-out of about 1,000 by 300 um reaching into the centre.
+     - moderate
+     - The keep-out is stated, about 700 by 428 um over the east column. The east channels are about 64 um wide with 94 met3 tracks, and their use is judged first at global route.
+     - each channel's track use at global route, before detailed routing, in the compact derivative's run records (open)
+   * - 42
+     - Sign-off matches a frozen exception against the changed items' names in every frozen item, not in one layer. An exception by net name that held a port, clock or scan net would also release that net's pins, its port or its clock leaves.
+     - moderate
+     - The exception holds only nets that the change routes, taken from its own net list, and the script that writes it refuses a list with a port, clock or scan control net. Five listed nets are spare flops' scan chain nets, which now carry the new registers, so the script also refuses a layout in which any scan input is driven from another register or port than in revision B.
+     - the script's refusal of a list with a port net and of one with a clock net, and of a layout with an open scan input (``make eco-revc-checks``, run 026); the mask comparison over every held layer (run 018); revision C's whole sign-off with the exception (open)

@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 024-collided-signoff,2026-12-24,7b71b3d,sign-off bench/coverage/gatesim/mutants rev C on the grown collided case: all pass (27 of 30),-,-,-,-,-,-
 025-spare-signoff,2026-12-24,428d345,sign-off FAIL of the rev C spare rehearsal's layout with --record: only frozen li1 (the tool item; open with --only frozen once in the pending list); DRC LVS and antennas clean; timing as rev C,0.722,0.000,0.080,-,0,371573
 025-spare-signoff,2026-12-24,5b91b6a,whole sign-off of the rev C spare rehearsal's layout with the li1 tool item pending: SIGNOFF OPEN (30 passed; record compared),0.722,0.000,0.080,-,0,371573
+026-revc-frozen-except,2026-12-24,uncommitted,sign-off frozen only rev C with the exception from the change's net list: PASS (59 li1 changes allowed; no unmatched name); bad net lists with a port or clock net and an open scan input refused,-,-,-,-,-,-
