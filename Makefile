@@ -89,8 +89,10 @@ ROUTED_DEF := build/flow/final/$(TOP).def
 ROUTED_CHAINS := build/flow/scan_stitch/chains.txt
 ROUTED_DIR := build/check_routed
 SPARES_IN_USE := 0
-ROUTED_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --chains $(ROUTED_CHAINS) --routed \
-  --floorplan build/flow/floorplan/$(TOP).def --spares-in-use $(SPARES_IN_USE)
+ROUTED_SETTINGS := --settings flow/settings
+ROUTED_FLOORPLAN := build/flow/floorplan/$(TOP).def
+ROUTED_CHECK = python3 scripts/check_floorplan.py $(ROUTED_SETTINGS) --chains $(ROUTED_CHAINS) --routed \
+  --floorplan $(ROUTED_FLOORPLAN) --spares-in-use $(SPARES_IN_USE)
 
 .PHONY: release routed-layout-check signoff-reva signoff-revb eco-checks eco-layout-checks eco-clock-check \
   eco-clock-check-bad eco-frozen-except-bad
@@ -102,7 +104,7 @@ routed-check:
 routed-layout-check:
 	@mkdir -p $(ROUTED_DIR)
 	$(ROUTED_CHECK) --def $(ROUTED_DEF) --report $(ROUTED_DIR)/report.txt
-	sed -e '0,/+ ROUTED met3 ( [0-9]* [0-9]* ) ( [0-9]* \* )/s//+ ROUTED met3 ( 2000000 2500000 ) ( 2021160 * )/' \
+	sed -e '0,/+ ROUTED met3 ( [0-9]* [0-9]* ) ( [0-9]* \* )/s//+ ROUTED met3 ( 2000000 2400000 ) ( 2021160 * )/' \
 	  -e '0,/NEW met4 ( [0-9]* [0-9]* ) ( \* [0-9]* )/s//NEW met5 ( 1000000 1000000 ) ( * 1010000 )/' \
 	  $(ROUTED_DEF) > $(ROUTED_DIR)/bad.def
 	! $(ROUTED_CHECK) --def $(ROUTED_DIR)/bad.def --report $(ROUTED_DIR)/bad.txt > /dev/null

@@ -3,6 +3,11 @@ FLOW_BUILD ?= build/flow
 FLOW_RTL ?= rtl/files.f
 FLOW_SDC := flow/constraints/ranging_detector.sdc
 FLOW_THREADS ?= 8
+# a derivative's settings folder, read after flow/settings stage by stage
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+variant_settings = $(if $(FLOW_VARIANT),$(wildcard $(foreach s,$(1),$(FLOW_VARIANT)/$(s).tcl)))
+CHECK_SETTINGS := --settings flow/settings $(if $(FLOW_VARIANT),--settings $(FLOW_VARIANT))
 ENGINES ?= 2
 TOP := ranging_detector
 B := $(FLOW_BUILD)
@@ -16,7 +21,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 RTL_SOURCES = $(shell sed -e 's#//.*##' $(FLOW_RTL))
 COMMON := flow/common.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl $(PNR_HOOKS)
 
-.PHONY: synthesis floorplan grid scan_swap global_place spares scan_stitch place timing clock_tree global_route route_repair \
+.PHONY: synthesis floorplan grid scan_swap global_place spares scan_stitch place timing channels clock_tree global_route route_repair \
   detailed_route antenna fill final gds clocks route pictures picture counts check check-bad equiv ci-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -29,6 +34,7 @@ spares: $(B)/spares/done
 scan_stitch: $(B)/scan_stitch/done
 place: $(B)/legal_place/done
 timing: $(B)/placed_timing/done
+channels: $(B)/channels/done
 check: $(B)/check/done
 clock_tree: $(B)/clock_tree/done
 global_route: $(B)/global_route/done
@@ -77,7 +83,7 @@ $(B)/views/done: $(B)/stamps/views
 # layout stages; $(1) stage, $(2) the stage before, $(3) settings
 define layout_stage
 $(B)/stamps/$(1): $(B)/$(2)/done $(B)/views/done FORCE
-	$$(call stamp,$(B)/$(2)/done.hash $(B)/views/*.lib $(B)/views/*.lef $(COMMON) flow/$(1).tcl $(foreach s,$(3),flow/settings/$(s).tcl),$(PNR_VERSION))
+	$$(call stamp,$(B)/$(2)/done.hash $(B)/views/*.lib $(B)/views/*.lef $(COMMON) flow/$(1).tcl $(foreach s,$(3),flow/settings/$(s).tcl) $(call variant_settings,$(3)),$(PNR_VERSION))
 $(B)/$(1)/done: $(B)/stamps/$(1)
 	$$(call run_layout,$(1),$(B)/$(1)/log.txt)
 	@sha256sum $(B)/$(1)/$(TOP).def > $(B)/$(1)/done.hash
@@ -101,18 +107,25 @@ $(eval $(call layout_stage,final,fill,floorplan timing route))
 
 # placed timing in both modes
 $(B)/stamps/placed_timing: $(B)/legal_place/done FORCE
-	$(call stamp,$(B)/legal_place/done.hash $(B)/views/*.lib $(COMMON) flow/placed_timing.tcl flow/settings/timing.tcl flow/settings/floorplan.tcl,$(PNR_VERSION))
+	$(call stamp,$(B)/legal_place/done.hash $(B)/views/*.lib $(COMMON) flow/placed_timing.tcl flow/settings/timing.tcl flow/settings/floorplan.tcl $(call variant_settings,timing floorplan),$(PNR_VERSION))
 $(B)/placed_timing/done: $(B)/stamps/placed_timing
 	$(call run_layout,placed_timing,$(B)/placed_timing/func.log,TIMING_MODE=func)
 	$(call run_layout,placed_timing,$(B)/placed_timing/shift.log,TIMING_MODE=shift)
 	@cat $(B)/placed_timing/*.summary.txt
 	@touch $@
 
+# each face channel's met1 and met3 use in a global route of the clock tree stage's database, overflow allowed,
+# against the tracks that its height holds
+$(B)/channels/done: $(B)/clock_tree/done flow/channel_use.tcl
+	$(call run_layout,channel_use,$(B)/channels/log.txt)
+	@cat $(B)/channels/channels.txt
+	@touch $@
+
 # floorplan and scan targets held against the placed design
-$(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flow/settings/*.tcl)
+$(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flow/settings/*.tcl $(FLOW_VARIANT)/*.tcl)
 	@mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --def $(B)/legal_place/$(TOP).def --floorplan $(B)/floorplan/$(TOP).def \
-	  --settings flow/settings --chains $(B)/scan_stitch/chains.txt --report $(@D)/report.txt
+	  $(CHECK_SETTINGS) --chains $(B)/scan_stitch/chains.txt --report $(@D)/report.txt
 	@touch $@
 
 # the check must fail on a west macro turned the wrong way, a tap moved into the keep-out, a layout without the
@@ -120,13 +133,13 @@ $(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flo
 check-bad: $(B)/legal_place/done
 	@mkdir -p $(B)/check
 	sed -e '/ u_sum_bank0.u_macro sky130_sram/s/) FN ;/) N ;/' \
-	  -e 's/\(TAP_TAPCELL_ROW_0_0 .* FIXED\) ( [0-9]* [0-9]* )/\1 ( 2000000 2700000 )/' \
+	  -e 's/\(TAP_TAPCELL_ROW_0_0 .* FIXED\) ( [0-9]* [0-9]* )/\1 ( 2000000 2400000 )/' \
 	  -e '/^ *- spare_channel_[0-9a-z_]* sky130_fd_sc_hd__/d' \
 	  $(B)/legal_place/$(TOP).def > $(B)/check/bad.def
 	awk '/^COMPONENTS/ {inside = 1} inside && /^ *- .*sky130_fd_sc_hd__/ && !/tapvpwrvgnd/ && dropped < 3000 {dropped++; next} {print}' \
 	  $(B)/floorplan/$(TOP).def > $(B)/check/bad_floorplan.def
 	! python3 scripts/check_floorplan.py --def $(B)/check/bad.def --floorplan $(B)/check/bad_floorplan.def \
-	  --settings flow/settings --chains $(B)/scan_stitch/chains.txt --report $(B)/check/bad.txt > /dev/null
+	  $(CHECK_SETTINGS) --chains $(B)/scan_stitch/chains.txt --report $(B)/check/bad.txt > /dev/null
 	grep 'FAIL  macro u_sum_bank0' $(B)/check/bad.txt
 	grep 'FAIL  keep-out empty' $(B)/check/bad.txt
 	grep 'FAIL  starting utilization' $(B)/check/bad.txt

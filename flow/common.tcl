@@ -18,13 +18,18 @@ if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
 
+# a derivative's folder holds only the stages whose settings it changes, each read after the base
 set settings flow/settings
-if {[info exists ::env(FLOW_SETTINGS)]} {
-    set settings $::env(FLOW_SETTINGS)
+set variant_settings {}
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    set variant_settings $::env(FLOW_VARIANT)
 }
 proc source_settings {args} {
     foreach stage $args {
         uplevel #0 [list source $::settings/$stage.tcl]
+        if {$::variant_settings ne "" && [file exists $::variant_settings/$stage.tcl]} {
+            uplevel #0 [list source $::variant_settings/$stage.tcl]
+        }
     }
 }
 

@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
         incr macro_count
     }
 }
-if {$macro_count != [llength $west_column] + [llength $east_column]} {
-    error "the netlist has $macro_count macros, the floorplan places [expr {[llength $west_column] + [llength $east_column]}]"
+set planned [expr {[llength $west_column] + [llength $east_column] + [llength $centre_macros]}]
+if {$macro_count != $planned} {
+    error "the netlist has $macro_count macros, the floorplan places $planned"
 }
 
 # outline
@@ -53,10 +54,10 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area * $aspect_ratio)}]
 
 # the west column sets the least height: its macros and a face channel below, between and above them
-set column_height $face_channel
+set column_height $west_face_channel
 foreach name $west_column {
     set master [[find_macro $name] getMaster]
-    set column_height [expr {$column_height + [um [$master getHeight]] + $face_channel}]
+    set column_height [expr {$column_height + [um [$master getHeight]] + $west_face_channel}]
 }
 set column_height [expr {$column_height + $column_spare_rows * $row_height}]
 if {$core_height < $column_height} {
@@ -121,8 +122,8 @@ proc better {path other} {
     lassign $other other_worst other_sum
     expr {$worst < $other_worst - 1e-9 || (abs($worst - $other_worst) < 1e-9 && $sum < $other_sum)}
 }
-proc place_column {names side top_limit} {
-    global core_x0 core_x1 core_y0 row_height face_channel
+proc place_column {names side top_limit face_channel} {
+    global core_x0 core_x1 core_y0 row_height
     set macros {}
     foreach name $names {
         set inst [find_macro $name]
@@ -197,8 +198,28 @@ proc place_column {names side top_limit} {
 }
 
 # the side faces with the port 0 controls face the core, the data faces stay north and south
-set west [place_column $west_column west $core_y1]
-set east [place_column $east_column east $keepout_y0]
+set west [place_column $west_column west $core_y1 $west_face_channel]
+set east [place_column $east_column east $keepout_y0 $east_face_channel]
+
+# centre macros: beyond the west column's side channel and one of their own, the lowest row above the south
+# channel whose top edge lies within tolerance of a grid line
+set centre {}
+set centre_x [expr {$core_x0 + [tcl::mathfunc::max {*}[lmap macro $west {lindex $macro 3}]] + $side_channel \
+    + $centre_west_channel}]
+foreach name $centre_macros {
+    set inst [find_macro $name]
+    set width [um [[$inst getMaster] getWidth]]
+    set height [um [[$inst getMaster] getHeight]]
+    set y [expr {$core_y0 + ceil($centre_face_channel / $row_height - 1e-6) * $row_height}]
+    while {abs([top_offset $y $height]) > $macro_top_tolerance} {
+        set y [expr {$y + $row_height}]
+    }
+    set x [expr {$core_x0 + ceil(($centre_x - $core_x0) / $site_width - 1e-6) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $centre_orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend centre [list $inst $x $y $width $height]
+    set centre_x [expr {$x + $width + $centre_east_channel + $centre_west_channel}]
+}
 
 # side channels, and soft blockages at the channel mouths
 foreach column [list $west $east] side {east west} {
@@ -230,9 +251,66 @@ foreach column [list $west $east] side {east west} {
     }
 }
 
+# a narrow channel keeps rows only in a band at each read face, the north one, so that the placer cannot spread
+# other logic into it and crowd its mouth; the other rows stop at the column's side channel, and a band of 0
+# leaves the channel open
+proc cut_rows {x0 x1 y0 y1} {
+    global block site_width dbu
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box yMax]] <= $y0 + 1e-6 || [um [$box yMin]] >= $y1 - 1e-6 || [um [$box xMax]] <= $x0
+            || [um [$box xMin]] >= $x1} {
+            continue
+        }
+        lassign [$row getOrigin] origin_x origin_y
+        set start [um $origin_x]
+        set end [um [$box xMax]]
+        set name [$row getName]
+        set site_master [$row getSite]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        set left [expr {int(floor(($x0 - $start) / $site_width + 1e-6))}]
+        if {$left > 0} {
+            odb::dbRow_create $block $name $site_master $origin_x $origin_y $orient HORIZONTAL $left $spacing
+        }
+        set skip [expr {int(ceil(($x1 - $start) / $site_width - 1e-6))}]
+        set right [expr {int(round(($end - $start) / $site_width)) - $skip}]
+        if {$right > 0} {
+            odb::dbRow_create $block ${name}_east $site_master [expr {$origin_x + round($skip * $site_width * $dbu)}] \
+                $origin_y $orient HORIZONTAL $right $spacing
+        }
+    }
+}
+foreach column [list $west $east] band [list $west_channel_band $east_channel_band] side {west east} {
+    if {$band <= 0} {
+        continue
+    }
+    if {$side eq "west"} {
+        set x0 $core_x0
+        set x1 [expr {[tcl::mathfunc::max {*}[lmap macro $column {expr {[lindex $macro 1] + [lindex $macro 3]}}]] + $side_channel}]
+    } else {
+        set x0 [expr {[tcl::mathfunc::min {*}[lmap macro $column {lindex $macro 1}]] - $side_channel}]
+        set x1 $core_x1
+    }
+    set previous_top $core_y0
+    foreach macro $column {
+        lassign $macro inst x y width height
+        cut_rows $x0 $x1 $previous_top $y
+        set previous_top [expr {$y + $height + $band}]
+    }
+    cut_rows $x0 $x1 $previous_top [expr {$side eq "east" ? $keepout_y0 : $core_y1}]
+}
+
+# no rows under a centre macro or in its side channels
+foreach macro $centre {
+    lassign $macro inst x y width height
+    cut_rows [expr {$x - $centre_west_channel}] [expr {$x + $width + $centre_east_channel}] $y [expr {$y + $height}]
+}
+
 # legality of the macros
 set boxes {}
-foreach macro [concat $west $east] {
+foreach macro [concat $west $east $centre] {
     lassign $macro inst
     set box [$inst getBBox]
     set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -264,8 +342,10 @@ foreach macro [concat $west $east] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $side_channel -halo_width_y $row_gap
 
 # pins
-set preamble_top [um [[[find_macro [lindex $west_column 0]] getBBox] yMax]]
-set sum_bottom [um [[[find_macro [lindex $west_column 1]] getBBox] yMin]]
+# the demapper's pins enter the west edge at the face channel between two macros of the west column
+lassign $west_pin_channel below above
+set channel_bottom [um [[[find_macro $below] getBBox] yMax]]
+set channel_top [um [[[find_macro $above] getBBox] yMin]]
 set west_names {}
 set south_names {}
 foreach term [$block getBTerms] {
@@ -285,7 +365,7 @@ foreach term [$block getBTerms] {
 set west_inner [expr {[um [[[find_macro [lindex $west_column 1]] getBBox] xMax]] + $side_channel}]
 set east_inner [expr {[um [[[find_macro [lindex $east_column 0]] getBBox] xMin]] - $side_channel}]
 set_io_pin_constraint -pin_names $west_names \
-    -region left:[expr {$preamble_top + $pin_margin}]-[expr {$sum_bottom - $pin_margin}]
+    -region left:[expr {$channel_bottom + $pin_margin}]-[expr {$channel_top - $pin_margin}]
 set_io_pin_constraint -pin_names $south_names -region bottom:$west_inner-$east_inner
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 set_routing_layers -signal $signal_layers

@@ -65,6 +65,15 @@ foreach entry $engine_guides {
     guide $name [list $x0 $y0 $x1 $y1]
 }
 
+# modules kept in a band of the centre along the south edge, between the columns' side channels
+foreach entry $south_guides {
+    lassign $entry name depth
+    set x0 [expr {[tcl::mathfunc::max {*}[lmap bank $west_column {um [[macro_box $bank] xMax]}]] + $side_channel}]
+    set x1 [expr {[tcl::mathfunc::min {*}[lmap bank $east_column {um [[macro_box $bank] xMin]}]] - $side_channel}]
+    set y0 [um [[$block getCoreArea] yMin]]
+    guide $name [list $x0 $y0 $x1 [expr {$y0 + $depth}]]
+}
+
 # a first placement finds where the tracker settles
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 set x 0.0
@@ -81,11 +90,32 @@ foreach inst $cells {
 set x [expr {$x / [llength $cells]}]
 set y [expr {$y / [llength $cells]}]
 
-# the tracker in a square around that place, at low density, which leaves room for the rev B window logic
+# the tracker in a square around that place, at low density, which leaves room for the rev B window logic; the
+# square stays between the columns' side channels, where no macro takes its rows
 set side [expr {sqrt($area / $tracker_fill)}]
 set core [$block getCoreArea]
-set x0 [expr {max([um [$core xMin]], $x - $side / 2)}]
+set centre_x0 [tcl::mathfunc::max {*}[lmap bank $west_column {um [[macro_box $bank] xMax]}]]
+set centre_x1 [tcl::mathfunc::min {*}[lmap bank $east_column {um [[macro_box $bank] xMin]}]]
+set x0 [expr {max($centre_x0 + $side_channel, $x - $side / 2)}]
+set x0 [expr {min($x0, $centre_x1 - $side_channel - $side)}]
 set y0 [expr {max([um [$core yMin]], $y - $side / 2)}]
+
+# a narrow centre has no room beside the engines' strips, so the square goes above a bank's read face, a face
+# channel up and against the centre's east side, short of the keep-out
+if {[llength $tracker_site]} {
+    lassign $tracker_site bank face
+    set box [macro_box $bank]
+    set channel [expr {$bank in $east_column ? $east_face_channel : $west_face_channel}]
+    set y0 [expr {[um [$box yMax]] + $channel}]
+    set x1 [expr {$centre_x1 - $side_channel}]
+    foreach blockage [$block getBlockages] {
+        set keepout [$blockage getBBox]
+        if {![$blockage isSoft] && [$keepout xMax] >= [$core xMax] && [$keepout yMax] >= [$core yMax]} {
+            set x1 [expr {min($x1, [um [$keepout xMin]])}]
+        }
+    }
+    set x0 [expr {$x1 - $side}]
+}
 set x1 [expr {$x0 + $side}]
 set y1 [expr {$y0 + $side}]
 guide $tracker_module [list $x0 $y0 $x1 $y1]

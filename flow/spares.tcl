@@ -7,14 +7,35 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
-# registers with their places
+# registers with their places; global placement can leave a register over the keep-out, which the legaliser
+# moves to its nearest edge, so it is counted there
+set core [$block getCoreArea]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] >= [$core xMax] && [$box yMax] >= [$core yMax]} {
+        lappend keepouts [list [um [$box xMin]] [um [$box yMin]]]
+    }
+}
 set registers {}
 foreach inst [$block getInsts] {
     if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
         continue
     }
     set box [$inst getBBox]
-    lappend registers [list [$inst getName] [um [$box xCenter]] [um [$box yCenter]]]
+    set x [um [$box xCenter]]
+    set y [um [$box yCenter]]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0
+        if {$x > $x0 && $y > $y0} {
+            if {$x - $x0 < $y - $y0} {
+                set x $x0
+            } else {
+                set y $y0
+            }
+        }
+    }
+    lappend registers [list [$inst getName] $x $y]
 }
 puts "spares: [llength $registers] registers"
 
@@ -110,6 +131,13 @@ foreach column [list $west_column $east_column] {
     }
     set column_top [expr {$column eq $east_column ? $keepout_bottom : [um [$core yMax]]}]
     dict set channels "$previous north" [list $x0 $below $x1 $column_top]
+}
+# a centre macro's channels: below it to the core's edge, and above it as deep as the channel below
+foreach module $centre_macros {
+    set box [[macro_of $module] getBBox]
+    dict set channels "$module south" [list [um [$box xMin]] [um [$core yMin]] [um [$box xMax]] [um [$box yMin]]]
+    dict set channels "$module north" [list [um [$box xMin]] [um [$box yMax]] [um [$box xMax]] \
+        [expr {[um [$box yMax]] + $centre_face_channel}]]
 }
 foreach {module face} $spare_read_faces {
     lassign [dict get $channels "$module $face"] x0 y0 x1 y1

@@ -38,7 +38,15 @@ def split_list(text):
     return items
 
 
-def read_settings(folder):
+def read_settings(folders):
+    """The settings' values; a later folder's file of a stage overrides the earlier ones."""
+    values = {}
+    for folder in folders if isinstance(folders, list) else [folders]:
+        values.update(read_folder(folder))
+    return values
+
+
+def read_folder(folder):
     values = {}
     for name in sorted(os.listdir(folder)):
         if not name.endswith(".tcl"):
@@ -190,7 +198,8 @@ def overlaps(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the settings folder; a derivative's folder after it overrides stage by stage")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--floorplan", help="the floorplan stage's DEF, whose cells and macros give the starting utilization")
@@ -247,10 +256,11 @@ def main():
         return found[0] if len(found) == 1 else None
 
     boxes = {}
-    face = float(settings["face_channel"])
+    faces_by_side = {side: float(settings[side + "_face_channel"]) for side in ("west", "east")}
     grid, offset, tolerance = (float(settings[k]) for k in ("macro_grid", "macro_top_offset", "macro_top_tolerance"))
     for side, orient in (("west", "FN"), ("east", "N")):
         names = settings[side + "_column"]
+        face = faces_by_side[side]
         previous_top = core[1]
         for name in names:
             instance = macro(name)
@@ -280,6 +290,43 @@ def main():
             check(f"macro {name}", not problems, "; ".join(problems) or f"{placed} at ({x / dbu:.2f}, {y / dbu:.2f}), top {deviation:+.2f}")
             previous_top = box[3]
         boxes[side + " top"] = previous_top
+
+    # centre macros: the placement grid, the south channel, the grid line and both side channels free of cells
+    orients = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+    centre_names = settings.get("centre_macros", [])
+    centre_names = centre_names if isinstance(centre_names, list) else [centre_names]
+    west_channel = round(float(settings["centre_west_channel"]) * dbu)
+    east_channel = round(float(settings["centre_east_channel"]) * dbu)
+    for name in centre_names:
+        instance = macro(name)
+        if instance is None:
+            check(f"macro {name}", False, "no single instance of the SRAM masters")
+            continue
+        master, status, x, y, placed = layout.components[instance]
+        width, height = sizes[master]
+        box = (x, y, x + round(width * dbu), y + round(height * dbu))
+        boxes[name] = box
+        top = box[3] / dbu
+        deviation = top - offset - round((top - offset) / grid) * grid
+        problems = []
+        orient = orients[settings["centre_orientation"]]
+        if placed != orient:
+            problems.append(f"orientation {placed}, not {orient}")
+        if status != "FIXED":
+            problems.append(f"status {status}")
+        if (box[1] - core[1]) / dbu < float(settings["centre_face_channel"]) - 1e-3:
+            problems.append(f"channel below {(box[1] - core[1]) / dbu:.1f} um")
+        if (x - core[0]) % round(0.46 * dbu) or (y - core[1]) % round(2.72 * dbu):
+            problems.append("off the placement grid")
+        if abs(deviation) > tolerance + 1e-6:
+            problems.append(f"top edge {deviation:+.2f} um from a grid line plus {offset}")
+        for label, strip in (("west", (box[0] - west_channel, box[1], box[0], box[3])),
+                             ("east", (box[2], box[1], box[2] + east_channel, box[3]))):
+            crowded = [c for c, v in layout.components.items() if c != instance and not FILLER.search(v[0])
+                       and overlaps((v[2], v[3], v[2] + round(sizes[v[0]][0] * dbu), v[3] + round(sizes[v[0]][1] * dbu)), strip)]
+            if crowded:
+                problems.append(f"{len(crowded)} cells in the {label} side channel")
+        check(f"macro {name}", not problems, "; ".join(problems) or f"{placed} at ({x / dbu:.2f}, {y / dbu:.2f}), top {deviation:+.2f}")
     for one, first in boxes.items():
         for other, second in boxes.items():
             if isinstance(first, tuple) and isinstance(second, tuple) and one < other and overlaps(first, second):
@@ -309,17 +356,19 @@ def main():
               f"{len(inside)} cells {inside[:3]}, {len(rows)} rows, {len(wires)} supply wires, "
               f"{len(signal_wires)} signal wires")
         if boxes.get("east top") is not None:
-            check("channel under the keep-out", (keepout[1] - boxes["east top"]) / dbu >= face - 1e-3,
+            check("channel under the keep-out", (keepout[1] - boxes["east top"]) / dbu >= faces_by_side["east"] - 1e-3,
                   f"{(keepout[1] - boxes['east top']) / dbu:.1f} um")
     west_top = boxes.get("west top")
     if west_top is not None:
-        check("channel above the west column", (core[3] - west_top) / dbu >= face - 1e-3, f"{(core[3] - west_top) / dbu:.1f} um")
+        check("channel above the west column", (core[3] - west_top) / dbu >= faces_by_side["west"] - 1e-3,
+              f"{(core[3] - west_top) / dbu:.1f} um")
 
-    # pins: the demapper at the west edge beside the channel above the preamble memory, the rest south,
+    # pins: the demapper at the west edge beside its face channel of the west column, the rest south,
     # supplies on the top layer at the west and east edges
     west_patterns = settings["west_pins"] if isinstance(settings["west_pins"], list) else [settings["west_pins"]]
-    low = boxes[settings["west_column"][0]][3] if settings["west_column"][0] in boxes else None
-    high = boxes[settings["west_column"][1]][1] if settings["west_column"][1] in boxes else None
+    below, above = settings["west_pin_channel"]
+    low = boxes[below][3] if below in boxes else None
+    high = boxes[above][1] if above in boxes else None
     wrong = []
     for name, ports in layout.pins.items():
         if not ports:
@@ -503,6 +552,12 @@ def main():
                 channels[(previous, "north")] = (x0, below, x1, bottom)
             below, previous = top, name
         channels[(previous, "north")] = (x0, below, x1, (keepout_bottom if column == "east_column" else core[3]) / dbu)
+    depth = float(settings["centre_face_channel"])
+    for name in centre_names:
+        if name in boxes:
+            x0, y0, x1, y1 = (value / dbu for value in boxes[name])
+            channels[(name, "south")] = (x0, core[1] / dbu, x1, y0)
+            channels[(name, "north")] = (x0, y1, x1, y1 + depth)
     empty_channels = []
     placed_by = []
     for module, side in zip(faces[0::2], faces[1::2]):
