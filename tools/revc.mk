@@ -26,16 +26,3 @@ $(REVC_DIR)/final/figures.func.txt: $(REVC_DIR)/final/done eco/revc_figures.tcl 
 	FLOW_BUILD=$(REVC_DIR) FLOW_THREADS=$(ECO_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl \
 	  laypnr -threads $(ECO_THREADS) -no_splash -exit eco/revc_figures.tcl > $(REVC_DIR)/final/figures.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(REVC_DIR)/final/figures.log | tail -5; echo "revision C's figures failed"; exit 1; }
-
-# another spliced layout on revision C's database read in the same way, into a folder of its own; $(1) folder,
-# $(2) spliced DEF, $(3) build folder whose views/ holds the SRAM views, $(4) name in the log
-define spliced_final
-$(1)/done: $(2) eco/revc_final.tcl flow/common.tcl tools/layout_hooks.tcl
-	@rm -rf $$(@D) && mkdir -p $$(@D)
-	cp $(2) $$(@D)/ranging_detector.def
-	FLOW_BUILD=$(3) FLOW_THREADS=$(ECO_THREADS) FLOW_HOOKS=tools/layout_hooks.tcl REVC_DEF=$(2) FINAL_OUT=$$(@D) \
-	  FINAL_NAME="$(4)" laypnr -threads $(ECO_THREADS) -no_splash -exit eco/revc_final.tcl > $$(@D)/log.txt 2>&1 \
-	  || { grep -E 'ERROR|Error' $$(@D)/log.txt | tail -5; echo "the database of $(2) failed, see $$(@D)/log.txt"; exit 1; }
-	@grep -h '^$(4):' $$(@D)/log.txt
-	@touch $$@
-endef
