@@ -65,15 +65,6 @@ foreach entry $engine_guides {
     guide $name [list $x0 $y0 $x1 $y1]
 }
 
-# modules kept in a band of the centre along the south edge, between the columns' side channels
-foreach entry $south_guides {
-    lassign $entry name depth
-    set x0 [expr {[tcl::mathfunc::max {*}[lmap bank $west_column {um [[macro_box $bank] xMax]}]] + $side_channel}]
-    set x1 [expr {[tcl::mathfunc::min {*}[lmap bank $east_column {um [[macro_box $bank] xMin]}]] - $side_channel}]
-    set y0 [um [[$block getCoreArea] yMin]]
-    guide $name [list $x0 $y0 $x1 [expr {$y0 + $depth}]]
-}
-
 # a first placement finds where the tracker settles
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 set x 0.0

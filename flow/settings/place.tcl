@@ -16,9 +16,6 @@ set engine_guides {
 }
 set engine_guide_width 360.0
 
-# modules kept along the south edge, each with the band's depth
-set south_guides {}
-
 # tracker region, where the cell density stays low
 set tracker_module u_back.u_tracker
 set tracker_fill 0.25
