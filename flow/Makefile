@@ -133,7 +133,7 @@ $(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flo
 check-bad: $(B)/legal_place/done
 	@mkdir -p $(B)/check
 	sed -e '/ u_sum_bank0.u_macro sky130_sram/s/) FN ;/) N ;/' \
-	  -e 's/\(TAP_TAPCELL_ROW_0_0 .* FIXED\) ( [0-9]* [0-9]* )/\1 ( 2000000 2400000 )/' \
+	  -e '0,/\(TAP_TAPCELL_ROW_0_[0-9]* .* FIXED\) ( [0-9]* [0-9]* )/s//\1 ( 2000000 2400000 )/' \
 	  -e '/^ *- spare_channel_[0-9a-z_]* sky130_fd_sc_hd__/d' \
 	  $(B)/legal_place/$(TOP).def > $(B)/check/bad.def
 	awk '/^COMPONENTS/ {inside = 1} inside && /^ *- .*sky130_fd_sc_hd__/ && !/tapvpwrvgnd/ && dropped < 3000 {dropped++; next} {print}' \

@@ -118,7 +118,14 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus NONE
     }
 }
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+set options {}
+if {$place_padding > 0} {
+    lappend options -pad_left $place_padding -pad_right $place_padding
+}
+if {$routability_target ne ""} {
+    lappend options -routability_target_rc_metric $routability_target
+}
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed {*}$options
 
 # the legaliser takes a partial blockage for a full one, so the cap goes once the cells have settled; the
 # region keeps the tracker where it is

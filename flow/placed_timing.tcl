@@ -52,6 +52,26 @@ report_checks -path_delay max -from $tracker -to $tracker -fields {slew cap fano
 set tracker_path [lindex [find_timing_paths -path_delay max -from $tracker -to $tracker] 0]
 set tracker_slack [expr {$tracker_path eq "" ? "none" : [format %.3f [sta::time_sta_ui [$tracker_path slack]]]}]
 
+# the bank paths: the worst setup into the SRAMs' inputs and from their outputs
+set macro_inputs {}
+set macro_outputs {}
+foreach inst [get_cells -hierarchical *u_macro] {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend macro_inputs $pin
+        } else {
+            lappend macro_outputs $pin
+        }
+    }
+}
+set bank_slack {}
+foreach {side pins} [list -to $macro_inputs -from $macro_outputs] {
+    set path [lindex [find_timing_paths -path_delay max $side $pins] 0]
+    lappend bank_slack [expr {$path eq "" ? "none" : [format %.3f [sta::time_sta_ui [$path slack]]]}]
+}
+report_checks -path_delay max -to $macro_inputs -fields {slew cap fanout} > $reports/$mode.bank_in.rpt
+report_checks -path_delay max -from $macro_outputs -fields {slew cap fanout} > $reports/$mode.bank_out.rpt
+
 # cells and area without taps and macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,8 +84,8 @@ foreach inst [$block getInsts] {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set summary [format "mode %s corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, tracker loop %s ns over %d registers, %d cells, %.0f um2" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $tracker_slack [llength $tracker] $cells $area]
+set summary [format "mode %s corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, tracker loop %s ns over %d registers, bank paths in %s ns and out %s ns, %d cells, %.0f um2" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $tracker_slack [llength $tracker] {*}$bank_slack $cells $area]
 puts $summary
 if {$tracker_slack ne "none" && $tracker_slack < $tracker_margin} {
     puts "note: the tracker loop keeps less than $tracker_margin ns"

@@ -1,6 +1,10 @@
 # global placement
 set place_density 0.5
 set place_seed 1
+# sites kept free either side of each cell in the second global placement, and the routing demand over capacity
+# that its swelling of cells aims at (empty for the placer's own)
+set place_padding 0
+set routability_target {}
 
 # repair and legalisation
 set slew_margin 20
