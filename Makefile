@@ -13,7 +13,8 @@ include tools/sim.mk
   scan-flush reset-xcheck routed-check
 
 # what CI runs on every landing
-test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check
+test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
+  compact-layout compact-equiv compact-early
 
 # reference model
 model:
@@ -111,15 +112,16 @@ routed-layout-check:
 	grep 'FAIL  keep-out empty: .* 1 signal wires' $(ROUTED_DIR)/bad.txt
 	grep 'FAIL  signal wires: .* met5' $(ROUTED_DIR)/bad.txt
 
-# the whole sign-off of the three revisions, one after the other, each after its own checks, so that a miss of a
-# later revision leaves the earlier verdicts as they are; a release run adds the release bars
+# the whole sign-off of the three revisions and the compact derivative, one after the other, each after its own
+# checks; a failed verdict stops none of the others, and the target fails if any did. A release run adds the
+# release bars.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff:
-	$(MAKE) --no-print-directory signoff-reva
-	$(MAKE) --no-print-directory signoff-revb
-	$(MAKE) --no-print-directory signoff-revc
+	status=0; for level in reva revb revc compact; do \
+	  $(MAKE) --no-print-directory signoff-$$level SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) || { echo "signoff-$$level failed"; status=1; }; \
+	done; exit $$status
 
 signoff-reva:
 	$(FLOW) route
@@ -332,6 +334,7 @@ $(REVC_ROUTED): $(REVC_PLAN)/done
 	  ROUTE_OUT=$(REVC_ROUTE) ROUTE_START=$(REVC_START) ROUTE_BEFORE=$(REVC_START) ROUTE_BUILD=$(ECO_DIR)
 
 include tools/revc.mk
+include flow/compact.mk
 
 $(REVC_FINAL)/$(TOP).gds: $(REVC_FINAL)/done flow/stream.py
 	klayout -zz -r flow/stream.py -rd layout_def=$(REVC_FINAL)/$(TOP).def -rd out=$@ \

@@ -1,6 +1,6 @@
-# hand-off views of the three revisions and their read-back, from the project's root: make -f flow/views.mk views|check
-# revision A comes from the flow's routed database, revision B from the ECO's and revision C from the metal-only
-# change's, and all three are only read here
+# hand-off views of the three revisions and the compact derivative, and their read-back, from the project's root:
+# make -f flow/views.mk views|check. Revision A comes from the flow's routed database, revision B from the ECO's,
+# revision C from the metal-only change's and the derivative from its own flow's, and all four are only read here
 TOP := ranging_detector
 VIEWS := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -155,11 +155,13 @@ endef
 $(eval $(call revision,reva,build/flow))
 $(eval $(call revision,revb,build/eco))
 $(eval $(call revision,revc,build/eco/revc))
+$(eval $(call revision,compact,build/compact))
 
-views: $(reva_VIEWS) $(revb_VIEWS) $(revc_VIEWS)
+views: $(reva_VIEWS) $(revb_VIEWS) $(revc_VIEWS) $(compact_VIEWS)
 
-check: $(reva_CHECKS) $(revb_CHECKS) $(revc_CHECKS)
+check: $(reva_CHECKS) $(revb_CHECKS) $(revc_CHECKS) $(compact_CHECKS)
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
 
-views-route-check: $(VIEWS)/reva/check/route.txt $(VIEWS)/revb/check/route.txt $(VIEWS)/revc/check/route.txt
+views-route-check: $(VIEWS)/reva/check/route.txt $(VIEWS)/revb/check/route.txt $(VIEWS)/revc/check/route.txt \
+  $(VIEWS)/compact/check/route.txt
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
