@@ -1,4 +1,4 @@
-# no engine guides: in a centre of 623 um the placer keeps every other cell out of a guide, and the datapaths
+# no engine guides: in a centre of 664 um the placer keeps every other cell out of a guide, and the datapaths
 # packed against a guide's edge passed the adjusted met2 capacity there; the engines settle beside their banks
 set engine_guides {}
 
