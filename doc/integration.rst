@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The chip carries two copies of ``ranging_detector``, one per OFDMA channel. Each copy is a flat hard block in sky130hd with its nine SRAM macros inside, and the copies share nothing but their clock generator and the register bus. Revision A and revision B have the same outline, pins and grid, and the same clock tree but for one added register, so a chip can take either without a change to its floorplan.
+The chip carries two copies of ``ranging_detector``, one per OFDMA channel. Each copy is a flat hard block in sky130hd with its nine SRAM macros inside, and the copies share nothing but their clock generator and the register bus. Revisions A, B and C have the same outline, pins and grid, and the same clock tree but for the one register that revision B adds, so a chip can take any of them without a change to its floorplan. The compact derivative has revision C's function in an outline and pin positions of its own.
 
 Outline and pins
 ----------------
 
-The outline is 2,305.98 by 2,728.16 um, as derived in the specification's Floorplan section, and the abstract takes its size from the routed layout. The block sits with its west edge toward the demapper and its south edge toward the MAC and the register bus.
+The outline of revisions A, B and C is 2,305.98 by 2,728.16 um, as derived in the specification's Floorplan section, and the abstract takes its size from the routed layout. The block sits with its west edge toward the demapper and its south edge toward the MAC and the register bus.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,77 @@ Revision B adds the wrap of the collision window (specification, Revision B), an
 
 The write to ``CTRL`` should keep ``CTRL.ENABLE`` as wanted, and software should then write ``WRAP`` to the value that it means to use, since it takes effect at the next zone start. ``IRQ_ENABLE[4]`` should be written back to 0 after the test unless the collision interrupt is wanted.
 
+Compact derivative
+------------------
+
+The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew in a smaller outline (specification, Compact derivative). It has revision C's ports, registers, clocks, modes, port budgets and behaviour, and only its outline, pin positions and timing views differ from revision C's. Its outline is 2,131.18 by 2,418.08 um (5,153,364 um²), with the west edge toward the demapper and the south edge toward the MAC and the register bus, as for the revisions. The pins keep the revisions' edges and layers. Positions are pin centres from the die's south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 30 20
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Clock
+   * - ``dm_*`` (38 pins)
+     - west
+     - met3
+     - y 576.98 to 704.82
+     - ``clk``
+   * - ``s_axi_*`` (108 pins)
+     - south
+     - met2
+     - x 734.39 to 1,128.15
+     - ``s_axi_aclk``
+   * - ``irq``
+     - south
+     - met2
+     - x 928.51
+     - ``s_axi_aclk``
+   * - ``rst_n``
+     - south
+     - met2
+     - x 958.87
+     -
+   * - ``s_axi_aclk``
+     - south
+     - met2
+     - x 962.55
+     -
+   * - ``s_axi_aresetn``
+     - south
+     - met2
+     - x 966.23
+     -
+   * - ``clk``
+     - south
+     - met2
+     - x 1,132.75
+     -
+   * - ``mac_*`` (66 pins)
+     - south
+     - met2
+     - x 1,292.83 to 1,394.03
+     - ``clk``
+   * - ``scan_*`` (12 pins)
+     - south
+     - met2
+     - x 742.67 to 1,395.87
+     - as in Outline and pins
+   * - ``VDD``, ``VSS``
+     - west and east
+     - met5
+     - as under Power
+     -
+
+The ``dm_`` pins stand at the channel between S0 and S1. The keep-out is 748.88 by 421.60 um, 6.13% of the outline, from x 1,382.30 um to the east edge and from y 1,996.48 um to the north edge. It is kept free of cells and of routing on met1 to met5, and the abstract obstructs it on met1 to met5 up to the block's north and east edges, as for the revisions. The layout holds 40 spare clusters of its own, as revision A's (Spare cells and metal-only changes).
+
+Software reads the derivative as revision C, because ``CTRL.WRAP`` and ``IRQ_ENABLE[4]`` both read back as written. It has no register of its own that differs, so its registers cannot tell it from revision C. Where software must know which block it drives, it takes that from the block's identity on the chip, not from the registers.
+
+``make views`` writes the derivative's views in ``build/views/compact`` from its routed database in ``build/compact`` (``make compact-route``), and ``make views-check`` reads its timing models and its other views back as it does the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the derivative by using the views from ``build/views/compact``. No run has yet recorded the derivative's views or their read-back.
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -182,7 +253,7 @@ The delay cells and diodes, which revision C did not need, are rehearsed on revi
 Hand-off views
 --------------
 
-``make views`` builds the views of the three revisions in ``build/views/reva``, ``revb`` and ``revc`` from the routed databases, revision A's from the layout flow, revision B's from the ECO and revision C's from the metal-only change, and rebuilds nothing of the layout. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
+``make views`` builds the views of the four configurations in ``build/views/reva``, ``revb``, ``revc`` and ``compact`` from the routed databases, revision A's from the layout flow, revision B's from the ECO, revision C's from the metal-only change and the compact derivative's from its own layout flow, and rebuilds nothing of the layout. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +288,7 @@ The views rest on these and have these limits:
 Read-back
 ---------
 
-``make views-check`` reads each view of the three revisions back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there. The views of release 1.1's three revisions, made on a build of the release's layout-making files rather than in the release run, pass every check, with the largest timing model difference 9.6 ps at ss and the abstract routed from the scratch top without violation or open (run 020).
+``make views-check`` reads each view of the four configurations back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there. The views of release 1.1's three revisions, made on a build of the release's layout-making files rather than in the release run, pass every check, with the largest timing model difference 9.6 ps at ss and the abstract routed from the scratch top without violation or open (run 020).
 
 .. list-table::
    :header-rows: 1

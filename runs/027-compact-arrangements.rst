@@ -8,7 +8,7 @@ The flow refuses a global route with any gcell edge over the router's adjusted c
 Arrangement 1: revision A's placement rules in the new outline
 -------------------------------------------------------------
 
-Core 2,040.10 by 2,448.00 um (aspect 1.2), die 5,163,607 um². The west column's channels are 149.2 um, the east column's 73.1 um, and the keep-out 735.54 by 418.88 um (5.97%). The engines are guided into strips of 260 um beside their columns over the whole column height, as in revision A.
+Core 2,040.10 by 2,448.00 um (aspect 1.2), die 5,163,527 um². The west column's channels are 149.2 um, the east column's 73.1 um, and the keep-out 735.54 by 418.88 um (5.97%). The engines are guided into strips of 260 um beside their columns over the whole column height, as in revision A.
 
 The tracker's region is drawn where the tracker settles after a first placement. In the narrow centre it settled over engine 1's strip and cut it in two, so engine 1's multiplier paths ran 320 um (placed setup −3.06 ns, tracker loop 0.232 ns). The region was then set above P3's north face, clear of both strips, and the loop came back to 1.019 ns placed and 1.723 ns after the clock tree, with setup +0.720 ns there.
 
@@ -73,7 +73,7 @@ Cause. Every overflow was on met2 and by one or two tracks, in the centre's dens
 Arrangement 3: a wider centre
 -----------------------------
 
-The aspect is set to 1.15, inside the range of 1.0 to 1.2, so that the centre gains 40 um and the face channels lose height they did not use. The core is 2,080.58 by 2,396.32 um (aspect 1.1518) and the die 2,131.18 by 2,418.08 um, 5,153,283 um². The east column's five channels share 319.4 um, so their setting is 58 um, and they are 59.5 um between banks. The keep-out is 748.88 by 421.60 um (6.13%). There are no engine guides, the target density is 0.45, and the preamble memory has a 50.6 um channel on its west side and 40 um on its east side.
+The aspect is set to 1.15, inside the range of 1.0 to 1.2, so that the centre gains 40 um and the face channels lose height they did not use. The core is 2,080.58 by 2,396.32 um (aspect 1.1518) and the die 2,131.18 by 2,418.08 um, 5,153,364 um². The east column's five channels share 319.4 um, so their setting is 58 um, and they are 59.5 um between banks. The keep-out is 748.88 by 421.60 um (6.13%). There are no engine guides, the target density is 0.45, and the preamble memory has a 50.6 um channel on its west side and 40 um on its east side.
 
 With that alone the global route left two edges. One site of padding either side of each cell in the second global placement left one, at the preamble memory's north-east corner. The placer's routability swelling aims at a demand of 1.0 of the capacity by default, while the global route takes 20% off met1 and met2. With the aim set to 0.8 the global route and the route repair have no edge over the adjusted capacity.
 
