@@ -282,4 +282,4 @@ Rows 40 to 42 came from a review of the plan for the compact derivative (revisio
      - Sign-off matches a frozen exception against the changed items' names in every frozen item, not in one layer. An exception by net name that held a port, clock or scan net would also release that net's pins, its port or its clock leaves.
      - moderate
      - The exception holds only nets that the change routes, taken from its own net list, and the script that writes it refuses a list with a port, clock or scan control net. Five listed nets are spare flops' scan chain nets, which now carry the new registers, so the script also refuses a layout in which any scan input is driven from another register or port than in revision B.
-     - the script's refusal of a list with a port net and of one with a clock net, and of a layout with an open scan input (``make eco-revc-checks``, run 026); the mask comparison over every held layer (run 018); revision C's whole sign-off with the exception (open)
+     - the script's refusal of a list with a port net and of one with a clock net, and of a layout with an open scan input (``make eco-revc-checks``, run 026); the mask comparison over every held layer (run 018); revision C's whole sign-off with the exception, SIGNOFF PASS (run 026)

@@ -75,9 +75,23 @@ The ``listed`` item reports 0 exception names that match no change, and every ot
      - SIGNOFF OPEN, FAIL with the release bars
      - PARTIAL (frozen alone)
 
+Whole sign-off
+--------------
+
+Revision C's databases were then made again from a clean build with ``make eco-revc-checks`` at commit 7a42724 (the mask comparison, clock comparison, scan flush, reset check, routed floorplan check and the exception's bad inputs all passed), and its whole sign-off was run on them without the release bars, in 61 minutes at eight cores::
+
+    PASS  frozen       12 of 12 items passed, 636 s
+            note: layer/li1: frozen.except allows 59 changes
+    PASS  lvs          216 of 216 items passed, 3345 s
+    PASS  drc          3 of 3 items passed, 3645 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ranging_detector_revc: 31 passed; not applicable: rebuilt, levels, faults
+
+Every recorded figure is within the record check's bounds, and the main ones equal run 020's: setup +0.72229 ns at ss, hold +0.080481 ns at ff, 371,573 um² of cells, 114.94 mW, IR drop 0.158%, no cell added, removed, resized or moved, 73 nets rerouted. Sign-off's bench catches 27 of 30 mutants and 19 of 20 in control logic.
+
 Not done
 --------
 
-- Revision C's whole sign-off has not been run with the exception, with or without the release bars, so revision C is not signed off.
-- The end of ``make eco-revc-checks`` rebuilt revision C's database from the same DEF, which removed its GDS and counts. The frozen check reads only the DEFs, and the GDS was not streamed again for this run.
+- The whole sign-off was run without the release bars and not from a clean checkout, so it is not a release run.
+- For the frozen-only run above, revision C's GDS had been removed by a rebuild of its database from the same DEF, and was not streamed again. The whole sign-off ran on a complete build.
 - The script's chain check was seen to fail on an open scan input only, not on a link moved to another register.

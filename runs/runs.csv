@@ -25,5 +25,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 024-collided-signoff,2026-12-24,7b71b3d,sign-off bench/coverage/gatesim/mutants rev C on the grown collided case: all pass (27 of 30),-,-,-,-,-,-
 025-spare-signoff,2026-12-24,428d345,sign-off FAIL of the rev C spare rehearsal's layout with --record: only frozen li1 (the tool item; open with --only frozen once in the pending list); DRC LVS and antennas clean; timing as rev C,0.722,0.000,0.080,-,0,371573
 025-spare-signoff,2026-12-24,5b91b6a,whole sign-off of the rev C spare rehearsal's layout with the li1 tool item pending: SIGNOFF OPEN (30 passed; record compared),0.722,0.000,0.080,-,0,371573
-026-revc-frozen-except,2026-12-24,uncommitted,sign-off frozen only rev C with the exception from the change's net list: PASS (59 li1 changes allowed; no unmatched name); bad net lists with a port or clock net and an open scan input refused,-,-,-,-,-,-
+026-revc-frozen-except,2026-12-24,4aedf64,sign-off frozen only rev C with the exception from the change's net list: PASS (59 li1 changes allowed; no unmatched name); bad net lists with a port or clock net and an open scan input refused,-,-,-,-,-,-
 027-compact-arrangements,2026-12-24,b7e20e8,compact derivative: three arrangements judged at placement and global route; the third (aspect 1.15 no engine guides padded placement aimed at 80% of tracks) routes with no overflow and no DRC violation; die 5153364 um2 at 55.00%,1.385,0.000,0.303,0,0,336305
+026-revc-frozen-except,2026-12-24,7a42724,whole sign-off of rev C with the frozen exception: SIGNOFF PASS (31 passed; record compared; 27 of 30 mutants),0.722,0.000,0.080,0,0,371573

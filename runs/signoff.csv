@@ -42,17 +42,3 @@ ranging_detector_revc,setup_slack_ns,0.722286
 ranging_detector_revc,synth_cells,28587
 ranging_detector_revc,timed_endpoints,21191
 ranging_detector_revc,wire_length_um,2.79226e+06
-ranging_detector_spare,bench_report_latency,6522
-ranging_detector_spare,cell_area_um2,371573
-ranging_detector_spare,core_area_um2,6.10396e+06
-ranging_detector_spare,die_area_um2,6.29108e+06
-ranging_detector_spare,excepted_endpoints,703
-ranging_detector_spare,exceptions,8
-ranging_detector_spare,hold_slack_ns,0.080481
-ranging_detector_spare,max_delays_ns,76.621
-ranging_detector_spare,period_ns,12.207
-ranging_detector_spare,power_mw,114.937
-ranging_detector_spare,setup_slack_ns,0.722286
-ranging_detector_spare,synth_cells,28587
-ranging_detector_spare,timed_endpoints,21191
-ranging_detector_spare,wire_length_um,2.79227e+06
