@@ -25,9 +25,11 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - 020
      - Spare cells in revision A's layout, and revision C as a metal-only change on them. Revisions A and B SIGNOFF PASS with the release bars, and revision C fails only its li1 tool item.
 
+Release 1.2, one clean ``make release`` of revisions A, B and C and the compact derivative, has not been made yet.
+
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
-The item is open because sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, since the via carries a li1 pad, while the plan holds li1 and lets mcon change. The pads lie inside the cells' li1 pins. The project's mask comparison (``scripts/mask_compare.py``, in ``make eco-revc-checks``) finds revision C's li1 mask equal to revision B's over the whole die, and it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items.
+The item was open because sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, since the via carries a li1 pad, while the plan holds li1 and lets mcon change. It was not a fault of the command, whose frozen table takes exceptions for such changes, and run 026 replaces the tool item with an exception taken from the change's own net list, with which revision C's whole sign-off passes. The pads lie inside the cells' li1 pins. The project's mask comparison (``scripts/mask_compare.py``, in ``make eco-revc-checks``) finds revision C's li1 mask equal to revision B's over the whole die, and it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items.
 
 After release 1.1
 -----------------
@@ -72,4 +74,10 @@ Run table
    * - 024
      - sign-off's function checks of revision C on the grown ``collided`` case
    * - 025
-     - sign-off of the spare rehearsal's layout: OPEN on revision C's li1 tool item alone, with DRC, LVS and antennas clean
+     - sign-off of the spare rehearsal's layout: OPEN on revision C's li1 tool item alone, with DRC, LVS and antennas clean (the configuration was removed after run 026, since the layout never ships)
+   * - 026
+     - revision C's frozen exception from the change's net list, and its whole sign-off: PASS
+   * - 027
+     - the compact derivative's three arrangements, judged at placement and global route
+   * - 028
+     - the compact derivative's layout checks, views and whole sign-off

@@ -13,6 +13,20 @@ ranging_detector,setup_slack_ns,0.83244
 ranging_detector,synth_cells,28796
 ranging_detector,timed_endpoints,21173
 ranging_detector,wire_length_um,2.76163e+06
+ranging_detector_compact,bench_report_latency,6522
+ranging_detector_compact,cell_area_um2,371357
+ranging_detector_compact,core_area_um2,4.98574e+06
+ranging_detector_compact,die_area_um2,5.15336e+06
+ranging_detector_compact,excepted_endpoints,705
+ranging_detector_compact,exceptions,8
+ranging_detector_compact,hold_slack_ns,0.084286
+ranging_detector_compact,max_delays_ns,76.621
+ranging_detector_compact,period_ns,12.207
+ranging_detector_compact,power_mw,113.788
+ranging_detector_compact,setup_slack_ns,1.41745
+ranging_detector_compact,synth_cells,28703
+ranging_detector_compact,timed_endpoints,21202
+ranging_detector_compact,wire_length_um,2.53506e+06
 ranging_detector_revb,bench_report_latency,6522
 ranging_detector_revb,cell_area_um2,371573
 ranging_detector_revb,core_area_um2,6.10396e+06
