@@ -272,12 +272,12 @@ Rows 40 to 42 came from a review of the plan for the compact derivative (revisio
      - The compact derivative's die limit holds only at its 55% start. A layout that closes only after falling back to a lower start misses the die limit as well, and would pass for a smaller miss than it is.
      - moderate
      - No lower start is taken. A derivative that misses 55% is not signed off, and both the starting utilization and the die area stand in the pending list.
-     - the compact derivative's whole sign-off in the release run (open)
+     - the compact derivative's whole sign-off, SIGNOFF PASS at 55.00% with a die of 5,153,364 um² (run 028); the release run (open)
    * - 41
      - The plan gave the east channels 70 to 90 um without stating the keep-out's shape. A keep-out of 6% drawn over the east column, about 700 by 428 um, leaves five channels of about 64 um (94 met3 tracks) against the 71 that the busiest channel of the 45% layout used, and 90 um channels would need a keep-out of about 1,000 by 300 um reaching into the centre.
      - moderate
      - The keep-out is stated, about 700 by 428 um over the east column. The east channels are about 64 um wide with 94 met3 tracks, and their use is judged first at global route.
-     - each channel's track use at global route, before detailed routing, in the compact derivative's run records (open)
+     - each channel's track use at global route, before detailed routing, for each arrangement (run 027); the final east channels use at most 33% of their met3 tracks
    * - 42
      - Sign-off matches a frozen exception against the changed items' names in every frozen item, not in one layer. An exception by net name that held a port, clock or scan net would also release that net's pins, its port or its clock leaves.
      - moderate
