@@ -6,31 +6,36 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Release 1.1 is commit 87a36df (run 020); release 1.0 is commit a2b8922 (run 014). The figures come from run 020 at commit 87a36df. The compact derivative (`ranging_detector_compact`) lays out revision C's RTL anew. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Release 1.1 is commit 87a36df (run 020); release 1.0 is commit a2b8922 (run 014). Release 1.2, one clean `make release` of all four configurations, has not been made. Revisions A and B's figures come from run 020 at commit 87a36df. Revision C's come from run 026 at commit 7a42724 (the same layout, signed off with its frozen exception), and the compact derivative's (`ranging_detector_compact`, revision C's RTL laid out anew at 55%) from run 028 at commit b7e20e8. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact |
 | --- | --- | --- | --- | --- | --- |
-| setup at ss, 5% OCV | 12.207 ns, 0.37 ns uncertainty | +0.832 ns † | +0.724 ns † | +0.722 ns † | not yet laid out |
-| hold, three corners | 50 ps uncertainty | +0.080 ns † | +0.080 ns † | +0.080 ns † | not yet laid out |
-| register and shift clocks, port budgets and skew, pins, keep-out, layers, scan, cycle match, DRC, LVS, antennas | specification, clean | met | met | met | not yet laid out |
-| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns | 6,522; 1.739 ns | 6,522; 1.715 ns | 6,522; 1.714 ns | not yet laid out |
-| cells | 76,000 | 38,705 + 680 spares | 38,909 + 680 spares | B's | not yet laid out |
-| outline | aspect 1.0 to 1.2, 45% start, die at most 6,300,000 um² | die 6,291,082 um², aspect 1.20 | same | same | aspect 1.0 to 1.2, 55% start, die at most 5,200,000 um² |
-| spare cells | 40 clusters, registers within 300 um | farthest 278 um | none used | 33 used | not yet laid out |
-| ECO | 250 cells, clock tree frozen, equivalent | | 216 added, none moved | metal only | not yet laid out |
-| IR drop at ss | 3% per rail | 0.158% at 114.9 mW † | same | same | not yet laid out |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars (020) | PASS, release bars (020) | PASS (026) | PASS (028) |
+| setup at ss, 5% OCV | 12.207 ns, 0.37 ns uncertainty | +0.832 ns † | +0.724 ns † | +0.722 ns † | +1.417 ns † |
+| hold, three corners | 50 ps uncertainty | +0.080 ns † | +0.080 ns † | +0.080 ns † | +0.084 ns † |
+| register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | met |
+| port skew; clock skew | 0.5 ns; none | 0.278; 0.599 ns | 0.278; 0.598 ns | 0.278; 0.597 ns | 0.137; 0.371 ns |
+| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns | 6,522; 1.739 ns | 6,522; 1.715 ns | 6,522; 1.714 ns | 6,522; 1.752 ns |
+| cells | 76,000 | 38,705 + 680 spares | 38,909 + 680 spares | B's, 33 spares used | 38,393 with 680 spares |
+| outline | aspect 1.0 to 1.2; start 45% (A to C), 55% (compact); die at most 6,300,000 / 5,200,000 um² | 6,291,082 um², aspect 1.20, 44.92% | same | same | 5,153,364 um², aspect 1.15, 55.00% |
+| ECO | 250 cells, clock tree frozen, equivalent | | 216 added, none moved | metal only, li1 to met5 held | |
+| IR drop at ss | 3% per rail | 0.158% at 114.9 mW † | same | same | 0.195% at 113.8 mW † |
+| views read back | within 25 ps | 9.5 ps | 9.6 ps | 9.6 ps | 8.9 ps |
+
+The views' figures come from `make views-check` on this session's build of commit 7a42724's layouts (runs 027 and 028).
 
 ## Status
 
-Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change and the hand-off views, with their proofs and read-back. Revisions A and B are signed off (runs/README.rst), and doc/integration.rst gives the views and their limits.
+Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change with its frozen exception taken from the change's own net list (run 026), the compact derivative's arrangement, layout, checks and sign-off (runs 027 and 028), and the hand-off views of all four with their read-back.
 
 Open:
 
-- Revision C's li1 frozen item, a tool item that leaves it SIGNOFF OPEN, is being replaced by a frozen exception taken from the change's own net list (not yet run).
-- The compact derivative is not yet laid out.
+- Release 1.2 has not been made: no single clean `make release` has run the four configurations, so revision C and the compact derivative are signed off only on this session's builds, without the release bars.
 - The SRAM figures are estimates (typical-only views), and the power counts each SRAM twice.
-- Sign-off's mutant check catches 27 of 30 mutants (survivors in tb/README.rst).
+- Sign-off's mutant check catches 27 of 30 mutants in every configuration (survivors in tb/README.rst).
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
+
+The compact derivative's routed layout is `doc/layout_compact.png`.
 
 ## Use
 
@@ -38,17 +43,18 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets. It takes about ten minutes on seven cores.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative. It took 13 minutes on a clean clone of this session.
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | the three revisions built, checked and signed off (about 100 minutes) |
+| `make signoff` | the three revisions and the compact derivative built, checked and signed off, each verdict its own |
 | `make release` | `make signoff` with the release bars |
 | `make views`, `make views-check` | the hand-off views and their read-back |
 | `make sim`, `make sim-four-state`, `make cycle-match` | the testbench in two and four states, the tracker cycle match |
 | `make sim-revb`, `make cycle-match-revb`, `make sim-revc`, `make cycle-match-revc` | the same for revisions B and C |
 | `make sim-revb-on-revc` | revision B's cases on revision C |
 | `make eco-revc`, `make eco-revc-checks` | revision C's metal-only change and its checks |
+| `make compact-route`, `make compact-checks`, `make compact-channels` | the compact derivative to GDS, its checks, and its channels' track use at global route |
 | `make layout`, `make synthesis`, `make counts` | the flow to legal placement, synthesis, the one-engine count |
 | `make -f flow/Makefile route` | the flow to GDS |
 | `make cases` | the cases from the model |
