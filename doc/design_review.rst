@@ -272,7 +272,7 @@ Rows 40 to 42 came from a review of the plan for the compact derivative (revisio
      - The compact derivative's die limit holds only at its 55% start. A layout that closes only after falling back to a lower start misses the die limit as well, and would pass for a smaller miss than it is.
      - moderate
      - No lower start is taken. A derivative that misses 55% is not signed off, and both the starting utilization and the die area stand in the pending list.
-     - the compact derivative's whole sign-off, SIGNOFF PASS at 55.00% with a die of 5,153,364 um² (run 028); the release run (open)
+     - the compact derivative's whole sign-off, SIGNOFF PASS at 55.00% with a die of 5,153,364 um² (run 028); release 1.2, SIGNOFF PASS with the release bars from one clean run (run 029)
    * - 41
      - The plan gave the east channels 70 to 90 um without stating the keep-out's shape. A keep-out of 6% drawn over the east column, about 700 by 428 um, leaves five channels of about 64 um (94 met3 tracks) against the 71 that the busiest channel of the 45% layout used, and 90 um channels would need a keep-out of about 1,000 by 300 um reaching into the centre.
      - moderate

@@ -24,8 +24,10 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - 87a36df
      - 020
      - Spare cells in revision A's layout, and revision C as a metal-only change on them. Revisions A and B SIGNOFF PASS with the release bars, and revision C fails only its li1 tool item.
-
-Release 1.2, one clean ``make release`` of revisions A, B and C and the compact derivative, has not been made yet.
+   * - 1.2
+     - e44f27c
+     - 029
+     - Revision C with its frozen exception, and the compact derivative at 55% starting utilization. Revisions A, B and C and the derivative each SIGNOFF PASS with the release bars, every view read back on the same build, and every final DEF byte-identical to those of the earlier build on which runs 026 and 028 were made.
 
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
@@ -81,3 +83,5 @@ Run table
      - the compact derivative's three arrangements, judged at placement and global route
    * - 028
      - the compact derivative's layout checks, views and whole sign-off
+   * - 029
+     - release 1.2: one clean ``make release`` of the four configurations, each PASS with the release bars, and their views read back

@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027-compact-arrangements,2026-12-24,b7e20e8,compact derivative: three arrangements judged at placement and global route; the third (aspect 1.15 no engine guides padded placement aimed at 80% of tracks) routes with no overflow and no DRC violation; die 5153364 um2 at 55.00%,1.385,0.000,0.303,0,0,336305
 026-revc-frozen-except,2026-12-24,7a42724,whole sign-off of rev C with the frozen exception: SIGNOFF PASS (31 passed; record compared; 27 of 30 mutants),0.722,0.000,0.080,0,0,371573
 028-compact-signoff,2026-12-24,b7e20e8,whole sign-off of the compact derivative with --record: SIGNOFF PASS (29 passed; die 5153364 um2 at 55.00%); views read back (8.9 ps),1.417,0.000,0.084,0,0,371357
+029-release-1.2,2026-12-24,e44f27c,clean make release of rev A rev B rev C and the compact derivative: all four SIGNOFF PASS with release bars (worst setup and hold of the four; cell area of rev A); views of all four read back on the same build (largest 9.6 ps),0.722,0.000,0.080,0,0,370059

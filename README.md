@@ -6,11 +6,11 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Release 1.1 is commit 87a36df (run 020); release 1.0 is commit a2b8922 (run 014). Release 1.2, one clean `make release` of all four configurations, has not been made. Revisions A and B's figures come from run 020 at commit 87a36df. Revision C's come from run 026 at commit 7a42724 (the same layout, signed off with its frozen exception), and the compact derivative's (`ranging_detector_compact`, revision C's RTL laid out anew at 55%) from run 028 at commit b7e20e8. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Release 1.2 is commit e44f27c (run 029): one clean `make release` of all four configurations, each SIGNOFF PASS with the release bars, and every view read back. Release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Every figure below comes from run 029 at commit e44f27c. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, release bars (020) | PASS, release bars (020) | PASS (026) | PASS (028) |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars |
 | setup at ss, 5% OCV | 12.207 ns, 0.37 ns uncertainty | +0.832 ns † | +0.724 ns † | +0.722 ns † | +1.417 ns † |
 | hold, three corners | 50 ps uncertainty | +0.080 ns † | +0.080 ns † | +0.080 ns † | +0.084 ns † |
 | register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | met |
@@ -22,15 +22,16 @@ Release 1.1 is commit 87a36df (run 020); release 1.0 is commit a2b8922 (run 014)
 | IR drop at ss | 3% per rail | 0.158% at 114.9 mW † | same | same | 0.195% at 113.8 mW † |
 | views read back | within 25 ps | 9.5 ps | 9.6 ps | 9.6 ps | 8.9 ps |
 
-The views' figures come from `make views-check` on this session's build of commit 7a42724's layouts (runs 027 and 028).
+The views were made and read back on the release run's own build (run 029).
 
 ## Status
 
-Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change with its frozen exception taken from the change's own net list (run 026), the compact derivative's arrangement, layout, checks and sign-off (runs 027 and 028), and the hand-off views of all four with their read-back.
+Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change with its frozen exception taken from the change's own net list (run 026), the compact derivative's arrangement, layout, checks and sign-off (runs 027 and 028), the hand-off views of all four with their read-back, and release 1.2 (run 029).
 
 Open:
 
-- Release 1.2 has not been made: no single clean `make release` has run the four configurations, so revision C and the compact derivative are signed off only on this session's builds, without the release bars.
+- In release 1.2's run, sign-off's lock item found no locked files beside the clone for revisions A and B; it passed when run alone on the same clone, and in the runs of revision C and the derivative (run 029).
+- The views are not part of `make release`: release 1.2's were made by `make views views-check` on the release run's build.
 - The SRAM figures are estimates (typical-only views), and the power counts each SRAM twice.
 - Sign-off's mutant check catches 27 of 30 mutants in every configuration (survivors in tb/README.rst).
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
@@ -43,7 +44,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative. It took 13 minutes on a clean clone of this session.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative. It took 10 minutes on a clean clone of commit e44f27c (run 029).
 
 | Target | What it does |
 | --- | --- |
