@@ -15,6 +15,46 @@ Verdicts
     SIGNOFF PASS ranging_detector_revc: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS ranging_detector_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Excerpt of the run's log, the lock, timing, IR, antenna, DRC, LVS, goal and record lines of each configuration::
+
+    signoff 1.6d: ranging_detector
+    PASS  antenna      1 of 1 items passed, 164 s
+    PASS  slack        36 of 36 items passed, 167 s
+    PASS  ir           2 of 2 items passed, 529 s
+    PASS  lvs          216 of 216 items passed, 2724 s
+    PASS  drc          3 of 3 items passed, 3035 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    signoff 1.6d: ranging_detector_revb
+    PASS  slack        36 of 36 items passed, 190 s
+    PASS  antenna      1 of 1 items passed, 194 s
+    PASS  frozen       7 of 7 items passed, 443 s
+    PASS  ir           2 of 2 items passed, 567 s
+    PASS  lvs          216 of 216 items passed, 2734 s
+    PASS  drc          3 of 3 items passed, 2987 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    signoff 1.6d: ranging_detector_revc
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 179 s
+    PASS  antenna      1 of 1 items passed, 200 s
+    PASS  frozen       12 of 12 items passed, 442 s
+    PASS  ir           2 of 2 items passed, 763 s
+    PASS  lvs          216 of 216 items passed, 2635 s
+    PASS  drc          3 of 3 items passed, 2904 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    signoff 1.6d: ranging_detector_compact
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 90 s
+    PASS  slack        36 of 36 items passed, 131 s
+    PASS  ir           2 of 2 items passed, 750 s
+    PASS  lvs          234 of 234 items passed, 1923 s
+    PASS  drc          3 of 3 items passed, 1932 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+
+
 The clone stood in a folder beside which the locked files could not be found, so sign-off's lock item was not applicable in revision A's and revision B's runs. Before revision C's run started, a link to the locked files was made beside the clone (outside the repository), and the lock item passed in the runs of revision C and the compact derivative. The lock item of revisions A and B was then run alone on the same clone (``signoff run CONFIG --only lock`` with its own output folder): ``PASS lock 3 of 3 items passed`` and ``PASS lock 2 of 2 items passed``. Every other item ran in the release runs themselves.
 
 The record check passed in every run: each figure that ``runs/signoff.csv`` holds was measured again and found within its bound.
