@@ -33,7 +33,11 @@ if {$side eq "flat"} {
 }
 
 # the same port constraints on both, and the worst slack of the paths through each port
-read_sdc flow/constraints/ranging_detector_ports.sdc
+set ports_constraints flow/constraints/ranging_detector_ports.sdc
+if {[info exists ::env(VIEW_PORTS_SDC)]} {
+    set ports_constraints $::env(VIEW_PORTS_SDC)
+}
+read_sdc $ports_constraints
 # the SRAMs' derates, on the side that has SRAMs
 if {$side eq "flat"} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]

@@ -1,12 +1,15 @@
-# hand-off views of the three revisions and the compact derivative, and their read-back, from the project's root:
-# make -f flow/views.mk views|check. Revision A comes from the flow's routed database, revision B from the ECO's,
-# revision C from the metal-only change's and the derivative from its own flow's, and all four are only read here
+# hand-off views of the three revisions, the compact derivative and the faster grade, and their read-back, from the
+# project's root: make -f flow/views.mk views|check. Revision A comes from the flow's routed database, revision B
+# from the ECO's, revision C from the metal-only change's and the derivative and the grade from their own flows',
+# and all five are only read here
 TOP := ranging_detector
 VIEWS := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 FLOW_SDC := flow/constraints/ranging_detector.sdc
 PORTS_SDC := flow/constraints/ranging_detector_ports.sdc
+FAST_SDC := flow/constraints/ranging_detector_fast.sdc
+FAST_PORTS_SDC := flow/constraints/ranging_detector_fast_ports.sdc
 SCRIPTS := flow/common.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
 CHECK := python3 scripts/check_views.py
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
@@ -28,11 +31,17 @@ $(VIEWS)/model.sdc: $(FLOW_SDC)
 	grep -v '^set_driving_cell ' $< > $@
 	! grep -q set_driving_cell $@
 
+# the faster grade's: its periods, then the same constraints
+$(VIEWS)/fast/model.sdc: $(FAST_SDC) $(VIEWS)/model.sdc
+	@mkdir -p $(@D)
+	{ grep '^set ::grade_' $(FAST_SDC); cat $(VIEWS)/model.sdc; } > $@
+	grep -q '^set ::grade_core_period ' $@
+
 # offsets in um of the top pins from the block's, along the edge, in the routing check; every route turns
 # one way or the other, after a jog of a few tracks up to 30 um
 ROUTE_OFFSETS := -30 -15 -10 -5 5 10 15 30
 
-# $(1) revision, $(2) its build folder
+# $(1) revision, $(2) its build folder, $(3) its constraints, $(4) those for the timing model, $(5) its port constraints
 define revision
 
 # GDS, streamed by the flow with the cells' and SRAMs' layouts and the pin shapes on the drawing layer
@@ -50,15 +59,15 @@ $(VIEWS)/$(1)/$(TOP).lef: $(VIEWS)/$(1)/raw/$(TOP).lef $(TECH_LEF) scripts/pin_c
 	python3 scripts/pin_cutouts.py --lef $$< --tech $(TECH_LEF) --out $$@
 
 # extraction and timing model, one session a corner
-$(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).%.spef: $(2)/final/$(TOP).odb $(VIEWS)/model.sdc flow/views_corner.tcl \
+$(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).%.spef: $(2)/final/$(TOP).odb $(4) flow/views_corner.tcl \
   $(SCRIPTS)
 	$$(call run_views,views_corner,$(2),$(VIEWS)/$(1)/log/$$*.log,VIEWS_OUT=$(VIEWS)/$(1) VIEW_CORNER=$$* \
-	  FLOW_SDC=$(VIEWS)/model.sdc)
+	  FLOW_SDC=$(4))
 
 # each mode's constraints with every value resolved, and the flow's slack at each endpoint
 $(VIEWS)/$(1)/$(TOP).%.sdc $(VIEWS)/$(1)/check/%.flow.slacks: $(VIEWS)/$(1)/$(TOP).ss_100C_1v60.spef \
-  $(2)/final/$(TOP).odb $(FLOW_SDC) /opt/signoff/sdc.tcl flow/views_sdc.tcl $(SCRIPTS)
-	$$(call run_views,views_sdc,$(2),$(VIEWS)/$(1)/log/$$*.log,VIEWS_OUT=$(VIEWS)/$(1) VIEW_MODE=$$*)
+  $(2)/final/$(TOP).odb $(sort $(FLOW_SDC) $(3)) /opt/signoff/sdc.tcl flow/views_sdc.tcl $(SCRIPTS)
+	$$(call run_views,views_sdc,$(2),$(VIEWS)/$(1)/log/$$*.log,VIEWS_OUT=$(VIEWS)/$(1) VIEW_MODE=$$* FLOW_SDC=$(3))
 
 $(1)_VIEWS := $(VIEWS)/$(1)/$(TOP).gds $(VIEWS)/$(1)/$(TOP).lef $(VIEWS)/$(1)/$(TOP).v $(VIEWS)/$(1)/$(TOP).pg.v \
   $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(c).lib $(VIEWS)/$(1)/$(TOP).$(c).spef) \
@@ -109,14 +118,14 @@ $(VIEWS)/$(1)/check/route.txt: $(foreach o,$(ROUTE_OFFSETS),$(VIEWS)/$(1)/route/
 	mv $$@.new $$@
 
 # each model against the flat layout at its corner, port by port under the same port constraints
-$(VIEWS)/$(1)/check/%.flat.slacks: $(2)/final/$(TOP).odb $(VIEWS)/$(1)/$(TOP).%.spef $(PORTS_SDC) \
+$(VIEWS)/$(1)/check/%.flat.slacks: $(2)/final/$(TOP).odb $(VIEWS)/$(1)/$(TOP).%.spef $(sort $(PORTS_SDC) $(5)) \
   flow/check_model_view.tcl $(SCRIPTS)
 	$$(call run_views,check_model_view,$(2),$(VIEWS)/$(1)/log/check_$$*_flat.log,VIEWS_OUT=$(VIEWS)/$(1) \
-	  VIEW_CORNER=$$* VIEW_SIDE=flat)
-$(VIEWS)/$(1)/check/%.model.slacks: $(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).v $(PORTS_SDC) \
+	  VIEW_CORNER=$$* VIEW_SIDE=flat VIEW_PORTS_SDC=$(5))
+$(VIEWS)/$(1)/check/%.model.slacks: $(VIEWS)/$(1)/$(TOP)_%.lib $(VIEWS)/$(1)/$(TOP).v $(sort $(PORTS_SDC) $(5)) \
   flow/check_model_view.tcl $(SCRIPTS)
 	$$(call run_views,check_model_view,$(2),$(VIEWS)/$(1)/log/check_$$*_model.log,VIEWS_OUT=$(VIEWS)/$(1) \
-	  VIEW_CORNER=$$* VIEW_SIDE=model)
+	  VIEW_CORNER=$$* VIEW_SIDE=model VIEW_PORTS_SDC=$(5))
 
 # the check must fail on the fast model compared with the slow layout
 $(VIEWS)/$(1)/check/models.txt: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/$(c).flat.slacks \
@@ -152,16 +161,26 @@ $(VIEWS)/$(1)/check/constraints.txt: $(foreach m,$(VIEW_MODES),$(VIEWS)/$(1)/che
 $(1)_CHECKS := $(foreach c,lef models constraints,$(VIEWS)/$(1)/check/$(c).txt)
 endef
 
-$(eval $(call revision,reva,build/flow))
-$(eval $(call revision,revb,build/eco))
-$(eval $(call revision,revc,build/eco/revc))
-$(eval $(call revision,compact,build/compact))
+$(eval $(call revision,reva,build/flow,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
+$(eval $(call revision,revb,build/eco,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
+$(eval $(call revision,revc,build/eco/revc,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
+$(eval $(call revision,compact,build/compact,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
+$(eval $(call revision,fast,build/fast,$(FAST_SDC),$(VIEWS)/fast/model.sdc,$(FAST_PORTS_SDC)))
+REVISIONS := reva revb revc compact fast
 
-views: $(reva_VIEWS) $(revb_VIEWS) $(revc_VIEWS) $(compact_VIEWS)
+# one configuration's views and read-back: make -f flow/views.mk views-fast check-fast
+define one_revision
+.PHONY: views-$(1) check-$(1)
+views-$(1): $$($(1)_VIEWS)
+check-$(1): $$($(1)_CHECKS) $(VIEWS)/$(1)/check/route.txt
+	@for report in $$^; do echo "$$$$report: $$$$(tail -1 $$$$report)"; done
+endef
+$(foreach r,$(REVISIONS),$(eval $(call one_revision,$(r))))
 
-check: $(reva_CHECKS) $(revb_CHECKS) $(revc_CHECKS) $(compact_CHECKS)
+views: $(foreach r,$(REVISIONS),$($(r)_VIEWS))
+
+check: $(foreach r,$(REVISIONS),$($(r)_CHECKS))
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
 
-views-route-check: $(VIEWS)/reva/check/route.txt $(VIEWS)/revb/check/route.txt $(VIEWS)/revc/check/route.txt \
-  $(VIEWS)/compact/check/route.txt
+views-route-check: $(foreach r,$(REVISIONS),$(VIEWS)/$(r)/check/route.txt)
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done

@@ -12,6 +12,11 @@ if {$timing_mode ni {func shift}} {
 if {$timing_mode eq "func"} {
     set core_period 12.207
     set axi_period 24.414
+    # a faster grade's constraints set its own periods before reading these
+    if {[info exists ::grade_core_period]} {
+        set core_period $::grade_core_period
+        set axi_period $::grade_axi_period
+    }
 } else {
     set core_period 40.0
     set axi_period 40.0

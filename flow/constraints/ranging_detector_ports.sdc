@@ -3,8 +3,15 @@
 # be compared port by port
 
 # clocks
-create_clock -name clk -period 12.207 [get_ports clk]
-create_clock -name s_axi_aclk -period 24.414 [get_ports s_axi_aclk]
+set core_period 12.207
+set axi_period 24.414
+# a faster grade's port constraints set its own periods before reading these
+if {[info exists ::grade_core_period]} {
+    set core_period $::grade_core_period
+    set axi_period $::grade_axi_period
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name s_axi_aclk -period $axi_period [get_ports s_axi_aclk]
 set_propagated_clock [all_clocks]
 
 # mode
