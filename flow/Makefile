@@ -1,8 +1,14 @@
 # from the project's root: make -f flow/Makefile TARGET
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= rtl/files.f
-FLOW_SDC := flow/constraints/ranging_detector.sdc
+BASE_SDC := flow/constraints/ranging_detector.sdc
+# a grade's constraints, which read the base file
+FLOW_SDC ?= $(BASE_SDC)
+export FLOW_SDC
 FLOW_THREADS ?= 8
+# a drop-in's pins, copied from the floorplan of the layout that it replaces
+FLOW_PINS ?=
+export FLOW_PINS
 # a derivative's settings folder, read after flow/settings stage by stage
 FLOW_VARIANT ?=
 export FLOW_VARIANT
@@ -19,9 +25,9 @@ include tools/equiv.mk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 RTL_SOURCES = $(shell sed -e 's#//.*##' $(FLOW_RTL))
-COMMON := flow/common.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl $(PNR_HOOKS)
+COMMON := flow/common.tcl $(sort $(BASE_SDC) $(FLOW_SDC)) /opt/signoff/sdc.tcl $(PNR_HOOKS)
 
-.PHONY: synthesis floorplan grid scan_swap global_place spares scan_stitch place timing channels clock_tree global_route route_repair \
+.PHONY: synthesis floorplan grid scan_swap global_place spares scan_stitch place timing classes channels clock_tree global_route route_repair \
   detailed_route antenna fill final gds clocks route pictures picture counts check check-bad equiv ci-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -57,7 +63,7 @@ endef
 
 # synthesis
 $(B)/stamps/synthesis: FORCE
-	$(call stamp,$(FLOW_RTL) $(RTL_SOURCES) tools/synth.tcl flow/settings/synthesis.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl,$(SYNTH_VERSION) $(ENGINES))
+	$(call stamp,$(FLOW_RTL) $(RTL_SOURCES) tools/synth.tcl flow/settings/synthesis.tcl $(sort $(BASE_SDC) $(FLOW_SDC)) /opt/signoff/sdc.tcl,$(SYNTH_VERSION) $(ENGINES))
 $(B)/synthesis/done: $(B)/stamps/synthesis
 	$(call run_synthesis,$(B)/synthesis,$(ENGINES))
 	@sha256sum $(B)/synthesis/$(TOP).v > $(B)/synthesis/done.hash
@@ -83,7 +89,7 @@ $(B)/views/done: $(B)/stamps/views
 # layout stages; $(1) stage, $(2) the stage before, $(3) settings
 define layout_stage
 $(B)/stamps/$(1): $(B)/$(2)/done $(B)/views/done FORCE
-	$$(call stamp,$(B)/$(2)/done.hash $(B)/views/*.lib $(B)/views/*.lef $(COMMON) flow/$(1).tcl $(foreach s,$(3),flow/settings/$(s).tcl) $(call variant_settings,$(3)),$(PNR_VERSION))
+	$$(call stamp,$(B)/$(2)/done.hash $(B)/views/*.lib $(B)/views/*.lef $(COMMON) flow/$(1).tcl $(foreach s,$(3),flow/settings/$(s).tcl) $(call variant_settings,$(3)) $(if $(filter floorplan,$(1)),$(FLOW_PINS)),$(PNR_VERSION))
 $(B)/$(1)/done: $(B)/stamps/$(1)
 	$$(call run_layout,$(1),$(B)/$(1)/log.txt)
 	@sha256sum $(B)/$(1)/$(TOP).def > $(B)/$(1)/done.hash
@@ -113,6 +119,14 @@ $(B)/placed_timing/done: $(B)/stamps/placed_timing
 	$(call run_layout,placed_timing,$(B)/placed_timing/shift.log,TIMING_MODE=shift)
 	@cat $(B)/placed_timing/*.summary.txt
 	@touch $@
+
+# failing and nearly failing endpoints by path class, with the tracker loop by its endpoint groups, at placement
+# or at a later stage
+CLASSES_STAGE ?= legal_place
+$(B)/path_classes/$(CLASSES_STAGE).done: $(B)/$(CLASSES_STAGE)/done flow/path_classes.tcl $(COMMON)
+	$(call run_layout,path_classes,$(B)/path_classes/$(CLASSES_STAGE).log,CLASSES_STAGE=$(CLASSES_STAGE))
+	@touch $@
+classes: $(B)/path_classes/$(CLASSES_STAGE).done
 
 # each face channel's met1 and met3 use in a global route of the clock tree stage's database, overflow allowed,
 # against the tracks that its height holds

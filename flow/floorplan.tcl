@@ -67,6 +67,10 @@ if {$core_height < $column_height} {
 set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
 set core_width [expr {max($core_area / $core_height, $core_height / [lindex $aspect_ratio_range 1])}]
 set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
+# a drop-in takes another layout's core as it is, whatever its own cells would give
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $side_channel}]
 set die_height [expr {$core_height + 2 * $edge_margin}]
 set core_x0 $side_channel
@@ -364,10 +368,38 @@ foreach term [$block getBTerms] {
 }
 set west_inner [expr {[um [[[find_macro [lindex $west_column 1]] getBBox] xMax]] + $side_channel}]
 set east_inner [expr {[um [[[find_macro [lindex $east_column 0]] getBBox] xMin]] - $side_channel}]
-set_io_pin_constraint -pin_names $west_names \
-    -region left:[expr {$channel_bottom + $pin_margin}]-[expr {$channel_top - $pin_margin}]
-set_io_pin_constraint -pin_names $south_names -region bottom:$west_inner-$east_inner
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[info exists ::env(FLOW_PINS)] && $::env(FLOW_PINS) ne ""} {
+    # a drop-in takes every pin's layer and box from the floorplan of the layout that it replaces
+    set file [open $::env(FLOW_PINS)]
+    set text [read $file]
+    close $file
+    regexp {\nPINS [0-9]+ ;(.*)\nEND PINS} $text -> section
+    set copied 0
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} \
+                 $entry -> name layer x0 y0 x1 y1 x y]} {
+            continue
+        }
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} {
+            error "pin $name of $::env(FLOW_PINS) is not a port of the netlist"
+        }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+            [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [llength [$block getBTerms]]} {
+        error "$copied pins copied from $::env(FLOW_PINS), the netlist has [llength [$block getBTerms]] ports"
+    }
+    puts "pins: $copied copied from $::env(FLOW_PINS)"
+} else {
+    set_io_pin_constraint -pin_names $west_names \
+        -region left:[expr {$channel_bottom + $pin_margin}]-[expr {$channel_top - $pin_margin}]
+    set_io_pin_constraint -pin_names $south_names -region bottom:$west_inner-$east_inner
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 set_routing_layers -signal $signal_layers
 
 write_stage floorplan

@@ -205,6 +205,7 @@ def main():
     parser.add_argument("--floorplan", help="the floorplan stage's DEF, whose cells and macros give the starting utilization")
     parser.add_argument("--routed", action="store_true", help="the layout is routed: hold its signal wires too")
     parser.add_argument("--spares-in-use", type=int, default=0, help="spare cells that a metal-only change has wired in")
+    parser.add_argument("--reference", help="a layout whose outline, keep-out, pins and spare cluster count this one must keep")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -226,6 +227,12 @@ def main():
 
     # starting utilization: the synthesized cells and the macros over the core, which may fall short of the
     # target only by the rounding to whole rows and sites; at the aspect limit a row more of height widens the core too
+    # a layout made as a drop-in takes its core as the settings give it, and its starting utilization is a result
+    fixed_core = settings.get("core_size")
+    if fixed_core:
+        width, height = (float(v) for v in (fixed_core if isinstance(fixed_core, list) else split_list(fixed_core)))
+        check("core size", abs(core_width - width) < 1e-3 and abs(core_height - height) < 1e-3,
+              f"{core_width:.2f} x {core_height:.2f} um, set {width:.2f} x {height:.2f} um")
     if args.floorplan:
         start = Layout(args.floorplan)
         masters = [v[0] for v in start.components.values()] + list(start.unplaced.values())
@@ -233,9 +240,13 @@ def main():
         target = float(settings["utilization"])
         rounding = target * (2 * 2.72 / core_height + 0.46 / core_width)
         starting = start_area / (core_width * core_height)
-        check("starting utilization", target - rounding - 1e-9 <= starting <= target + 1e-9,
-              f"{100 * starting:.2f}% of the core, target {100 * target:.0f}% less at most "
-              f"{100 * rounding:.2f} points of rounding")
+        if fixed_core:
+            print(f"starting utilization: {100 * starting:.2f}% of the core, reported, not held")
+            check.report.write(f"NOTE  starting utilization: {100 * starting:.2f}% of the core, reported, not held\n")
+        else:
+            check("starting utilization", target - rounding - 1e-9 <= starting <= target + 1e-9,
+                  f"{100 * starting:.2f}% of the core, target {100 * target:.0f}% less at most "
+                  f"{100 * rounding:.2f} points of rounding")
 
     # utilization of cells, taps and macros over the core
     used = 0.0
@@ -605,6 +616,23 @@ def main():
                 in_use.append(name)
     check("spare cells in use", len(in_use) == args.spares_in_use,
           f"{len(in_use)} wired in, {args.spares_in_use} expected {sorted(in_use)[:6]}")
+
+    # a drop-in: the reference's outline, keep-out, every pin's layer and place, and as many spare clusters
+    if args.reference:
+        reference = Layout(args.reference)
+        check("outline as the reference", die == reference.die and layout.dbu == reference.dbu,
+              f"die {[v / dbu for v in die]}, reference {[v / reference.dbu for v in reference.die]}")
+        keepouts = sorted(b for b in layout.blockages if b[1][2] == die[2] and b[1][3] == die[3])
+        reference_keepouts = sorted(b for b in reference.blockages if b[1][2] == reference.die[2] and b[1][3] == reference.die[3])
+        check("keep-out as the reference", keepouts == reference_keepouts and bool(keepouts),
+              f"{len(keepouts)} blockages, {len(reference_keepouts)} in the reference"
+              + ("" if keepouts == reference_keepouts else ", differing"))
+        moved = sorted(n for n in set(layout.pins) | set(reference.pins) if layout.pins.get(n) != reference.pins.get(n))
+        check("pins as the reference", not moved, f"{len(moved)} differ: {moved[:5]}" if moved else f"{len(layout.pins)} pins")
+        reference_clusters = {m.group(1) for name in reference.components
+                              for m in [re.match(re.escape(prefix) + r"(\w+?_\d+)_", name)] if m}
+        check("spare clusters as the reference", len(clusters) == len(reference_clusters),
+              f"{len(clusters)} clusters, {len(reference_clusters)} in the reference")
 
     print(f"{check.failed} of the checks failed" if check.failed else "all checks passed")
     sys.exit(1 if check.failed else 0)

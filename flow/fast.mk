@@ -1,0 +1,113 @@
+# the faster grade: revision C's function at 102.4 MHz in revision A's outline. Its RTL is revision C's copy with
+# the grade's own modules from fast/ put over it, and its settings differ from revision A's in flow/settings_fast;
+# included by the Makefile, after revision C's RTL rules
+FAST := build/fast
+FAST_RTL := $(FAST)/rtl
+FAST_SETTINGS := flow/settings_fast
+FAST_SDC := flow/constraints/ranging_detector_fast.sdc
+# its pins are revision A's, copied from revision A's floorplan, which is made first
+FAST_FLOW = $(MAKE) --no-print-directory -f flow/Makefile floorplan && \
+  $(MAKE) --no-print-directory -f flow/Makefile FLOW_BUILD=$(FAST) FLOW_RTL=$(FAST_RTL)/files.f \
+  FLOW_VARIANT=$(FAST_SETTINGS) FLOW_SDC=$(FAST_SDC) FLOW_PINS=build/flow/floorplan/$(TOP).def
+FAST_SIGNOFF_CONFIG := signoff/ranging_detector_fast.toml
+
+# the first trial: revision C's RTL as it is, at the new clocks, in revision A's outline and arrangement
+FAST_TRIAL := build/fast_trial
+FAST_TRIAL_FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_BUILD=$(FAST_TRIAL) FLOW_RTL=$(REVC_RTL)/files.f \
+  FLOW_SDC=$(FAST_SDC)
+
+# the grade's RTL: revision C's copy with each module of fast/ put over it, and the grade's base tracker, which has
+# the grade's ports, for the cycle match; a module that revision C lacks goes ahead of the others in the file list
+FAST_FILES ?= $(wildcard fast/*.sv)
+FAST_BASE_FILES ?= $(wildcard fast/base/*.sv)
+FAST_CASES := tests/cases/revc
+FAST_PERIOD := 9.765
+
+.PHONY: fast-rtl fast-trial fast-sim fast-four-state fast-cycle-match fast-place
+
+fast-rtl: $(FAST_RTL)/files.f
+
+$(FAST_RTL)/files.f: $(REVC_RTL)/files.f $(FAST_FILES) $(FAST_BASE_FILES) flow/fast.mk
+	rm -rf $(FAST_RTL) && mkdir -p $(FAST)
+	cp -r $(REVC_RTL) $(FAST_RTL)
+	sed -i 's#^$(REVC_RTL)/#$(FAST_RTL)/#' $(FAST_RTL)/files.f $(FAST_RTL)/back_end.f
+	for file in $(FAST_FILES); do \
+	  name=$$(basename $$file); \
+	  grep -qx '$(FAST_RTL)/'$$name $(FAST_RTL)/files.f || sed -i '1i $(FAST_RTL)/'$$name $(FAST_RTL)/files.f; \
+	  cp $$file $(FAST_RTL)/$$name; \
+	done
+	for file in $(FAST_BASE_FILES); do cp $$file $(FAST_RTL)/base/; done
+
+# the locked testbench, as it is, at the grade's clock
+FAST_SIM = $(MAKE) --no-print-directory SIM_DIR=$(FAST)/tb SIM_RTL=$(FAST_RTL)/files.f SIM_CASES=$(FAST_CASES) \
+  SIM_PERIOD=$(FAST_PERIOD)
+
+fast-sim: $(FAST_RTL)/files.f $(REVC_DIR)/runs_all.txt
+	$(FAST_SIM) SIM_RUNS=$(REVC_DIR)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(FAST_CASES)" sim-runs
+
+fast-four-state: $(FAST_RTL)/files.f $(REVC_DIR)/runs_all.txt
+	$(FAST_SIM) SIM_RUNS=$(REVC_DIR)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(FAST_CASES)" \
+	  sim-four-state-runs
+
+fast-cycle-match: $(FAST_RTL)/files.f
+	$(FAST_SIM) SIM_TRACKER=$(FAST_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(FAST_RTL)/base/peak_tracker.sv sim-cycle-match
+
+# through placement and its path classes
+fast-place: $(FAST_RTL)/files.f
+	$(FAST_FLOW) timing classes
+
+fast-trial: eco-rtl-revc
+	$(FAST_TRIAL_FLOW) timing classes
+
+
+# through legal placement, held to the floorplan and scan targets and to revision A's outline, keep-out, pins and
+# spare clusters; the check must fail on a copy with one pin moved
+FAST_REFERENCE := build/flow/legal_place/$(TOP).def
+FAST_CHECK = python3 scripts/check_floorplan.py --settings flow/settings --settings $(FAST_SETTINGS) \
+  --chains $(FAST)/scan_stitch/chains.txt --floorplan $(FAST)/floorplan/$(TOP).def --reference $(FAST_REFERENCE)
+
+.PHONY: fast-layout fast-equiv fast-early fast-route fast-checks signoff-fast fast-reference-bad
+
+fast-layout: $(FAST_RTL)/files.f
+	$(FAST_FLOW) place
+	$(MAKE) --no-print-directory -f flow/Makefile place
+	@mkdir -p $(FAST)/check
+	$(FAST_CHECK) --def $(FAST)/legal_place/$(TOP).def --report $(FAST)/check/report.txt
+	$(MAKE) --no-print-directory fast-reference-bad FAST_CHECKED=$(FAST)/legal_place/$(TOP).def
+
+fast-reference-bad:
+	@mkdir -p $(FAST)/check
+	awk '/^PINS / {inside = 1} /^END PINS/ {inside = 0} inside && !moved && $$1 == "+" && $$2 == "PLACED" \
+	  {$$5 += 5440; $$0 = "        " $$0; moved = 1} {print}' $(FAST_CHECKED) > $(FAST)/check/bad_pin.def
+	! cmp -s $(FAST_CHECKED) $(FAST)/check/bad_pin.def
+	! $(FAST_CHECK) --def $(FAST)/check/bad_pin.def --report $(FAST)/check/bad_pin.txt > /dev/null
+	grep 'FAIL  pins as the reference: 1 differ' $(FAST)/check/bad_pin.txt
+
+# the proof of the placed netlist against the grade's RTL, and sign-off's early checks on the placed design
+fast-equiv: $(FAST_RTL)/files.f
+	$(FAST_FLOW) equiv
+
+fast-early: fast-layout
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST)/legal_place/$(TOP).def --out build/signoff/fast_early
+
+fast-route: $(FAST_RTL)/files.f
+	$(FAST_FLOW) route
+
+# the scan flush, the reset check and the routed floorplan check on the grade's netlist and DEF, with revision A's
+# outline, keep-out, pins and spare clusters
+FAST_LAYOUT = $(MAKE) --no-print-directory GATE_FLOW=$(FAST) GATE_DIR=$(FAST)/gate_sim \
+  GATE_CHAINS=$(FAST)/scan_stitch/chains.txt ROUTED_DEF=$(FAST)/final/$(TOP).def \
+  ROUTED_CHAINS=$(FAST)/scan_stitch/chains.txt ROUTED_DIR=$(FAST)/check_routed \
+  ROUTED_FLOORPLAN=$(FAST)/floorplan/$(TOP).def \
+  "ROUTED_SETTINGS=--settings flow/settings --settings $(FAST_SETTINGS) --reference build/flow/final/$(TOP).def"
+
+fast-checks: fast-route
+	$(MAKE) --no-print-directory -f flow/Makefile final
+	$(FAST_LAYOUT) scan-flush reset-xcheck routed-layout-check
+	$(MAKE) --no-print-directory fast-reference-bad FAST_CHECKED=$(FAST)/final/$(TOP).def \
+	  FAST_REFERENCE=build/flow/final/$(TOP).def
+	$(MAKE) --no-print-directory busy-time BUSY_RTL=$(FAST_RTL)/files.f BUSY_DIR=$(FAST)/busy BUSY_PERIOD=$(FAST_PERIOD)
+
+# its own verdict, after the compact derivative's, which it never reopens
+signoff-fast: fast-checks
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
