@@ -52,6 +52,11 @@ fast-four-state: $(FAST_RTL)/files.f $(REVC_DIR)/runs_all.txt
 fast-cycle-match: $(FAST_RTL)/files.f
 	$(FAST_SIM) SIM_TRACKER=$(FAST_RTL)/peak_tracker.sv SIM_TRACKER_BASE=$(FAST_RTL)/base/peak_tracker.sv sim-cycle-match
 
+# the back end's busy time per zone, below the zone spacing
+.PHONY: fast-busy
+fast-busy: $(FAST_RTL)/files.f
+	$(MAKE) --no-print-directory busy-time-bad BUSY_RTL=$(FAST_RTL)/files.f BUSY_DIR=$(FAST)/busy BUSY_PERIOD=$(FAST_PERIOD)
+
 # through placement and its path classes
 fast-place: $(FAST_RTL)/files.f
 	$(FAST_FLOW) timing classes
@@ -106,7 +111,7 @@ fast-checks: fast-route
 	$(FAST_LAYOUT) scan-flush reset-xcheck routed-layout-check
 	$(MAKE) --no-print-directory fast-reference-bad FAST_CHECKED=$(FAST)/final/$(TOP).def \
 	  FAST_REFERENCE=build/flow/final/$(TOP).def
-	$(MAKE) --no-print-directory busy-time BUSY_RTL=$(FAST_RTL)/files.f BUSY_DIR=$(FAST)/busy BUSY_PERIOD=$(FAST_PERIOD)
+	$(MAKE) --no-print-directory fast-busy
 
 # its own verdict, after the compact derivative's, which it never reopens
 signoff-fast: fast-checks
