@@ -14,7 +14,8 @@ include tools/sim.mk
 
 # what CI runs on every landing
 test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
-  compact-layout compact-equiv compact-early
+  compact-layout compact-equiv compact-early busy-time-bad fast-sim fast-cycle-match fast-busy fast-layout fast-equiv \
+  fast-early
 
 # reference model
 model:
@@ -112,14 +113,17 @@ routed-layout-check:
 	grep 'FAIL  keep-out empty: .* 1 signal wires' $(ROUTED_DIR)/bad.txt
 	grep 'FAIL  signal wires: .* met5' $(ROUTED_DIR)/bad.txt
 
-# the whole sign-off of the three revisions and the compact derivative, one after the other, each after its own
-# checks; a failed verdict stops none of the others, and the target fails if any did. A release run adds the
-# release bars.
+# the whole sign-off of the three revisions, the compact derivative and the faster grade, one after the other, each
+# after its own checks; a failed verdict stops none of the others, and the target fails if any did. A release run
+# adds the release bars, then writes every configuration's hand-off views from the same build and reads them back.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory views views-check || { echo "views failed"; status=1; }; \
+	exit $$status
 
 signoff:
-	status=0; for level in reva revb revc compact; do \
+	status=0; for level in reva revb revc compact fast; do \
 	  $(MAKE) --no-print-directory signoff-$$level SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) || { echo "signoff-$$level failed"; status=1; }; \
 	done; exit $$status
 
@@ -226,6 +230,42 @@ sim-revb-on-revc: eco-rtl-revc
 	@sed '0,/ pass  *cpu/s// FAIL  cpu/' $(REVB_ON_REVC)/rows.txt > $(REVB_ON_REVC)/rows_bad.txt
 	@! ( $(call REVB_ON_REVC_JUDGE,$(REVB_ON_REVC)/rows_bad.txt) ) > $(REVB_ON_REVC)/bad.txt
 	@cat $(REVB_ON_REVC)/bad.txt
+
+# the back end's busy time on every zone of the sustained workload, counted from the transform start to the back
+# end's return to idle, against the 7,200-cycle zone spacing; the monitor must fail with its bound set to the
+# measured maximum. BUSY_RTL, BUSY_DIR and BUSY_PERIOD let the faster grade run the same rules.
+BUSY_RTL ?= $(REVC_RTL)/files.f
+BUSY_DIR ?= $(REVC_DIR)/busy
+BUSY_PERIOD ?= $(SIM_PERIOD)
+BUSY_MONITOR := tests/unit/back_end_busy.sv
+BUSY_RUN := +test=workload +case=sustained +cases=$(REVC_CASES)
+BUSY_LOG := $(BUSY_DIR)/logs/sustained.log
+
+.PHONY: busy-time busy-time-bad
+
+$(BUSY_DIR)/files.f: $(BUSY_RTL) $(BUSY_MONITOR)
+	@mkdir -p $(@D)
+	{ cat $(BUSY_RTL); echo $(BUSY_MONITOR); } > $@
+
+$(BUSY_DIR)/bench/bench: $(BUSY_DIR)/files.f $(wildcard $(shell cat $(BUSY_RTL) 2>/dev/null)) $(SIM_MODELS) $(SIM_BENCH) \
+  tools/sim.mk
+	$(call sim_verilate,$(BUSY_DIR)/files.f,$(BUSY_DIR)/bench)
+
+busy-time busy-time-bad: SIM_PERIOD := $(BUSY_PERIOD)
+
+busy-time: $(BUSY_DIR)/bench/bench
+	@mkdir -p $(BUSY_DIR)/logs
+	@( $(call sim_judge,$(BUSY_DIR)/bench/bench,$(BUSY_RUN),$(BUSY_LOG)) ); status=$$?; \
+	grep -e '^back end zone ' -e '^FIGURE back_end_busy ' $(BUSY_LOG); \
+	grep -q '^FIGURE back_end_busy [0-9][0-9]*$$' $(BUSY_LOG) || { echo "no FIGURE back_end_busy in $(BUSY_LOG)"; exit 1; }; \
+	exit $$status
+
+busy-time-bad: busy-time
+	@bound=$$(sed -n 's/^FIGURE back_end_busy \([0-9][0-9]*\)$$/\1/p' $(BUSY_LOG)); \
+	if ( $(call sim_judge,$(BUSY_DIR)/bench/bench,$(BUSY_RUN) +busy_bound=$$bound,$(BUSY_DIR)/logs/bad.log) ); then \
+	  echo "the monitor passed with its bound at the measured maximum of $$bound cycles"; exit 1; fi; \
+	grep -m 1 "back end busy $$bound cycles on zone [0-9]* (sequence [0-9]*), at or over the bound of $$bound$$" \
+	  $(BUSY_DIR)/logs/bad.log
 
 # the ECO on a copy of revision A's routed database: synthesis of the patched RTL, the patch, its GDS, its
 # counts against the start, its proof against the patched RTL and the frozen table's exceptions
@@ -335,6 +375,7 @@ $(REVC_ROUTED): $(REVC_PLAN)/done
 
 include tools/revc.mk
 include flow/compact.mk
+include flow/fast.mk
 
 $(REVC_FINAL)/$(TOP).gds: $(REVC_FINAL)/done flow/stream.py
 	klayout -zz -r flow/stream.py -rd layout_def=$(REVC_FINAL)/$(TOP).def -rd out=$@ \

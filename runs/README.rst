@@ -85,3 +85,5 @@ Run table
      - the compact derivative's layout checks, views and whole sign-off
    * - 029
      - release 1.2: one clean ``make release`` of the four configurations, each PASS with the release bars, and their views read back
+   * - 030
+     - the faster grade's first trial: revision C's RTL at 102.4 MHz in revision A's arrangement, its failing path classes at placement and global route, and the tracker loop by its parts
