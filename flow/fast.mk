@@ -20,6 +20,9 @@ FAST_TRIAL_FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_BUILD=$(FAS
 # the grade's ports, for the cycle match; a module that revision C lacks goes ahead of the others in the file list
 FAST_FILES ?= $(wildcard fast/*.sv)
 FAST_BASE_FILES ?= $(wildcard fast/base/*.sv)
+# revision C's modules that the grade's own units no longer instantiate, left out of its file list; the tracker's
+# select stays, since the base tracker uses it in the cycle match
+FAST_DROPPED := signed_multiplier signed_square power_compress fraction_divider cordic_phase
 FAST_CASES := tests/cases/revc
 FAST_PERIOD := 9.765
 
@@ -30,13 +33,18 @@ fast-rtl: $(FAST_RTL)/files.f
 $(FAST_RTL)/files.f: $(REVC_RTL)/files.f $(FAST_FILES) $(FAST_BASE_FILES) flow/fast.mk
 	rm -rf $(FAST_RTL) && mkdir -p $(FAST)
 	cp -r $(REVC_RTL) $(FAST_RTL)
-	sed -i 's#^$(REVC_RTL)/#$(FAST_RTL)/#' $(FAST_RTL)/files.f $(FAST_RTL)/back_end.f
+	sed -i 's#^$(REVC_RTL)/#$(FAST_RTL)/#' $(FAST_RTL)/files.f
+	rm $(FAST_RTL)/back_end.f
 	for file in $(FAST_FILES); do \
 	  name=$$(basename $$file); \
 	  grep -qx '$(FAST_RTL)/'$$name $(FAST_RTL)/files.f || sed -i '1i $(FAST_RTL)/'$$name $(FAST_RTL)/files.f; \
 	  cp $$file $(FAST_RTL)/$$name; \
 	done
 	for file in $(FAST_BASE_FILES); do cp $$file $(FAST_RTL)/base/; done
+	for module in $(FAST_DROPPED); do \
+	  grep -qx '$(FAST_RTL)/'$$module.sv $(FAST_RTL)/files.f || { echo "$$module is not in the file list"; exit 1; }; \
+	  sed -i '\#^$(FAST_RTL)/'$$module'.sv$$#d' $(FAST_RTL)/files.f; rm $(FAST_RTL)/$$module.sv; \
+	done
 
 # the locked testbench, as it is, at the grade's clock
 FAST_SIM = $(MAKE) --no-print-directory SIM_DIR=$(FAST)/tb SIM_RTL=$(FAST_RTL)/files.f SIM_CASES=$(FAST_CASES) \
