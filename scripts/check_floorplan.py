@@ -439,15 +439,18 @@ def main():
         return None
 
     def through_buffers(net, target):
-        """Whether a net is the target net or is driven from it through buffers."""
+        """Whether a net is the target net or is driven from it through buffers and pairs of inverters."""
+        inverted = False
         for _ in range(16):
             if net is None:
                 return False
             if net == target:
-                return True
+                return not inverted
             found = driver(net)
-            if found is None or not BUFFER.search(layout.components[found[0]][0]) or "inv" in layout.components[found[0]][0]:
+            if found is None or not BUFFER.search(layout.components[found[0]][0]):
                 return False
+            if "inv" in layout.components[found[0]][0]:
+                inverted = not inverted
             net = layout.net_of.get((found[0], "A"))
         return False
 
