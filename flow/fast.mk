@@ -124,3 +124,11 @@ fast-checks: fast-route
 # its own verdict, after the compact derivative's, which it never reopens
 signoff-fast: fast-checks
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# the routed layout's picture
+.PHONY: fast-picture
+fast-picture: doc/layout_fast.png
+doc/layout_fast.png: $(FAST)/final/done flow/picture.tcl
+	PICTURE_DEF=$(FAST)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FAST)/picture.log 2>&1 \
+	  || { tail -5 $(FAST)/picture.log; exit 1; }

@@ -87,3 +87,5 @@ Run table
      - release 1.2: one clean ``make release`` of the four configurations, each PASS with the release bars, and their views read back
    * - 030
      - the faster grade's first trial: revision C's RTL at 102.4 MHz in revision A's arrangement, its failing path classes at placement and global route, and the tracker loop by its parts
+   * - 031
+     - the faster grade's RTL by class, its path classes at placement and global route against run 030, the clock sub-trees tried and dropped for overflow, and its first routed layout

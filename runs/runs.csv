@@ -31,3 +31,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 028-compact-signoff,2026-12-24,b7e20e8,whole sign-off of the compact derivative with --record: SIGNOFF PASS (29 passed; die 5153364 um2 at 55.00%); views read back (8.9 ps),1.417,0.000,0.084,0,0,371357
 029-release-1.2,2026-12-24,e44f27c,clean make release of rev A rev B rev C and the compact derivative: all four SIGNOFF PASS with release bars (worst setup and hold of the four; cell area of rev A); views of all four read back on the same build (largest 9.6 ps),0.722,0.000,0.080,0,0,370059
 030-fast-trial,2026-12-24,6bb6a41,trial of rev C RTL at 102.4 MHz: placement and global route (rev A settings),-0.309,-8.921,-,-,-,349405
+031-fast-rtl-layout,2026-12-24,840dbbb,faster grade: RTL by class and first routed layout (rev A core pins arrangement; flow's own extracted timing),0.318,0.000,0.340,0,0,-
