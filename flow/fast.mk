@@ -132,3 +132,14 @@ doc/layout_fast.png: $(FAST)/final/done flow/picture.tcl
 	PICTURE_DEF=$(FAST)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FAST)/picture.log 2>&1 \
 	  || { tail -5 $(FAST)/picture.log; exit 1; }
+
+# each supply's current at the west and east feed points, from the grade's sign-off IR analysis; the script must
+# fail on a configuration with a source moved off the grid
+FAST_FEED = python3 scripts/feed_current.py --ir build/signoff/ranging_detector_fast/ir
+.PHONY: fast-feed-current
+fast-feed-current:
+	@mkdir -p $(FAST)/feed
+	$(FAST_FEED) --config $(FAST_SIGNOFF_CONFIG) --report $(FAST)/feed/current.txt
+	sed '0,/\["met5", 2.00, 38.08\]/s//["met5", 3.00, 38.08]/' $(FAST_SIGNOFF_CONFIG) > $(FAST)/feed/bad.toml
+	! $(FAST_FEED) --config $(FAST)/feed/bad.toml --report $(FAST)/feed/bad.txt > /dev/null
+	grep 'FAIL  VDD: 1 sources without a met5 segment' $(FAST)/feed/bad.txt
