@@ -283,3 +283,33 @@ Rows 40 to 42 came from a review of the plan for the compact derivative (revisio
      - moderate
      - The exception holds only nets that the change routes, taken from its own net list, and the script that writes it refuses a list with a port, clock or scan control net. Five listed nets are spare flops' scan chain nets, which now carry the new registers, so the script also refuses a layout in which any scan input is driven from another register or port than in revision B.
      - the script's refusal of a list with a port net and of one with a clock net, and of a layout with an open scan input (``make eco-revc-checks``, run 026); the mask comparison over every held layer (run 018); revision C's whole sign-off with the exception, SIGNOFF PASS (run 026)
+
+Faster speed grade
+------------------
+
+Rows 43 to 45 came from a review of the plan for the faster grade (revision C's function at 102.4 MHz in revision A's outline). The review recomputed the port shares inside the block (4.495, 3.295 and 8.16 ns), the SRAM half-cycle read (3.93 ns), the outline (6,291,082 um², aspect 1.18), the butterfly's stage spacing and a whole 9.765 ns for every crossing at the 2:1 ratio, and found them to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 43
+     - The loop's required gain was taken from revision A's slack (1.74 ns), not revision C's loop with the wrap, and the technique named for it, compares against the current bin a cycle early, is the one revision A already has, so nothing named bought the 1.13 ns that a 0.4 ns margin at 9.765 ns needs (2.442 − 1.714 + 0.4).
+     - serious
+     - The gain is taken from revision C's routed loop. The trial's loop path is split into its parts first, and the grade's tracker compares the bin after next a cycle early from the power pass's lookahead, with each entry's move registered, so that no 24-bit compare stays in the loop. Revision A's clock gates keep their enable paths, which the trial found at +2.0 ns after the clock tree.
+     - the trial's loop path by part (run 030); the tracker loop at +2.0 ns after global route and +1.43 ns routed (run 031); the cycle match against the grade's base tracker on every case
+   * - 44
+     - The estimator takes the eight arrivals one after another, so a stage on one arrival's chain costs up to eight times a zone, and if the back end's busy time passes the 7,200-cycle spacing each zone starts later than the last until one is dropped.
+     - moderate
+     - Consecutive arrivals overlap in the grade's estimator (27 cycles an arrival instead of 41). The specification gives the cycles per arrival and the busy time per zone, and a monitor beside the testbench measures the busy time on every zone of the sustained workload.
+     - ``make busy-time`` and ``make fast-busy`` (worst zone 6,512 cycles in revision C and 6,428 in the grade, each seen failing at its own maximum); the grade's report latency in its sign-off
+   * - 45
+     - With the SRAMs at 63.75 mW and the cells' power scaled with the clock, the same grid and feed points carry about 30% more current, on the block's side and on the chip's, whose share of the drop was set for revision A.
+     - minor
+     - The plan states revision A's drop (0.158% at 114.9 mW) and the expected figure near 0.2%, and the integration notes give the grade's current on each feed side, taken from the sign-off's static IR analysis.
+     - the grade's IR drop in its sign-off; the integration notes' table (``scripts/feed_current.py``)

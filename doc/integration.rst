@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries two copies of ``ranging_detector``, one per OFDMA channel. Each copy is a flat hard block in sky130hd with its nine SRAM macros inside, and the copies share nothing but their clock generator and the register bus. Revisions A, B and C have the same outline, pins and grid, and the same clock tree but for the one register that revision B adds, so a chip can take any of them without a change to its floorplan. The compact derivative has revision C's function in an outline and pin positions of its own.
+The chip carries two copies of ``ranging_detector``, one per OFDMA channel. Each copy is a flat hard block in sky130hd with its nine SRAM macros inside, and the copies share nothing but their clock generator and the register bus. Revisions A, B and C have the same outline, pins and grid, and the same clock tree but for the one register that revision B adds, so a chip can take any of them without a change to its floorplan. The compact derivative has revision C's function in an outline and pin positions of its own. The faster grade has revision C's function at 102.4 MHz in revision A's outline, pins and grid, so it takes revision A's place in a floorplan.
 
 Outline and pins
 ----------------
@@ -237,6 +237,52 @@ Software reads the derivative as revision C, because ``CTRL.WRAP`` and ``IRQ_ENA
 
 ``make views`` writes the derivative's views in ``build/views/compact`` from its routed database in ``build/compact`` (``make compact-route``), and ``make views-check`` reads its timing models and its other views back as it does the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the derivative by using the views from ``build/views/compact``. No run has yet recorded the derivative's views or their read-back.
 
+Faster speed grade
+------------------
+
+The faster grade, ``ranging_detector_fast``, has revision C's function with ``clk`` at 102.4 MHz and ``s_axi_aclk`` at 51.2 MHz (specification, Faster speed grade). It is a drop-in for revision A: its die, keep-out, pins (every layer and position), grid and met5 feed points are revision A's, so a chip floorplan made for revisions A to C takes the grade without change. Its clocks must come from the chip's one generator with ``s_axi_aclk`` rising on every other rising edge of ``clk``, as for the revisions, and scan shift stays at 40 ns on both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - core clock
+     - 9.765 ns (the constraints' period), setup uncertainty 0.37 ns, hold uncertainty 50 ps
+   * - register clock
+     - 19.530 ns, exactly twice the core clock's, within the specification's 19.531 ns
+   * - port budgets outside the block
+     - as under Port budgets, in ns, which leaves 4.495 ns inside the block for ``dm_*``, 3.295 ns for ``mac_*`` and 8.160 ns for ``s_axi_*`` and ``irq``
+   * - resets, modes, scan
+     - as for the revisions; five chains of 1,700, 1,701, 1,701, 1,701 and 288 flip-flops, spare flops included
+
+Software reads the grade as revision C, because its registers, their reset values and the interrupt are revision C's, and nothing in the registers tells the two apart. Only the report timing within the 7,200-cycle budget differs (interface page, Faster speed grade).
+
+The chip's grid carries more current into the grade than into revision A, because the SRAMs' power scales with the clock (7.5 mW for each 512x32 and 3.75 mW for the 1024x8 in the drop analysis) and the cells switch 25% more often. The block's own drop stays well within the limit, and the chip's share of the drop must be set for the currents below, which ``make fast-feed-current`` takes from the sign-off's static IR analysis at ss_100C_1v60 (the current in the first met5 segment from each feed point, summed by edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration (run)
+     - Power at ss
+     - Block's own drop
+     - West edge, VDD / VSS
+     - East edge, VDD / VSS
+   * - revision A (run 029)
+     - 114.9 mW
+     - 0.158%
+     - 38.98 / 39.50 mA
+     - 32.85 / 32.33 mA
+   * - faster grade, first layout (run 032)
+     - 150.8 mW
+     - 0.203%
+     - 51.23 / 51.91 mA
+     - 43.03 / 42.35 mA
+
+``make views`` writes the grade's views in ``build/views/fast`` from its routed database in ``build/fast`` (``make fast-route``), with the grade's constraints, and ``make views-check`` reads them back as the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the grade by using the views from ``build/views/fast``. Its timing models hold the grade's clock periods and are valid only at them.
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -253,7 +299,7 @@ The delay cells and diodes, which revision C did not need, are rehearsed on revi
 Hand-off views
 --------------
 
-``make views`` builds the views of the four configurations in ``build/views/reva``, ``revb``, ``revc`` and ``compact`` from the routed databases, revision A's from the layout flow, revision B's from the ECO, revision C's from the metal-only change and the compact derivative's from its own layout flow, and rebuilds nothing of the layout. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
+``make views`` builds the views of the five configurations in ``build/views/reva``, ``revb``, ``revc``, ``compact`` and ``fast`` from the routed databases, revision A's from the layout flow, revision B's from the ECO, revision C's from the metal-only change and the compact derivative's and the faster grade's from their own layout flows, and rebuilds nothing of the layout. ``make release`` builds them from the release run's own layouts and reads them back. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +334,7 @@ The views rest on these and have these limits:
 Read-back
 ---------
 
-``make views-check`` reads each view of the four configurations back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there. The views of release 1.1's three revisions, made on a build of the release's layout-making files rather than in the release run, pass every check, with the largest timing model difference 9.6 ps at ss and the abstract routed from the scratch top without violation or open (run 020).
+``make views-check`` reads each view of the five configurations back once, and fails on a mismatch or on a check that cannot run. Each check is also run on a damaged copy and must fail there. The views of release 1.1's three revisions, made on a build of the release's layout-making files rather than in the release run, pass every check, with the largest timing model difference 9.6 ps at ss and the abstract routed from the scratch top without violation or open (run 020).
 
 .. list-table::
    :header-rows: 1

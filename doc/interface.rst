@@ -285,3 +285,8 @@ Resets
      - Both effects. The preamble memory keeps its contents through any reset.
 
 A reset input may change at any time. Each domain's reset is synchronized in assertion and release and acts through the registers' data inputs, and clock gates are held open while it is asserted, so every clear is a timed path within its own domain and the other domain never samples a register in the middle of a clear.
+
+Faster speed grade
+------------------
+
+The faster grade (``ranging_detector_fast``) has revision C's ports, report word, registers, transfer rules and resets, with ``clk`` at 102.4 MHz and ``s_axi_aclk`` at 51.2 MHz. The minimum reset lengths are counted in cycles and stay as above. The one change seen at the ports is the report timing within the 7,200 cycles: the estimator takes 27 cycles an arrival instead of 41, so a zone's reports leave earlier than revision C's (the first 12 cycles later, each later one earlier), and the order of reports, their words and the valid/ready rules are unchanged.

@@ -411,3 +411,99 @@ The keep-out is 748.88 by 421.60 um, 6.13% of the outline, from x 1,382.30 um to
      - keep-out, as in revision A
 
 The pins keep revision A's edges and layers at positions of their own (Integration notes, Compact derivative). The ``dm_`` pins enter the west edge at the channel between S0 and S1, and ``clk`` enters the south edge about 67 um east of the core's centre line. The spare cells are as in revision A, with the face channel clusters at the same ten read faces, the north face of every macro and the preamble memory's south face.
+
+Faster speed grade
+------------------
+
+The faster grade, ``ranging_detector_fast``, runs revision C's function with ``clk`` at 102.4 MHz, ten times the DOCSIS master clock, and ``s_axi_aclk`` at half of it, so that a receiver whose upstream path runs at that rate can feed the detector on its own clock. It is a new layout from RTL in revision A's outline, with revision A's die, keep-out, pin positions, grid and feed points, so that a chip floorplan takes either. It has revision C's ports, registers and behaviour and reads as revision C to software. It is not an ECO and never reopens revisions A, B, C or the compact derivative.
+
+Its RTL is revision C's copy with the grade's own module files put over it (``fast/``), so ``rtl/`` is unchanged. Revision C's multiplier, square, compressor, divider and phase modules, which the grade's units no longer instantiate, leave its file list. The testbench is the one used for revision C, unchanged, at ``+period_ns=9.765``.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core
+     - ``clk``
+     - 9.765 ns (102.4 MHz, rounded down)
+     - 40 ns (25 MHz)
+   * - register
+     - ``s_axi_aclk``
+     - 19.530 ns (51.2 MHz), rising on every other rising edge of ``clk``
+     - 40 ns
+
+The constraints give ``s_axi_aclk`` exactly twice ``clk``'s period, 1 ps below the specification's 19.531 ns. With the two rounded periods the timer finds no common edge within its reach and times every crossing over 1 ps, while at exactly 2:1 each crossing gets one whole ``clk`` period, as in the base grade. Uncertainty, derates and corners are the base grade's.
+
+The port budgets stay in nanoseconds, because the chip's wires do not get faster, so the share inside the block is the period less the outside budget and the setup uncertainty: 9.765 − 4.9 − 0.37 = 4.495 ns for ``dm_`` inputs, 9.765 − 6.1 − 0.37 = 3.295 ns for ``mac_`` inputs and outputs, and 19.530 − 11.0 − 0.37 = 8.160 ns for the AXI4-Lite ports and ``irq``. ``mac_ready`` therefore drives only the report link's head registers (``u_back.u_report_link.u_head``), a module of its own that synthesis keeps, where it selects between the register's value for a take and its value for a wait.
+
+An SRAM's read data leaves the macro after the falling edge, up to 0.58 ns later at ss with the typical view's 10% derate, so it has 9.765 / 2 − 0.58 − 0.37 = 3.93 ns of wire and logic before the next rising edge. Each bank's wrapper already registers the read data (``read_data``) before any logic, as in revision A, and these paths keep more than 1.6 ns at placement.
+
+The tracker loop's path in revision C's routed layout takes about 10.1 ns at ss (1.714 ns of slack at 12.207 ns). At 9.765 ns, with 0.4 ns kept for a later change on the loop, it must lose 2.442 − 1.714 + 0.4 = 1.13 ns. The first trial's placement at the new clock split its worst path into the compare of the current bin's power with the arriving bin's (6.17 ns), the compare correction by the take signals (1.35 ns) and the insert position (0.91 ns), and its select path into the insertion select (3.99 ns), the fan-out to the entry bits (2.20 ns) and the entry multiplexers (0.74 ns).
+
+Changes from revision C
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - peak tracker
+     - The power pass gives the next bin's power code and collision reference a cycle before the bin arrives (``next_power``, ``next_reference``), and the tracker compares the bin after next with each entry, the current bin and the arriving bin a cycle early, registers the raw results and corrects them by the previous cycle's registered take signals and by the current ones. The window test of the next bin is made a cycle early in the same way. Each entry's move is registered, so each take signal is a three-input AND of registers. No 24-bit compare stays in the loop. The grade's base tracker is revision C's with the lookahead ports added and left unused, and the reports match it cycle for cycle.
+   * - power pass
+     - The four squares are summed in carry-save form and resolved by a prefix adder, in the cycle that revision C kept for its drain, so the pass ends at the same cycle. The compressor has its own input register, and the threshold's code is loaded a cycle later.
+   * - transform engines
+     - The butterfly keeps revision C's six cycles from read to write, because the engines' schedule is fixed. The twiddle is folded to the first quarter wave with the read address, the difference is split into three parts without a carry between them, and the complex product is built as Booth rows reduced in carry-save form over two cycles. An assertion checks every profile read against every write still in the pipeline.
+   * - estimator
+     - One arrival is read and multiplied while the one before is solved, so an arrival takes 27 cycles instead of 41. The numerator and the denominator are summed in carry-save form as the products arrive, the sums are resolved nine bits a cycle, and the divider compares in three 12-bit steps.
+   * - report link
+     - The head registers stand in a module of their own behind ``mac_ready``, and the queue counts a take one cycle late and adds it back before use.
+   * - correlator
+     - The bank parity and the choice between read and forwarded base word are registered a stage early, so the read data meets only a flat select before the accumulate.
+
+The two cycle budgets hold: each engine takes 5,120 butterfly cycles a sum (5,126 cycles from the first read to the last write), and the back end's busy time per zone, from the transform's start to the estimator's return to idle, stays below the 7,200-cycle zone spacing. The timeline of the grade differs from revision C's only in the estimator's part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step, cycles after the zone's last subcarrier
+     - revision C
+     - faster grade
+   * - transform of both sums
+     - about 5,150
+     - about 5,150
+   * - search window (up to 1,023 bins)
+     - about 6,450
+     - about 6,450
+   * - estimator, cycles per arrival
+     - 41
+     - 27
+   * - estimator, eight arrivals
+     - 328
+     - 242
+   * - back end busy per zone, sustained workload (worst zone)
+     - 6,512
+     - 6,428
+   * - last report leaves, sustained workload (worst zone; limit 7,200)
+     - 6,522
+     - 6,438
+
+The two measured rows come from ``make busy-time`` and ``make fast-busy`` and from the testbench's ``report_latency`` figure.
+
+Layout
+~~~~~~
+
+The floorplan takes revision A's core (2,255.38 by 2,706.40 um) from the settings and copies every pin's layer and box from revision A's floorplan, so the die, keep-out, pins, grid and feed points are revision A's. The macro arrangement is revision A's, because the placed paths did not call for a change. The grade's synthesized netlist is larger than revision A's (33,711 cells, 341,924 um² at the floorplan), so its starting utilization is 46.22%, a result rather than a target.
+
+Placement takes the compact derivative's settings rather than revision A's. The grade's tracker is half as large again as revision A's (35,971 um²), so its square of low density reaches into engine 0's strip, and the legaliser cannot hold the cells of two regions that overlap. With the square kept clear of the strip, the datapaths that the placer packs against the strips' edges passed the global route's adjusted met1 and met2 capacity by a track at a few gcells. The engines therefore have no strips, the density target is 0.45, each cell gets a site of padding either side in the second global placement, and the placer's swelling aims at 80% of the tracks, the capacity that the global route leaves after its 20% adjustment. The global route then has no overflow. The spare cells follow revision A's region rules with 40 clusters, and the greedy cover aims at 290 um instead of 280, which keeps every register within 300 um.
+
+The clock structure is drawn as revision A's: a trunk from the south edge to the root, the unit gates on the root and an H-tree of eight taps for the ungated sinks, with delay cells that balance the groups' mean arrivals. In revision A's placement the engines' registers ran along the macro columns, and their leaf trees spread by 0.23 to 0.36 ns at ss. An H-tree of its own below each unit gate shortened them, but its wires overflowed the global route at the mouth of S0's north face channel, so it was not kept. Without the engines' strips their registers gather beside their banks, and the routed ``clk`` tree reaches its 6,821 sinks with a mean insertion delay of 4.80 ns and a spread of 0.59 ns at ss, 6% of the period, against revision A's 5.01 and 0.68 ns (run 032).
