@@ -1,7 +1,7 @@
 031 Faster grade: RTL by class and the first layout
 ===================================================
 
-The failing classes of run 030 were taken out in the grade's own module files (``fast/``, commit 15463f8), unit by unit, each change judged by its class's slack at placement in a build of its own, then merged and laid out with revision A's core, pins and arrangement at commit 840dbbb, with the floorplan check of the next commit. Every bench run passes at ``+period_ns=9.765`` in both simulators, the tracker's reports match the grade's base tracker cycle for cycle on all eleven cases, the placed netlist of every unit build was proved equivalent to its RTL, and the back end's worst busy time on the sustained workload is 6,428 cycles.
+The failing classes of run 030 were taken out in the grade's own module files (``fast/``, commit 15463f8), unit by unit, each change judged by its class's slack at placement in a build of its own, then merged and laid out with revision A's core, pins and arrangement at commit 840dbbb, with the floorplan check of commit c5372ba. Every bench run passes at ``+period_ns=9.765`` in both simulators, the tracker's reports match the grade's base tracker cycle for cycle on all eleven cases, the placed netlist of every unit build was proved equivalent to its RTL, and the back end's worst busy time on the sustained workload is 6,428 cycles.
 
 Two cycle budgets turned out to be fixed by the testbench, which is locked for this job: its probes require the engines' writes at exactly six cycles after the first read and the power pass's end eight cycles after its last read. Extra pipeline stages in the butterfly or the pass failed every run, so those units were rebalanced inside revision C's cycles, and the pass used the one drain cycle that revision C left spare. The estimator was free to change its cycle count within the 7,200-cycle budget and became shorter (27 cycles an arrival instead of 41).
 

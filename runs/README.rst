@@ -89,3 +89,5 @@ Run table
      - the faster grade's first trial: revision C's RTL at 102.4 MHz in revision A's arrangement, its failing path classes at placement and global route, and the tracker loop by its parts
    * - 031
      - the faster grade's RTL by class, its path classes at placement and global route against run 030, the clock sub-trees tried and dropped for overflow, and its first routed layout
+   * - 032
+     - the faster grade's first whole sign-off: the mutant, RTL-reading and placement misses, and the fixes that followed (the compact derivative's placement settings, the engines' last product blocks under the retimed list, the mutant miss in the pending list)

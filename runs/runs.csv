@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029-release-1.2,2026-12-24,e44f27c,clean make release of rev A rev B rev C and the compact derivative: all four SIGNOFF PASS with release bars (worst setup and hold of the four; cell area of rev A); views of all four read back on the same build (largest 9.6 ps),0.722,0.000,0.080,0,0,370059
 030-fast-trial,2026-12-24,6bb6a41,trial of rev C RTL at 102.4 MHz: placement and global route (rev A settings),-0.309,-8.921,-,-,-,349405
 031-fast-rtl-layout,2026-12-24,840dbbb,faster grade: RTL by class and first routed layout (rev A core pins arrangement; flow's own extracted timing),0.318,0.000,0.340,0,0,-
+032-fast-first-signoff,2026-12-24,c5372ba,faster grade: first whole sign-off with --record on the first layout: SIGNOFF FAIL (mutants 25 of 30; rtl reading of the engines' last high product blocks; 41 tracker cells outside their region); figures not recorded,0.362,0.000,0.086,0,0,-
