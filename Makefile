@@ -15,7 +15,7 @@ include tools/sim.mk
 # what CI runs on every landing
 test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
   compact-layout compact-equiv compact-early busy-time-bad fast-sim fast-cycle-match fast-busy fast-layout fast-equiv \
-  fast-early
+  fast-early fast-units fast-units-four-state
 
 # reference model
 model:
@@ -376,6 +376,7 @@ $(REVC_ROUTED): $(REVC_PLAN)/done
 include tools/revc.mk
 include flow/compact.mk
 include flow/fast.mk
+include tools/unit.mk
 
 $(REVC_FINAL)/$(TOP).gds: $(REVC_FINAL)/done flow/stream.py
 	klayout -zz -r flow/stream.py -rd layout_def=$(REVC_FINAL)/$(TOP).def -rd out=$@ \
