@@ -27,6 +27,20 @@ ranging_detector_compact,setup_slack_ns,1.41745
 ranging_detector_compact,synth_cells,28703
 ranging_detector_compact,timed_endpoints,21202
 ranging_detector_compact,wire_length_um,2.53506e+06
+ranging_detector_fast,bench_report_latency,6438
+ranging_detector_fast,cell_area_um2,467590
+ranging_detector_fast,core_area_um2,6.10396e+06
+ranging_detector_fast,die_area_um2,6.29108e+06
+ranging_detector_fast,excepted_endpoints,733
+ranging_detector_fast,exceptions,8
+ranging_detector_fast,hold_slack_ns,0.074528
+ranging_detector_fast,max_delays_ns,69.295
+ranging_detector_fast,period_ns,9.765
+ranging_detector_fast,power_mw,148.53
+ranging_detector_fast,setup_slack_ns,0.354581
+ranging_detector_fast,synth_cells,33702
+ranging_detector_fast,timed_endpoints,28916
+ranging_detector_fast,wire_length_um,2.6856e+06
 ranging_detector_revb,bench_report_latency,6522
 ranging_detector_revb,cell_area_um2,371573
 ranging_detector_revb,core_area_um2,6.10396e+06
