@@ -28,6 +28,10 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - e44f27c
      - 029
      - Revision C with its frozen exception, and the compact derivative at 55% starting utilization. Revisions A, B and C and the derivative each SIGNOFF PASS with the release bars, every view read back on the same build, and every final DEF byte-identical to those of the earlier build on which runs 026 and 028 were made.
+   * - 1.3
+     - b17d894
+     - 033
+     - The faster grade at 102.4 MHz in revision A's outline, and the views built and read back by ``make release`` itself. Revisions A, B and C and the derivative each SIGNOFF PASS with the release bars, with release 1.2's figures. The faster grade is not signed off: its mutant check is in the pending list, because the testbench is locked for it, and its record check had no committed row in the release run.
 
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
@@ -91,3 +95,5 @@ Run table
      - the faster grade's RTL by class, its path classes at placement and global route against run 030, the clock sub-trees tried and dropped for overflow, and its first routed layout
    * - 032
      - the faster grade's first whole sign-off: the mutant, RTL-reading and placement misses, and the fixes that followed (the compact derivative's placement settings, the engines' last product blocks under the retimed list, the mutant miss in the pending list)
+   * - 033
+     - release 1.3: one clean ``make release`` of the five configurations with their views read back, the faster grade's record run and its final figures against revision C's
