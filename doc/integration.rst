@@ -275,11 +275,11 @@ The chip's grid carries more current into the grade than into revision A, becaus
      - 0.158%
      - 38.98 / 39.50 mA
      - 32.85 / 32.33 mA
-   * - faster grade, first layout (run 032)
-     - 150.8 mW
-     - 0.203%
-     - 51.23 / 51.91 mA
-     - 43.03 / 42.35 mA
+   * - faster grade (run 033)
+     - 148.5 mW
+     - 0.217%
+     - 50.47 / 51.19 mA
+     - 42.36 / 41.65 mA
 
 ``make views`` writes the grade's views in ``build/views/fast`` from its routed database in ``build/fast`` (``make fast-route``), with the grade's constraints, and ``make views-check`` reads them back as the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the grade by using the views from ``build/views/fast``. Its timing models hold the grade's clock periods and are valid only at them.
 
