@@ -143,7 +143,8 @@ $(B)/check/done: $(B)/legal_place/done scripts/check_floorplan.py $(wildcard flo
 	@touch $@
 
 # the check must fail on a west macro turned the wrong way, a tap moved into the keep-out, a layout without the
-# face channels' spare clusters, and a floorplan whose netlist lacks 3,000 cells, which starts below 45%
+# face channels' spare clusters, and a floorplan whose netlist lacks 3,000 cells, which starts below 45%; and its scan
+# chain rules must fail on chain 0 with a single inverter at each end, and on nothing else
 check-bad: $(B)/legal_place/done
 	@mkdir -p $(B)/check
 	sed -e '/ u_sum_bank0.u_macro sky130_sram/s/) FN ;/) N ;/' \
@@ -158,6 +159,11 @@ check-bad: $(B)/legal_place/done
 	grep 'FAIL  keep-out empty' $(B)/check/bad.txt
 	grep 'FAIL  starting utilization' $(B)/check/bad.txt
 	grep 'FAIL  spare clusters in face channels: none in' $(B)/check/bad.txt
+	awk -f scripts/invert_scan_ends.awk $(B)/legal_place/$(TOP).def $(B)/legal_place/$(TOP).def > $(B)/check/bad_scan.def
+	! python3 scripts/check_floorplan.py --def $(B)/check/bad_scan.def --floorplan $(B)/floorplan/$(TOP).def \
+	  $(CHECK_SETTINGS) --chains $(B)/scan_stitch/chains.txt --report $(B)/check/bad_scan.txt > /dev/null
+	grep -x 'FAIL  chain 0: scan_in does not reach the first flop; scan_out is not driven from the last flop' $(B)/check/bad_scan.txt
+	test "$$(grep -c '^FAIL' $(B)/check/bad_scan.txt)" = 1
 
 # the layout streamed with the cells' and SRAMs' own GDS
 GDS_INPUTS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
