@@ -27,13 +27,12 @@ The tracker loop slack is the flow's extracted timing at ss. The faster grade's 
 
 ## Status
 
-Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change, the compact derivative, the faster grade's RTL, layout and checks (runs 030 to 033), the hand-off views of all five configurations with their read-back, and release 1.3 (run 033), in which the lock item ran in every configuration's sign-off and the views were built and read back by `make release` itself.
+Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change, the compact derivative, the faster grade's RTL, layout and checks (runs 030 to 033), the hand-off views of all five configurations with their read-back, and release 1.3 (run 033), in which the lock item ran in every configuration's sign-off and the views were built and read back by `make release` itself. The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
 
 Open:
 
 - The faster grade is not signed off. Sign-off's mutant check catches 25 of 30 of its mutants, under the 85% bar, and stays in the pending list, because the testbench is locked for the grade (survivors in run 032). The unit benches of `make fast-units` catch survivors 16, 17, 27 and 96, and the testbench's probe rules catch 8 and 18 in `make fast-sim` (tried by hand on mutated copies, run 033), but sign-off's bench loads neither.
 - In release 1.3's run the faster grade's record check failed, because its row in `runs/signoff.csv` had not been committed. The row comes from a later run on the same build and commit (run 033), so release 1.3 has no single run in which the grade failed only its pending item. A run with the release bars at commit 0875fa9 on the same build then failed the mutant check alone.
-- The floorplan check's rule that lets a scan input reach its chain through pairs of inverters was not tried on a single inverter.
 - The SRAM figures are estimates (typical-only views), and the power counts each SRAM twice.
 - Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and the compact derivative (survivors in tb/README.rst).
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
