@@ -31,7 +31,7 @@ Closed: the specification, model and cases, revision A's RTL (frozen at ba36710)
 
 Open:
 
-- The faster grade is not signed off. Sign-off's mutant check catches 25 of 30 of its mutants, under the 85% bar, and stays in the pending list, because the testbench is locked for the grade (survivors in run 032). The unit benches of `make fast-units` catch survivors 16, 17, 27 and 96, and the testbench's probe rules catch 8 and 18 in `make fast-sim` (tried by hand on mutated copies, run 033), but sign-off's bench loads neither.
+- The faster grade is not signed off. Sign-off's mutant check catches 25 of 30 of its mutants, under the 85% bar, and stays in the pending list, because the testbench is locked for the grade (survivors in run 032). The unit benches of `make fast-units` catch survivors 16, 17, 27 and 96, and the testbench's probe rules catch 8 and 18 in `make fast-sim` (tried by hand on mutated copies, run 033), but sign-off's bench loads neither, and sign-off takes extra benches only of the block's top and not with the release bars.
 - In release 1.3's run the faster grade's record check failed, because its row in `runs/signoff.csv` had not been committed. The row comes from a later run on the same build and commit (run 033), so release 1.3 has no single run in which the grade failed only its pending item. A run with the release bars at commit 0875fa9 on the same build then failed the mutant check alone.
 - The SRAM figures are estimates (typical-only views), and the power counts each SRAM twice.
 - Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and the compact derivative (survivors in tb/README.rst).
