@@ -32,6 +32,10 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - b17d894
      - 033
      - The faster grade at 102.4 MHz in revision A's outline, and the views built and read back by ``make release`` itself. Revisions A, B and C and the derivative each SIGNOFF PASS with the release bars, with release 1.2's figures. The faster grade is not signed off: its mutant check is in the pending list, because the testbench is locked for it, and its record check had no committed row in the release run.
+   * - 1.3.1
+     - 206f4d2
+     - 034
+     - Release 1.3's design with the faster grade's record row and unit benches. Revisions A, B and C and the derivative each SIGNOFF PASS with the release bars, and the faster grade fails only its pending mutant check. Every figure and every final DEF equals release 1.3's.
 
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
@@ -97,3 +101,5 @@ Run table
      - the faster grade's first whole sign-off: the mutant, RTL-reading and placement misses, and the fixes that followed (the compact derivative's placement settings, the engines' last product blocks under the retimed list, the mutant miss in the pending list)
    * - 033
      - release 1.3: one clean ``make release`` of the five configurations with their views read back, the faster grade's record run and its final figures against revision C's
+   * - 034
+     - release 1.3.1: one clean ``make release`` of the five configurations in which the faster grade fails only its pending mutant check, compared figure by figure with run 033
