@@ -6,11 +6,11 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Release 1.3 is commit b17d894 (run 033): one clean `make release` of all five configurations with the release bars, and every view built and read back in the same run. Revisions A, B and C and the compact derivative are SIGNOFF PASS. The faster grade is not signed off. With the release bars it failed the mutant check, which is in the pending list because the testbench is locked for the grade, and the record check, whose row had not yet been committed. Every other check passed, and a later run on the same build wrote the row (run 033). Release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Every figure below comes from run 033 at commit b17d894. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Release 1.3.1 is commit 206f4d2 (run 034): one clean `make release` of all five configurations with the release bars, and every view built and read back in the same run. Revisions A, B and C and the compact derivative are SIGNOFF PASS. The faster grade is not signed off: with the release bars it failed only its mutant check, which is in the pending list because the testbench is locked for the grade; every other check passed. Every figure and every final DEF of run 034 equals release 1.3's. Release 1.3 is commit b17d894 (run 033), in which the grade also failed its record check, since its row had not yet been committed. Release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Every figure below comes from run 034 at commit 206f4d2, and equals run 033's at commit b17d894. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade |
 | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | FAIL, release bars (mutants pending; record) |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | FAIL, release bars (mutants pending) |
 | core clock | 12.207 ns; 9.765 ns for the faster grade | 12.207 ns | 12.207 ns | 12.207 ns | 12.207 ns | 9.765 ns |
 | setup at ss, 5% OCV | 0.37 ns uncertainty | +0.832 ns † | +0.724 ns † | +0.722 ns † | +1.417 ns † | +0.355 ns † |
 | hold, three corners | 50 ps uncertainty | +0.080 ns † | +0.080 ns † | +0.080 ns † | +0.084 ns † | +0.075 ns † |
@@ -27,12 +27,11 @@ The tracker loop slack is the flow's extracted timing at ss. The faster grade's 
 
 ## Status
 
-Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change, the compact derivative, the faster grade's RTL, layout and checks (runs 030 to 033), the hand-off views of all five configurations with their read-back, and release 1.3 (run 033), in which the lock item ran in every configuration's sign-off and the views were built and read back by `make release` itself. The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
+Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change, the compact derivative, the faster grade's RTL, layout and checks (runs 030 to 033), the hand-off views of all five configurations with their read-back, release 1.3 (run 033), in which the lock item ran in every configuration's sign-off and the views were built and read back by `make release` itself, and release 1.3.1 (run 034), one clean run in which the faster grade fails only its pending item. The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
 
 Open:
 
 - The faster grade is not signed off. Sign-off's mutant check catches 25 of 30 of its mutants, under the 85% bar, and stays in the pending list, because the testbench is locked for the grade (survivors in run 032). The unit benches of `make fast-units` catch survivors 16, 17, 27 and 96, and the testbench's probe rules catch 8 and 18 in `make fast-sim` (tried by hand on mutated copies, run 033), but sign-off's bench loads neither, and sign-off takes extra benches only of the block's top and not with the release bars.
-- In release 1.3's run the faster grade's record check failed, because its row in `runs/signoff.csv` had not been committed. The row comes from a later run on the same build and commit (run 033), so release 1.3 has no single run in which the grade failed only its pending item. A run with the release bars at commit 0875fa9 on the same build then failed the mutant check alone.
 - The SRAM figures are estimates (typical-only views), and the power counts each SRAM twice.
 - Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and the compact derivative (survivors in tb/README.rst).
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
