@@ -26,15 +26,18 @@ cases:
 	python3 model/gen_cases.py
 	python3 model/gen_cases.py --revision B --out tests/cases/revb
 	python3 model/gen_cases.py --revision C --out tests/cases/revc
+	python3 model/gen_cases.py --revision C --grade fast --out tests/cases/fast
 	python3 model/gen_twiddle.py
 
-# revision C's ten cases keep revision B's stimulus, and only read expectations and reports may differ.
-# The comparison must fail on a copy with one subcarrier changed.
+# revision C's ten cases keep revision B's stimulus, and only read expectations and reports may differ. The
+# faster grade's cases keep every record and report of revision C's and add zones after them. Each comparison
+# must fail on a copy with one subcarrier changed.
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases/log.txt
 	python3 model/gen_cases.py --revision B --out build/cases/revb > build/cases/log_revb.txt
 	python3 model/gen_cases.py --revision C --out build/cases/revc > build/cases/log_revc.txt
+	python3 model/gen_cases.py --revision C --grade fast --out build/cases/fast > build/cases/log_fast.txt
 	diff -r tests/cases build/cases --exclude 'log*.txt'
 	python3 model/gen_twiddle.py --output build/cases/twiddle_rom.sv
 	cmp rtl/twiddle_rom.sv build/cases/twiddle_rom.sv
@@ -44,6 +47,12 @@ cases-check:
 	  tests/cases/revc/kinds/stim.mem > build/cases/bad/kinds/stim.mem
 	! python3 model/compare_revisions.py tests/cases/revb build/cases/bad --labels B C > build/cases/bad/log.txt
 	grep -q 'FAIL kinds: stimulus record [0-9]* differs beyond a read expectation (opcode 0x01' build/cases/bad/log.txt
+	python3 model/check_grade_cases.py tests/cases/revc tests/cases/fast
+	cp -r tests/cases/fast build/cases/bad_fast
+	awk '!done && substr($$0, 9, 2) == "01" { $$0 = substr($$0, 1, 31) (substr($$0, 32) == "0" ? "1" : "0"); done = 1 } 1' \
+	  tests/cases/fast/kinds/stim.mem > build/cases/bad_fast/kinds/stim.mem
+	! python3 model/check_grade_cases.py tests/cases/revc build/cases/bad_fast > build/cases/bad_fast/log.txt
+	grep -q 'FAIL kinds: stimulus record [0-9]* of the base is not kept' build/cases/bad_fast/log.txt
 
 # testbench
 sim: sim-runs

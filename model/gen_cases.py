@@ -942,6 +942,65 @@ def collided(revision):
     return case
 
 
+# zones that the faster grade's cases add after revision C's, each after every record of the case
+
+def last_record(case):
+    return max(record[0] for record in case.records)
+
+
+def fast_early(case):
+    # Four strong arrivals ahead of a weak one at bin 1,012, which is list entry 4 when the search reaches the
+    # first block. A bin there from offset W on lies beyond the window across the wrap, so the arrival at
+    # bin 8 is listed as an arrival of its own.
+    sigma = 384
+    end = last_record(case)
+    case.program(0, 512, 0, 880, 1024, 600, 8, 12 * 256, 4, 2, cycle=end + 400)
+    case.control(enable=1, wrap=1)
+    modems = [Modem(delay, amplitude_for(snr, sigma, 512, 0), offset)
+              for delay, snr, offset in ((904.5, 28, -2.7), (920.5, 28, -1.8), (936.5, 28, -0.9),
+                                         (952.5, 28, 0.0), (1012.0, 20, 0.6), (8.0, 22, -1.2))]
+    case.zone(0, 512, 0, modems, sigma, end=end + 7200)
+    case.requires = case.requires + ["inserted"]
+    case.sensitive_to = case.sensitive_to + ["wrap_tail_unbounded"]
+
+
+def fast_kinds(case):
+    # an odd threshold factor, so that bit 0 of the factor adds the noise mean
+    sigma = 384
+    end = last_record(case)
+    case.program(0, 256, 1, 100, 96, 600, 8, 3 * 256 + 1, 6, 3, cycle=end + 400)
+    modems = [Modem(delay, amplitude_for(snr, sigma, 256, 1), offset)
+              for delay, snr, offset in ((110.0, 18, 0.4), (130.5, 5.4, -1.1), (150.0, 5.4, 2.0),
+                                         (170.25, 5.4, 0.3), (185.0, 5.6, -0.6))]
+    case.zone(0, 256, 1, modems, sigma, end=end + 7200)
+    case.sensitive_to = case.sensitive_to + ["odd_factor_sum"]
+
+
+# first-stage butterflies whose real part, with a difference of about (63,534, 1,000), carries into the top
+# block of the rotated product's sum; the second engine transforms half B
+CARRY_BUTTERFLIES = (428, 431, 433, 434, 436, 451, 453, 454, 457, 458, 460)
+
+
+def fast_fullscale(case):
+    sigma = 64
+    end = last_record(case)
+    case.program(0, 1024, 0, 0, 1000, 600, 8, 4 * 256, 3, 2, cycle=end + 400)
+    flat = case.preamble[0]
+    modems = [Modem(delay, amplitude_for(snr, sigma, 1024, 0), offset)
+              for delay, snr, offset in ((300.0, 30, 0.5), (611.5, 27, -1.4))]
+    background = case.modem_source(0, 1024, modems, sigma)
+
+    def source(half, k, symbol):
+        if half == 1 and k in CARRY_BUTTERFLIES:
+            return input_for_sum([(31767, 1000)], flat[k], half)
+        if half == 1 and k - 512 in CARRY_BUTTERFLIES:
+            return input_for_sum([(-31767, 0)], flat[k], half)
+        return background(half, k, symbol)
+    case.zone(0, 1024, 0, [], 0, end=end + 7200, source=source)
+
+
+GRADE_ZONES = {"fast": {"early": fast_early, "kinds": fast_kinds, "fullscale": fast_fullscale}}
+
 CASES = [sustained, kinds, fullscale, collisions, early, late_drop, malformed, tiny, preamble, resets]
 REVISION_CASES = {"C": [collided]}
 
@@ -1063,14 +1122,19 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names")
     parser.add_argument("--revision", choices="ABC", default="A")
+    parser.add_argument("--grade", choices=sorted(GRADE_ZONES), help="add a speed grade's zones (revision C)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
+    if args.grade and args.revision != "C":
+        parser.error("--grade needs --revision C")
     failed = 0
     for function in CASES + REVISION_CASES.get(args.revision, []):
         if args.only and function.__name__ not in args.only:
             continue
         case = function(STIMULUS_REVISION[args.revision] if function in CASES else args.revision)
         case.revision = args.revision
+        if args.grade and function.__name__ in GRADE_ZONES[args.grade]:
+            GRADE_ZONES[args.grade][function.__name__](case)
         try:
             result, final = build(case, args.out)
         except (CaseError, rm.ModelError) as error:

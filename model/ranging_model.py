@@ -208,6 +208,9 @@ def threshold_of(powers, params, faults=()):
     log2_length = params["noise_log2"]
     total = sum(powers[d] for d in noise_bins(params, faults))
     mean = total >> log2_length
+    if "odd_factor_sum" in faults and params["factor"] & 1:
+        # the fault adds the unshifted noise sum for factor bit 0 in place of the mean
+        return min((mean * (params["factor"] - 1) + total) >> 8, (1 << 33) - 1)
     return min((mean * params["factor"]) >> 8, (1 << 33) - 1)
 
 
@@ -230,6 +233,16 @@ def distance(a, b, wrap):
     return min(gap, BINS - gap) if wrap else gap
 
 
+def beyond_reach(d, entry_bin, window):
+    """A bin in the last block of 16 and an entry in the first, or the reverse, farther apart across the wrap
+    than the window reaches from the bin's offset."""
+    if d >> 4 == BINS // 16 - 1 and entry_bin >> 4 == 0:
+        return window + (d & 15) < 16
+    if d >> 4 == 0 and entry_bin >> 4 == BINS // 16 - 1:
+        return window < (d & 15) + 1
+    return False
+
+
 def place_of(entries, power):
     position = 0
     while position < len(entries) and entries[position].power >= power:
@@ -243,8 +256,10 @@ def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap
         return
     coverage["bins_over"] += 1
     # the fault wrap_missed_entry_N loses the hit across the wrap of list entry N
+    # and wrap_tail_unbounded hits list entries 4 to 7 across the wrap wherever the window falls short of it
     hits = [entry for position, entry in enumerate(entries) if distance(d, entry.bin, wrap) <= window
-            and not (distance(d, entry.bin, 0) > window and "wrap_missed_entry_%d" % position in faults)]
+            and not (distance(d, entry.bin, 0) > window and "wrap_missed_entry_%d" % position in faults)
+            or ("wrap_tail_unbounded" in faults and wrap and position >= 4 and beyond_reach(d, entry.bin, window))]
     if len(hits) > 1:
         raise ModelError("bin %d hits %d entries" % (d, len(hits)))
     if hits and distance(d, hits[0].bin, 0) > window:
