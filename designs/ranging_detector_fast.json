@@ -57,22 +57,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/revc"
+      "tests/cases/fast"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=sustained +cases=tests/cases/revc",
-      "+case=kinds +cases=tests/cases/revc",
-      "+case=fullscale +cases=tests/cases/revc",
-      "+case=collisions +cases=tests/cases/revc",
-      "+case=early +cases=tests/cases/revc",
-      "+case=late_drop +cases=tests/cases/revc",
-      "+case=malformed +cases=tests/cases/revc",
-      "+case=tiny +cases=tests/cases/revc",
-      "+case=preamble +cases=tests/cases/revc",
-      "+case=resets +cases=tests/cases/revc",
-      "+case=collided +cases=tests/cases/revc",
-      "+case=sustained +stall=30 +seed=2 +phase=1 +irq +scan_mode +cases=tests/cases/revc"
+      "+test=workload +case=sustained +cases=tests/cases/fast",
+      "+case=kinds +cases=tests/cases/fast",
+      "+case=fullscale +cases=tests/cases/fast",
+      "+case=collisions +cases=tests/cases/fast",
+      "+case=early +cases=tests/cases/fast",
+      "+case=late_drop +cases=tests/cases/fast",
+      "+case=malformed +cases=tests/cases/fast",
+      "+case=tiny +cases=tests/cases/fast",
+      "+case=preamble +cases=tests/cases/fast",
+      "+case=resets +cases=tests/cases/fast",
+      "+case=collided +cases=tests/cases/fast",
+      "+case=sustained +stall=30 +seed=2 +phase=1 +irq +scan_mode +cases=tests/cases/fast"
     ]
   },
   "spec": "doc/specification.rst",

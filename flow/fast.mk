@@ -23,7 +23,7 @@ FAST_BASE_FILES ?= $(wildcard fast/base/*.sv)
 # revision C's modules that the grade's own units no longer instantiate, left out of its file list; the tracker's
 # select stays, since the base tracker uses it in the cycle match
 FAST_DROPPED := signed_multiplier signed_square power_compress fraction_divider cordic_phase
-FAST_CASES := tests/cases/revc
+FAST_CASES := tests/cases/fast
 FAST_PERIOD := 9.765
 
 .PHONY: fast-rtl fast-trial fast-sim fast-four-state fast-cycle-match fast-place
@@ -50,11 +50,22 @@ $(FAST_RTL)/files.f: $(REVC_RTL)/files.f $(FAST_FILES) $(FAST_BASE_FILES) flow/f
 FAST_SIM = $(MAKE) --no-print-directory SIM_DIR=$(FAST)/tb SIM_RTL=$(FAST_RTL)/files.f SIM_CASES=$(FAST_CASES) \
   SIM_PERIOD=$(FAST_PERIOD)
 
-fast-sim: $(FAST_RTL)/files.f $(REVC_DIR)/runs_all.txt
-	$(FAST_SIM) SIM_RUNS=$(REVC_DIR)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(FAST_CASES)" sim-runs
+# the design file's runs, then the collided case at phase 1 and with the reset synchronizers bypassed
+$(FAST)/runs_all.txt: designs/ranging_detector_fast.json flow/fast.mk
+	@mkdir -p $(FAST)
+	python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")' $< > $@.new
+	@for case in $(notdir $(patsubst %/stim.mem,%,$(wildcard $(FAST_CASES)/*/stim.mem))); do \
+	  grep -q -- "+case=$$case +cases=$(FAST_CASES)\( \|$$\)" $@.new || { echo "$< runs no +case=$$case"; exit 1; }; \
+	done
+	echo "+case=collided +phase=1 +cases=$(FAST_CASES)" >> $@.new
+	echo "+case=collided +scan_mode +cases=$(FAST_CASES)" >> $@.new
+	mv $@.new $@
 
-fast-four-state: $(FAST_RTL)/files.f $(REVC_DIR)/runs_all.txt
-	$(FAST_SIM) SIM_RUNS=$(REVC_DIR)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(FAST_CASES)" \
+fast-sim: $(FAST_RTL)/files.f $(FAST)/runs_all.txt
+	$(FAST_SIM) SIM_RUNS=$(FAST)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(FAST_CASES)" sim-runs
+
+fast-four-state: $(FAST_RTL)/files.f $(FAST)/runs_all.txt
+	$(FAST_SIM) SIM_RUNS=$(FAST)/runs_all.txt SIM_RANDOM_START="+case=resets +phase=1 +cases=$(FAST_CASES)" \
 	  sim-four-state-runs
 
 fast-cycle-match: $(FAST_RTL)/files.f
@@ -143,3 +154,68 @@ fast-feed-current:
 	sed '0,/\["met5", 2.00, 38.08\]/s//["met5", 3.00, 38.08]/' $(FAST_SIGNOFF_CONFIG) > $(FAST)/feed/bad.toml
 	! $(FAST_FEED) --config $(FAST)/feed/bad.toml --report $(FAST)/feed/bad.txt > /dev/null
 	grep 'FAIL  VDD: 1 sources without a met5 segment' $(FAST)/feed/bad.txt
+
+# Sign-off's surviving mutants of run 032 that a case reaches, each on a copy of the grade's RTL in which only
+# the mutated instance changes: 16 in the tracker's tail window, 27 in the second engine's product and 96 in the
+# threshold's addend. The locked testbench, without the probe rules, must fail the case that holds the survivor's
+# zone, at a report of that zone, and pass the same case from revision C's folder, which lacks the zone.
+FAST_SURVIVORS := build/fast/survivors
+FAST_SURVIVOR_SIM = $(MAKE) --no-print-directory SIM_DIR=$(FAST_SURVIVORS)/$(1)/tb \
+  SIM_RTL=$(FAST_SURVIVORS)/$(1)/rtl/files.f SIM_BENCH=tb/ranging_detector_tb.sv SIM_PERIOD=$(FAST_PERIOD)
+FAST_SURVIVOR_CASE_16 := early
+FAST_SURVIVOR_CASE_27 := fullscale
+FAST_SURVIVOR_CASE_96 := kinds
+# the first report of each zone, counted from 1, and the reports of the case
+FAST_SURVIVOR_FROM_16 := 54
+FAST_SURVIVOR_FROM_27 := 16
+FAST_SURVIVOR_FROM_96 := 9
+
+.PHONY: fast-survivors
+fast-survivors: $(foreach n,16 27 96,$(FAST_SURVIVORS)/$(n)/rtl/files.f)
+	@for n in 16 27 96; do \
+	  case $$n in 16) c=$(FAST_SURVIVOR_CASE_16); f=$(FAST_SURVIVOR_FROM_16);; \
+	    27) c=$(FAST_SURVIVOR_CASE_27); f=$(FAST_SURVIVOR_FROM_27);; 96) c=$(FAST_SURVIVOR_CASE_96); f=$(FAST_SURVIVOR_FROM_96);; esac; \
+	  dir=$(FAST_SURVIVORS)/$$n; \
+	  echo "+case=$$c +cases=$(FAST_CASES)" > $$dir/fast_run.txt; \
+	  echo "+case=$$c +cases=$(REVC_CASES)" > $$dir/revc_run.txt; \
+	  echo "mutant $$n, case $$c with the zone (must fail):"; \
+	  if $(call FAST_SURVIVOR_SIM,$$n) SIM_RUNS=$$dir/fast_run.txt sim-list; then \
+	    echo "mutant $$n passed the case with its zone"; exit 1; fi; \
+	  log=$$dir/tb/logs/case=$$c,cases=tests_cases_fast.log; \
+	  report=$$(sed -n 's/^BENCH FAIL cycle [0-9]*: report \([0-9]*\) of [0-9]* differs.*/\1/p' $$log | head -n 1); \
+	  [ -n "$$report" ] && [ $$report -ge $$f ] || { echo "mutant $$n: no differing report of the new zone in $$log"; exit 1; }; \
+	  echo "mutant $$n, case $$c of revision C (must pass):"; \
+	  $(call FAST_SURVIVOR_SIM,$$n) SIM_RUNS=$$dir/revc_run.txt sim-list || exit 1; \
+	done
+
+# each copy must differ from the grade's RTL where the survivor lies, and nowhere else
+$(FAST_SURVIVORS)/16/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(FAST_RTL)/. $(@D)
+	sed -e 's/^module wrap_window/module wrap_window_tail/' -e "28s/~reach\[4\]/1'b1/" $(FAST_RTL)/wrap_window.sv \
+	  > $(@D)/wrap_window_tail.sv
+	sed -e 's/^module collision_window/module collision_window_tail/' -e 's/wrap_window u_wrap/wrap_window_tail u_wrap/' \
+	  $(FAST_RTL)/collision_window.sv > $(@D)/collision_window_tail.sv
+	sed -i 's/collision_window u_tail_window/collision_window_tail u_tail_window/' $(@D)/peak_tracker.sv
+	grep -q "1'b1 & ({1'b0, entry_offset" $(@D)/wrap_window_tail.sv
+	grep -q 'wrap_window_tail u_wrap' $(@D)/collision_window_tail.sv
+	grep -q 'collision_window_tail u_tail_window' $(@D)/peak_tracker.sv
+	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f | sed -e '1i $(@D)/wrap_window_tail.sv' -e '1i $(@D)/collision_window_tail.sv' > $@
+
+$(FAST_SURVIVORS)/27/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(FAST_RTL)/. $(@D)
+	sed -e 's/^module twiddle_product/module twiddle_product_one/' \
+	  -e "181s/1'b0)};$$/1'b0)} \& ~(10'(part == 0 \&\& j == 4) << 5);/" $(FAST_RTL)/twiddle_product.sv \
+	  > $(@D)/twiddle_product_one.sv
+	sed -e 's/^module transform_engine/module transform_engine_one/' -e 's/twiddle_product u_product/twiddle_product_one u_product/' \
+	  $(FAST_RTL)/transform_engine.sv > $(@D)/transform_engine_one.sv
+	sed -i '/u_engine1_gate/,/u_engine1 (/s/transform_engine #(/transform_engine_one #(/' $(@D)/ranging_detector.sv
+	grep -q "j == 4) << 5);" $(@D)/twiddle_product_one.sv
+	grep -q 'twiddle_product_one u_product' $(@D)/transform_engine_one.sv
+	[ $$(grep -c 'transform_engine_one #(' $(@D)/ranging_detector.sv) -eq 1 ]
+	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f | sed -e '1i $(@D)/twiddle_product_one.sv' -e '1i $(@D)/transform_engine_one.sv' > $@
+
+$(FAST_SURVIVORS)/96/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(FAST_RTL)/. $(@D)
+	sed -i "424s/^\( *product <= {33'd0, thresh_factor};\)$$/\1 end if (state != MEAN) begin/" $(@D)/power_pass.sv
+	grep -q 'end if (state != MEAN) begin' $(@D)/power_pass.sv
+	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f > $@
