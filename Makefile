@@ -15,7 +15,7 @@ include tools/sim.mk
 # what CI runs on every landing
 test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
   compact-layout compact-equiv compact-early busy-time-bad fast-sim fast-cycle-match fast-busy fast-layout fast-equiv \
-  fast-early fast-units fast-units-four-state fast-survivors
+  fast-early fast-units fast-units-four-state fast-survivors fast-survivors-probed
 
 # reference model
 model:

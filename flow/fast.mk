@@ -219,3 +219,32 @@ $(FAST_SURVIVORS)/96/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
 	sed -i "424s/^\( *product <= {33'd0, thresh_factor};\)$$/\1 end if (state != MEAN) begin/" $(@D)/power_pass.sv
 	grep -q 'end if (state != MEAN) begin' $(@D)/power_pass.sv
 	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f > $@
+
+# Survivors 8 and 18 change no report, read or interrupt: they only read the profile banks and clock engine 0
+# where no unit needs it. The probe rules, which sign-off's bench does not load, must fail on each from cycle 3.
+FAST_PROBED_MESSAGE_8 := BENCH FAIL cycle 3: profile banks 0 and 2 are read with no power pass or estimator running
+FAST_PROBED_MESSAGE_18 := BENCH FAIL cycle 5: engine 0's clock gate is open in cycle 3, where no transform runs
+
+.PHONY: fast-survivors-probed
+fast-survivors-probed: $(FAST_SURVIVORS)/8/rtl/files.f $(FAST_SURVIVORS)/18/rtl/files.f
+	@for n in 8 18; do \
+	  dir=$(FAST_SURVIVORS)/$$n; \
+	  echo "+case=kinds +cases=$(FAST_CASES)" > $$dir/fast_run.txt; \
+	  echo "mutant $$n with the probe rules (must fail):"; \
+	  if $(MAKE) --no-print-directory SIM_DIR=$$dir/tb SIM_RTL=$$dir/rtl/files.f SIM_PERIOD=$(FAST_PERIOD) \
+	    SIM_RUNS=$$dir/fast_run.txt sim-list; then echo "mutant $$n passed the probe rules"; exit 1; fi; \
+	done
+	grep -q "^$(FAST_PROBED_MESSAGE_8)$$" $(FAST_SURVIVORS)/8/tb/logs/case=kinds,cases=tests_cases_fast.log
+	grep -q "^$(FAST_PROBED_MESSAGE_18)$$" $(FAST_SURVIVORS)/18/tb/logs/case=kinds,cases=tests_cases_fast.log
+
+$(FAST_SURVIVORS)/8/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(FAST_RTL)/. $(@D)
+	sed -i "196s/pass_rd_en | estimator_rd_en;/pass_rd_en | 1'b1;/" $(@D)/back_end.sv
+	grep -q "assign prof_rd_en = pass_rd_en | 1'b1;" $(@D)/back_end.sv
+	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f > $@
+
+$(FAST_SURVIVORS)/18/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(FAST_RTL)/. $(@D)
+	sed -i '/clock_gate u_engine0_gate/,/);/s/\.enable *(.*),/.enable     (1'"'"'b1),/' $(@D)/ranging_detector.sv
+	[ $$(diff $(FAST_RTL)/ranging_detector.sv $(@D)/ranging_detector.sv | grep -c "^>") -eq 1 ]
+	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f > $@
