@@ -103,3 +103,5 @@ Run table
      - release 1.3: one clean ``make release`` of the five configurations with their views read back, the faster grade's record run and its final figures against revision C's
    * - 034
      - release 1.3.1: one clean ``make release`` of the five configurations in which the faster grade fails only its pending mutant check, compared figure by figure with run 033
+   * - 035
+     - the faster grade's case folder: a zone for each of its mutants that a case can reach, the reason for each that none can, the mutant figure before and after, and the true cause of its retimed entry

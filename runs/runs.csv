@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032-fast-first-signoff,2026-12-24,c5372ba,faster grade: first whole sign-off with --record on the first layout: SIGNOFF FAIL (mutants 25 of 30; rtl reading of the engines' last high product blocks; 41 tracker cells outside their region); figures not recorded,0.362,0.000,0.086,0,0,-
 033-release-1.3,2026-12-25,b17d894,clean make release of rev A rev B rev C the compact derivative and the faster grade with release bars: four SIGNOFF PASS (figures as run 029); faster grade FAIL on mutants (pending) and record (no row yet) then OPEN with its row recorded; views of all five read back (largest 9.6 ps); figures of the faster grade,0.355,0.000,0.075,0,0,467590
 034-release-1.3.1,2026-12-25,206f4d2,clean make release of rev A rev B rev C the compact derivative and the faster grade with release bars: four SIGNOFF PASS; faster grade FAIL on mutants alone (pending); every figure and final DEF equal to run 033; views of all five read back (largest 9.6 ps); figures of the faster grade,0.355,0.000,0.075,0,0,467590
+035-fast-cases,2026-12-25,9665a14,faster grade: own case folder (rev C's cases plus a zone each in early fullscale kinds) and sign-off's mutant check alone: 27 of 30 and 20 of 20 caught; pending row removed; retimed entry's cause found (three tied partial-sum registers),-,-,-,-,-,-

@@ -150,12 +150,14 @@ sources.VSS = [
     ["met5", 2303.98, 2200.48],
 ]
 
-# bit 1 of each engine's last high product block has no register of its own in the RTL as the rtl check reads
-# it, although synthesis keeps it by name, so the write data that it feeds cannot be matched register for
-# register; the project's proof of the placed netlist against the RTL (make fast-equiv) covers them
+# Synthesis keeps three registers of each product's imaginary part (partial[1][0][32], partial[1][0][33] and
+# partial[1][1][33]) that are zero by construction, with their inputs tied low, where the RTL reading folds them
+# to constants. The next state of bits 0 and 1 of that part's top block sum reads them, so on the whole design
+# the rtl check leaves the block unpaired and rests the write data that it feeds on its random runs (run 035).
+# Nothing was moved; the project's proof of the placed netlist against the RTL (make fast-equiv) covers them.
 [[retimed]]
 registers = ["u_engine0.u_product.high_blocks*", "g_engine1.u_engine1.u_product.high_blocks*"]
-reason = "the RTL reading leaves bit 1 of the last high product block without a register of its name, which synthesis keeps; the equivalence checker proves the placed netlist equal to the RTL"
+reason = "synthesis keeps three partial-sum registers of each product that are zero by construction and that the RTL reading folds to constants; the next state of bits 0 and 1 of the top block sum reads them, so the rtl check cannot pair the block on the whole design (run 035); no register was moved, and the equivalence checker proves the placed netlist equal to the RTL"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
