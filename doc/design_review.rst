@@ -302,7 +302,7 @@ Rows 43 to 45 came from a review of the plan for the faster grade (revision C's 
      - The loop's required gain was taken from revision A's slack (1.74 ns), not revision C's loop with the wrap, and the technique named for it, compares against the current bin a cycle early, is the one revision A already has, so nothing named bought the 1.13 ns that a 0.4 ns margin at 9.765 ns needs (2.442 − 1.714 + 0.4).
      - serious
      - The gain is taken from revision C's routed loop. The trial's loop path is split into its parts first, and the grade's tracker compares the bin after next a cycle early from the power pass's lookahead, with each entry's move registered, so that no 24-bit compare stays in the loop. Revision A's clock gates keep their enable paths, which the trial found at +2.0 ns after the clock tree.
-     - the trial's loop path by part (run 030); the tracker loop at +2.0 ns after global route and +1.43 ns routed (run 031) and +1.708 ns in the released layout (run 033); the cycle match against the grade's base tracker on every case
+     - the trial's loop path by part (run 030); the tracker loop at +2.0 ns after global route and +1.43 ns routed (run 031) and +1.708 ns in the released layout (runs 033 and 036); the cycle match against the grade's base tracker on every case
    * - 44
      - The estimator takes the eight arrivals one after another, so a stage on one arrival's chain costs up to eight times a zone, and if the back end's busy time passes the 7,200-cycle spacing each zone starts later than the last until one is dropped.
      - moderate
@@ -312,4 +312,6 @@ Rows 43 to 45 came from a review of the plan for the faster grade (revision C's 
      - With the SRAMs at 63.75 mW and the cells' power scaled with the clock, the same grid and feed points carry about 30% more current, on the block's side and on the chip's, whose share of the drop was set for revision A.
      - minor
      - The plan states revision A's drop (0.158% at 114.9 mW) and the expected figure near 0.2%, and the integration notes give the grade's current on each feed side, taken from the sign-off's static IR analysis.
-     - the grade's IR drop in its sign-off (0.217% at 148.5 mW, run 033); the integration notes' table (``scripts/feed_current.py``)
+     - the grade's IR drop in its sign-off (0.217% at 148.5 mW, runs 033 and 036); the integration notes' table (``scripts/feed_current.py``)
+
+No row of this review covered the grade's mutant check. With revision C's cases it caught 25 of 30 of the grade's mutants (run 032). The grade's own cases, revision C's with three zones added, bring it to 27 of 30 and 20 of 20 in control logic, and the grade is signed off with the release bars (runs 035 and 036).

@@ -275,7 +275,7 @@ The chip's grid carries more current into the grade than into revision A, becaus
      - 0.158%
      - 38.98 / 39.50 mA
      - 32.85 / 32.33 mA
-   * - faster grade (run 033)
+   * - faster grade (runs 033 and 036)
      - 148.5 mW
      - 0.217%
      - 50.47 / 51.19 mA

@@ -36,6 +36,10 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - 206f4d2
      - 034
      - Release 1.3's design with the faster grade's record row and unit benches. Revisions A, B and C and the derivative each SIGNOFF PASS with the release bars, and the faster grade fails only its pending mutant check. Every figure and every final DEF equals release 1.3's.
+   * - 1.3.2
+     - 05ee45f
+     - 036
+     - The faster grade's own cases, which bring its mutant check to 27 of 30, and the true cause of its retimed entry. All five configurations SIGNOFF PASS with the release bars, with release 1.3.1's figures, and every view read back in the same run.
 
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
@@ -105,3 +109,5 @@ Run table
      - release 1.3.1: one clean ``make release`` of the five configurations in which the faster grade fails only its pending mutant check, compared figure by figure with run 033
    * - 035
      - the faster grade's case folder: a zone for each of its mutants that a case can reach, the reason for each that none can, the mutant figure before and after, and the true cause of its retimed entry
+   * - 036
+     - release 1.3.2: one clean ``make release`` of the five configurations, all SIGNOFF PASS with the release bars, compared figure by figure with run 034

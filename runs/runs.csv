@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033-release-1.3,2026-12-25,b17d894,clean make release of rev A rev B rev C the compact derivative and the faster grade with release bars: four SIGNOFF PASS (figures as run 029); faster grade FAIL on mutants (pending) and record (no row yet) then OPEN with its row recorded; views of all five read back (largest 9.6 ps); figures of the faster grade,0.355,0.000,0.075,0,0,467590
 034-release-1.3.1,2026-12-25,206f4d2,clean make release of rev A rev B rev C the compact derivative and the faster grade with release bars: four SIGNOFF PASS; faster grade FAIL on mutants alone (pending); every figure and final DEF equal to run 033; views of all five read back (largest 9.6 ps); figures of the faster grade,0.355,0.000,0.075,0,0,467590
 035-fast-cases,2026-12-25,9665a14,faster grade: own case folder (rev C's cases plus a zone each in early fullscale kinds) and sign-off's mutant check alone: 27 of 30 and 20 of 20 caught; pending row removed; retimed entry's cause found (three tied partial-sum registers),-,-,-,-,-,-
+036-release-1.3.2,2026-12-25,05ee45f,clean make release of rev A rev B rev C the compact derivative and the faster grade with release bars: all five SIGNOFF PASS (faster grade mutants 27 of 30 and 20 of 20); figures equal to run 034; views of all five read back (largest 9.6 ps); figures of the faster grade,0.355,0.000,0.075,0,0,467590

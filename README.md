@@ -6,11 +6,11 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Release 1.3.1 is commit 206f4d2 (run 034): one clean `make release` of all five configurations with the release bars, and every view built and read back in the same run. Revisions A, B and C and the compact derivative are SIGNOFF PASS. The faster grade is not signed off: with the release bars it failed only its mutant check, which is in the pending list because the testbench is locked for the grade; every other check passed. Every figure and every final DEF of run 034 equals release 1.3's. Release 1.3 is commit b17d894 (run 033), in which the grade also failed its record check, since its row had not yet been committed. Release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Every figure below comes from run 034 at commit 206f4d2, and equals run 033's at commit b17d894. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Release 1.3.2 is commit 05ee45f (run 036): one clean `make release` of all five configurations with the release bars, and every view built and read back in the same run. Revisions A, B and C, the compact derivative and the faster grade are SIGNOFF PASS. The faster grade's bench now reads a case folder of its own, revision C's cases with three zones added, so that sign-off's mutant check catches 27 of its 30 mutants (run 035). Release 1.3.1 is commit 206f4d2 (run 034), in which the grade failed only that check, then pending. Release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Every figure below comes from run 036 at commit 05ee45f. Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade |
 | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | FAIL, release bars (mutants pending) |
+| sign-off verdict | SIGNOFF PASS | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars |
 | core clock | 12.207 ns; 9.765 ns for the faster grade | 12.207 ns | 12.207 ns | 12.207 ns | 12.207 ns | 9.765 ns |
 | setup at ss, 5% OCV | 0.37 ns uncertainty | +0.832 ns † | +0.724 ns † | +0.722 ns † | +1.417 ns † | +0.355 ns † |
 | hold, three corners | 50 ps uncertainty | +0.080 ns † | +0.080 ns † | +0.080 ns † | +0.084 ns † | +0.075 ns † |
@@ -27,14 +27,15 @@ The tracker loop slack is the flow's extracted timing at ss. The faster grade's 
 
 ## Status
 
-Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change, the compact derivative, the faster grade's RTL, layout and checks (runs 030 to 033), the hand-off views of all five configurations with their read-back, release 1.3 (run 033), in which the lock item ran in every configuration's sign-off and the views were built and read back by `make release` itself, and release 1.3.1 (run 034), one clean run in which the faster grade fails only its pending item. The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
+Closed: the specification, model and cases, revision A's RTL (frozen at ba36710), the testbench, the flow to GDS with spare cells, revision B's ECO, revision C's metal-only change, the compact derivative, the faster grade's RTL, layout and checks (runs 030 to 033), the hand-off views of all five configurations with their read-back, the faster grade's own cases, which answer three of its mutants, and the true cause of its retimed entry (run 035), and release 1.3.2 (run 036), in which all five configurations are signed off. The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
 
 Open:
 
-- The faster grade is not signed off. Sign-off's mutant check catches 25 of 30 of its mutants, under the 85% bar, and stays in the pending list, because the testbench is locked for the grade (survivors in run 032). The unit benches of `make fast-units` catch survivors 16, 17, 27 and 96, and the testbench's probe rules catch 8 and 18 in `make fast-sim` (tried by hand on mutated copies, run 033), but sign-off's bench loads neither, and sign-off takes extra benches only of the block's top and not with the release bars.
+- Sign-off's mutant check catches 27 of 30 mutants in every configuration. The faster grade's survivors are 8 and 18, which change only the profile banks' read enables and engine 0's clock while idle and which the testbench's probe rules catch (`make fast-survivors-probed`) but sign-off's bench does not load, and 17, which no input reaches (run 035). Those of revisions A to C and the compact derivative are in tb/README.rst.
+- The faster grade's rtl check rests the write data registers that each engine's top product block feeds on its random runs, not on a proof. Synthesis keeps three partial-sum registers of each product that are zero by construction and that the RTL reading folds to constants (run 035). `make fast-equiv` proves the placed netlist equal to the RTL.
 - The SRAM figures are estimates (typical-only views), and the power counts each SRAM twice.
-- Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and the compact derivative (survivors in tb/README.rst).
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
+- The low-power derivative, whose limits are in `signoff/ranging_detector_low_power.limits.toml`, is not started: no configuration, RTL or layout of it exists yet.
 
 ## Use
 
@@ -42,7 +43,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative and the faster grade, whose testbench runs, cycle match, back-end busy time and unit benches it adds. It took 12 minutes on a clean clone of commit ba9d392 on seven cores.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative and the faster grade, whose testbench runs, cycle match, back-end busy time, unit benches and mutant copies it adds. It took 12.5 minutes on a clean clone of commit 05ee45f on seven cores, beside a release run.
 
 | Target | What it does |
 | --- | --- |
@@ -55,6 +56,7 @@ It runs the model's checks, regenerates the cases and compares them, runs the te
 | `make eco-revc`, `make eco-revc-checks` | revision C's metal-only change and its checks |
 | `make compact-route`, `make compact-checks`, `make compact-channels` | the compact derivative to GDS, its checks, and its channels' track use at global route |
 | `make fast-sim`, `make fast-cycle-match`, `make fast-busy`, `make fast-units` | the faster grade's testbench runs, cycle match, back-end busy time and unit benches |
+| `make fast-survivors`, `make fast-survivors-probed` | the faster grade's mutants that its cases catch, each on a copy of its RTL, and the two that only the probe rules catch |
 | `make fast-place`, `make fast-route`, `make fast-checks`, `make fast-feed-current` | the faster grade to placement with its path classes, to GDS, its checks, and its current at each feed side from its sign-off |
 | `make layout`, `make synthesis`, `make counts` | the flow to legal placement, synthesis, the one-engine count |
 | `make -f flow/Makefile route` | the flow to GDS |
