@@ -386,6 +386,7 @@ include tools/revc.mk
 include flow/compact.mk
 include flow/fast.mk
 include tools/unit.mk
+include scripts/power.mk
 
 $(REVC_FINAL)/$(TOP).gds: $(REVC_FINAL)/done flow/stream.py
 	klayout -zz -r flow/stream.py -rd layout_def=$(REVC_FINAL)/$(TOP).def -rd out=$@ \
