@@ -122,9 +122,10 @@ routed-layout-check:
 	grep 'FAIL  keep-out empty: .* 1 signal wires' $(ROUTED_DIR)/bad.txt
 	grep 'FAIL  signal wires: .* met5' $(ROUTED_DIR)/bad.txt
 
-# the whole sign-off of the three revisions, the compact derivative and the faster grade, one after the other, each
-# after its own checks; a failed verdict stops none of the others, and the target fails if any did. A release run
-# adds the release bars, then writes every configuration's hand-off views from the same build and reads them back.
+# the whole sign-off of the three revisions, the compact derivative, the faster grade and the low-power derivative,
+# one after the other, each after its own checks; a failed verdict stops none of the others, and the target fails
+# if any did. A release run adds the release bars, then writes every configuration's hand-off views from the same
+# build and reads them back.
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
@@ -132,7 +133,7 @@ release:
 	exit $$status
 
 signoff:
-	status=0; for level in reva revb revc compact fast; do \
+	status=0; for level in reva revb revc compact fast low-power; do \
 	  $(MAKE) --no-print-directory signoff-$$level SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) || { echo "signoff-$$level failed"; status=1; }; \
 	done; exit $$status
 
@@ -385,6 +386,8 @@ $(REVC_ROUTED): $(REVC_PLAN)/done
 include tools/revc.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/low_power.mk
+include tools/trace.mk
 include tools/unit.mk
 include scripts/power.mk
 

@@ -38,6 +38,57 @@ foreach inst [$block getInsts] {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# a derivative's SRAM port gates stand in the face channel at the pin's end of their macro, clear of the side
+# channel's blockage, with their enable logic beside them. Each hangs on the nearest node of the level that the
+# settings name, one above the taps, so that delay cells can bring its pin to the registers' mean arrival.
+set macro_gates {}
+if {[info exists clock_macro_gates] && $clock_macro_gates} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst $gates {
+        set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm getInst] eq $inst ? [continue] : $iterm}
+        }]
+        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [lindex $loads 0]
+        set macro [[$pin getInst] getBBox]
+        lassign [pin_location $pin] pin_x pin_y
+        set width [[$inst getMaster] getWidth]
+        set inset [expr {round($clock_macro_gate_inset * $dbu)}]
+        set x [expr {min(max($pin_x - $width / 2, [$macro xMin] + $inset), [$macro xMax] - $width - $inset)}]
+        set beside [expr {$pin_x > [$macro xCenter] ? $x - $width : $x + $width}]
+        if {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y} {
+            set y [expr {[$macro yMin] - 2 * $row_height}]
+        } else {
+            set y [expr {[$macro yMax] + $row_height}]
+        }
+        $inst setLocation $x $y
+        lappend macro_gates $inst
+        # the gate's enable: the OR with the reset, and the register ahead of it
+        set enable [[[$inst findITerm GATE] getNet] getFirstOutput]
+        set moved 0
+        if {$enable ne "NULL"} {
+            set driver [$enable getInst]
+            $driver setLocation $beside $y
+            incr moved
+            foreach input [$driver getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                set source [[$input getNet] getFirstOutput]
+                if {$source ne "NULL" && [[$source getInst] isBlock] == 0 && [llength [[$input getNet] getITerms]] <= 3
+                    && [string match *df* [[[$source getInst] getMaster] getName]]} {
+                    [$source getInst] setLocation $beside [expr {$y + ($y < [$macro yMin] ? -$row_height : $row_height)}]
+                    incr moved
+                }
+            }
+        }
+        puts [format "macro gate %-36s at %.1f %.1f um, pin %.1f %.1f um, %d enable cells beside it" [$inst getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] $moved]
+    }
+}
+
 # clk's other sinks: registers and SRAM clock pins on the port's net
 set clock_net [$block findNet $balanced_clock]
 set sinks {}
@@ -49,8 +100,15 @@ foreach iterm [$clock_net getITerms] {
         lappend sinks [list $iterm {*}[pin_location $iterm]]
     }
 }
-set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+# the SRAM port gates stand where their pins are, and the H-tree spans them as it spanned the pins
+set extent $sinks
+foreach iterm $gate_pins {
+    if {[$iterm getInst] in $macro_gates} {
+        lappend extent [list $iterm {*}[pin_location $iterm]]
+    }
+}
+set xs [lsort -integer [lmap sink $extent {lindex $sink 1}]]
+set ys [lsort -integer [lmap sink $extent {lindex $sink 2}]]
 set region [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
 puts [format "clock trunk: %d registers and SRAM pins of %s over %.0f to %.0f by %.0f to %.0f um" [llength $sinks] \
     $balanced_clock {*}[lmap value $region {expr {$value / double($dbu)}}]]
@@ -105,6 +163,11 @@ proc build_node {name input box splits level} {
     if {$level == $::clock_gate_level} {
         lappend ::gate_nodes [list $net $box]
     }
+    # gates hung below the root take a buffer of their own beside the node, so that their wires do not slow
+    # the H-tree
+    if {[info exists ::clock_macro_gate_level] && $level == $::clock_macro_gate_level} {
+        lappend ::macro_gate_nodes [list [trunk_buffer ${name}_macro $input [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] $box]
+    }
     if {![llength $splits]} {
         return [list [list $net $box]]
     }
@@ -129,6 +192,7 @@ proc nearest {nodes x y} {
     return [lindex $best 0]
 }
 set gate_nodes {}
+set macro_gate_nodes {}
 set taps [build_node clock_root $net $region $clock_trunk_splits 0]
 foreach sink $sinks {
     lassign $sink iterm x y
@@ -137,7 +201,11 @@ foreach sink $sinks {
 }
 foreach iterm $gate_pins {
     $iterm disconnect
-    $iterm connect [nearest $gate_nodes {*}[pin_location $iterm]]
+    if {[$iterm getInst] in $macro_gates} {
+        $iterm connect [nearest $macro_gate_nodes {*}[pin_location $iterm]]
+    } else {
+        $iterm connect [nearest $gate_nodes {*}[pin_location $iterm]]
+    }
 }
 set tap_nets {}
 foreach tap $taps {
@@ -229,8 +297,11 @@ proc mean_arrival {pins} {
     }
     expr {$sum / [llength $pins]}
 }
+# a gate on the other clock is balanced with that clock's tree, below
+set balanced_gates [lmap iterm $gate_pins {$iterm getInst}]
+set balanced_gate_nets [lmap inst $gates {expr {$inst in $balanced_gates ? [[[$inst findITerm GCLK] getNet] getName] : [continue]}}]
 set groups {}
-foreach name [concat $tap_nets $gated_nets] {
+foreach name [concat $tap_nets $balanced_gate_nets] {
     set net [$block findNet $name]
     set pins [leaf_pins $net]
     if {[llength $pins]} {
@@ -273,6 +344,41 @@ foreach group $groups {
 puts [format "clock balance: latest group mean %.3f ns, %d delay cells ahead of taps and gates" $latest $delays]
 detailed_placement
 estimate_parasitics -placement
+
+# a drop-in keeps the insertion delay of the layout that it replaces: delay cells ahead of the root bring the
+# latest group's mean arrival up to the settings' target, one at a time while the gap shrinks
+if {[info exists clock_latest_target]} {
+    set root [$block findInst clock_root]
+    set box [$root getBBox]
+    set pins [lindex [lindex $groups 0] 2]
+    foreach group $groups {
+        if {[mean_arrival [lindex $group 2]] > [mean_arrival $pins]} {
+            set pins [lindex $group 2]
+        }
+    }
+    set gap [expr {$clock_latest_target - [mean_arrival $pins]}]
+    set added 0
+    while {$gap > 0} {
+        set net [[$root findITerm A] getNet]
+        set delay [insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [$net getName]] \
+            -load_pins [get_pins clock_root/A] \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+            -buffer_name clock_root_delay_$added -net_name clock_root_delay_$added]
+        estimate_parasitics -placement
+        set next [expr {$clock_latest_target - [mean_arrival $pins]}]
+        if {abs($next) >= abs($gap)} {
+            remove_buffers [list [get_full_name $delay]]
+            estimate_parasitics -placement
+            break
+        }
+        set gap $next
+        incr added
+    }
+    puts [format "clock balance: %d delay cells ahead of the root, latest group mean %.3f ns against a target of %.3f ns" \
+        $added [expr {$clock_latest_target - $gap}] $clock_latest_target]
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # s_axi_aclk's tree is far shallower than clk's, and the two are timed together: buffers at its root delay it
 # until their mean arrivals differ least over both corners
