@@ -38,55 +38,11 @@ foreach inst [$block getInsts] {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# a derivative's SRAM port gates stand in the face channel at the pin's end of their macro, clear of the side
-# channel's blockage, with their enable logic beside them. Each hangs on the nearest node of the level that the
-# settings name, one above the taps, so that delay cells can bring its pin to the registers' mean arrival.
+# a derivative's SRAM port gates stand at their macros (common.tcl) and hang on the nearest node of the level
+# that the settings name, one above the taps, so that delay cells can bring each pin to the registers' mean
 set macro_gates {}
-if {[info exists clock_macro_gates] && $clock_macro_gates} {
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    foreach inst $gates {
-        set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            expr {[$iterm getInst] eq $inst ? [continue] : $iterm}
-        }]
-        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-            continue
-        }
-        set pin [lindex $loads 0]
-        set macro [[$pin getInst] getBBox]
-        lassign [pin_location $pin] pin_x pin_y
-        set width [[$inst getMaster] getWidth]
-        set inset [expr {round($clock_macro_gate_inset * $dbu)}]
-        set x [expr {min(max($pin_x - $width / 2, [$macro xMin] + $inset), [$macro xMax] - $width - $inset)}]
-        set beside [expr {$pin_x > [$macro xCenter] ? $x - $width : $x + $width}]
-        if {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y} {
-            set y [expr {[$macro yMin] - 2 * $row_height}]
-        } else {
-            set y [expr {[$macro yMax] + $row_height}]
-        }
-        $inst setLocation $x $y
-        lappend macro_gates $inst
-        # the gate's enable: the OR with the reset, and the register ahead of it
-        set enable [[[$inst findITerm GATE] getNet] getFirstOutput]
-        set moved 0
-        if {$enable ne "NULL"} {
-            set driver [$enable getInst]
-            $driver setLocation $beside $y
-            incr moved
-            foreach input [$driver getITerms] {
-                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-                    continue
-                }
-                set source [[$input getNet] getFirstOutput]
-                if {$source ne "NULL" && [[$source getInst] isBlock] == 0 && [llength [[$input getNet] getITerms]] <= 3
-                    && [string match *df* [[[$source getInst] getMaster] getName]]} {
-                    [$source getInst] setLocation $beside [expr {$y + ($y < [$macro yMin] ? -$row_height : $row_height)}]
-                    incr moved
-                }
-            }
-        }
-        puts [format "macro gate %-36s at %.1f %.1f um, pin %.1f %.1f um, %d enable cells beside it" [$inst getName] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] $moved]
-    }
+if {[info exists macro_gates_placed] && $macro_gates_placed} {
+    set macro_gates [place_macro_gates $macro_gate_inset]
 }
 
 # clk's other sinks: registers and SRAM clock pins on the port's net

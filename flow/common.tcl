@@ -185,3 +185,63 @@ proc floating_supply_pins {} {
     }
     return $floating
 }
+
+# a derivative's SRAM port gates: each stands in the face channel at the end of its macro nearer the clock pin,
+# inset from the side channel's mouth, with the OR of its enable and the register ahead of it beside it; returns
+# the gates
+proc place_macro_gates {inset} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set inset [expr {round($inset * $dbu)}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [[$output getNet] getITerms] {
+            expr {[$iterm getInst] eq $inst ? [continue] : $iterm}
+        }]
+        if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} {
+            continue
+        }
+        set pin [lindex $loads 0]
+        set macro [[$pin getInst] getBBox]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, [$macro xMin] + $inset), [$macro xMax] - $width - $inset)}]
+        set beside [expr {$pin_x > [$macro xCenter] ? $x - $width : $x + $width}]
+        if {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y} {
+            set y [expr {[$macro yMin] - 2 * $row_height}]
+            set next [expr {$y - $row_height}]
+        } else {
+            set y [expr {[$macro yMax] + $row_height}]
+            set next [expr {$y + $row_height}]
+        }
+        $inst setLocation $x $y
+        lappend gates $inst
+        set moved 0
+        set enable [[[$inst findITerm GATE] getNet] getFirstOutput]
+        if {$enable ne "NULL"} {
+            set driver [$enable getInst]
+            $driver setLocation $beside $y
+            incr moved
+            foreach input [$driver getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                set source [[$input getNet] getFirstOutput]
+                if {$source ne "NULL" && ![[$source getInst] isBlock] && [llength [[$input getNet] getITerms]] <= 3
+                    && [string match *df* [[[$source getInst] getMaster] getName]]} {
+                    [$source getInst] setLocation $beside $next
+                    incr moved
+                }
+            }
+        }
+        puts [format "macro gate %-36s at %.1f %.1f um, pin %.1f %.1f um, %d enable cells beside it" [$inst getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$pin_x / double($dbu)}] \
+            [expr {$pin_y / double($dbu)}] $moved]
+    }
+    return $gates
+}

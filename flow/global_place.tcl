@@ -131,4 +131,10 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # region keeps the tracker where it is
 odb::dbBlockage_destroy $density_cap
 
+# a derivative's SRAM port gates take their places at the macros ahead of the spare cells' cover, which must
+# reach their enable registers
+if {[info exists macro_gates_placed] && $macro_gates_placed} {
+    place_macro_gates $macro_gate_inset
+}
+
 write_stage global_place

@@ -108,6 +108,11 @@ low-power-reference-bad:
 	! cmp -s $(LOW_POWER_CHECKED) $(LOW_POWER)/check/bad_pin.def
 	! $(LOW_POWER_CHECK) --def $(LOW_POWER)/check/bad_pin.def --report $(LOW_POWER)/check/bad_pin.txt > /dev/null
 	grep 'FAIL  pins as the reference: 1 differ' $(LOW_POWER)/check/bad_pin.txt
+	rm -rf $(LOW_POWER)/check/bad_settings && cp -r $(LOW_POWER_SETTINGS) $(LOW_POWER)/check/bad_settings
+	sed -i 's/^set spare_admitted_count 18$$/set spare_admitted_count 19/' $(LOW_POWER)/check/bad_settings/spares.tcl
+	! $(subst --settings $(LOW_POWER_SETTINGS),--settings $(LOW_POWER)/check/bad_settings,$(LOW_POWER_CHECK)) \
+	  --def $(LOW_POWER_CHECKED) --report $(LOW_POWER)/check/bad_admitted.txt > /dev/null
+	grep 'FAIL  registers admitted at the SRAM gates: 18 of 19 planned' $(LOW_POWER)/check/bad_admitted.txt
 
 # the proof of the placed netlist against the derivative's RTL, and sign-off's early checks on the placed design
 low-power-equiv: $(LOW_POWER_RTL)/files.f

@@ -7,6 +7,19 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
+# a derivative's SRAM port gates stand at the macros' pins, some far from any logic, and the settings admit
+# their enable registers, which copy the ports' access decode, beyond the clusters' reach and into the channels
+proc admitted_register {name} {
+    if {[info exists ::spare_admitted]} {
+        foreach pattern $::spare_admitted {
+            if {[string match $pattern $name]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # registers with their places; global placement can leave a register over the keep-out, which the legaliser
 # moves to its nearest edge, so it is counted there
 set core [$block getCoreArea]
@@ -20,6 +33,9 @@ foreach blockage [$block getBlockages] {
 set registers {}
 foreach inst [$block getInsts] {
     if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[admitted_register [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]

@@ -2,6 +2,7 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -516,9 +517,18 @@ def main():
     centres = {c: (sum(cell[2] for cell in cells) / len(cells), sum(cell[3] for cell in cells) / len(cells))
                for c, cells in clusters.items()}
 
+    # a derivative's SRAM port gates stand at the macros' pins, and the settings admit their enable registers
+    # beyond the clusters' reach and into the face channels
+    admitted_patterns = settings.get("spare_admitted", [])
+    admitted_patterns = admitted_patterns if isinstance(admitted_patterns, list) else [admitted_patterns]
+    admitted = [name for name in layout.components
+                if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in admitted_patterns)]
+    if admitted_patterns:
+        check("registers admitted at the SRAM gates", len(admitted) == int(settings["spare_admitted_count"]),
+              f"{len(admitted)} of {settings['spare_admitted_count']} planned, such as {admitted[:2]}")
     registers = {}
     for name, (master, status, x, y, orient) in layout.components.items():
-        if SCAN_FLOP.search(master) and not name.startswith(prefix):
+        if SCAN_FLOP.search(master) and not name.startswith(prefix) and name not in admitted:
             width, height = sizes[master]
             registers[name] = (x / dbu + width / 2, y / dbu + height / 2)
 

@@ -7,3 +7,9 @@ set engine_guides {}
 set place_density 0.45
 set place_padding 1
 set routability_target 0.8
+
+# the SRAM ports' clock gates and their enable logic stand in the face channel at the clock pin's end of each
+# macro, 20 um from the side channel's mouth, placed after global placement so that the spare cells' cover
+# reaches their registers
+set macro_gates_placed 1
+set macro_gate_inset 20.0
