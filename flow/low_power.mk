@@ -126,7 +126,9 @@ low-power-route: $(LOW_POWER_RTL)/files.f
 
 # the scan flush, the reset check and the routed floorplan check on the derivative's netlist and DEF, with
 # revision A's outline, keep-out, pins and spare clusters
+# the reset check's bad copy holds arready's register, which synthesis names for its synchronous clear here
 LOW_POWER_LAYOUT = $(MAKE) --no-print-directory GATE_FLOW=$(LOW_POWER) GATE_DIR=$(LOW_POWER)/gate_sim \
+  'GATE_HELD_FLOP=u_axi.s_axi_arready$$$$_SDFF_PP0_' \
   GATE_CHAINS=$(LOW_POWER)/scan_stitch/chains.txt ROUTED_DEF=$(LOW_POWER)/final/$(TOP).def \
   ROUTED_CHAINS=$(LOW_POWER)/scan_stitch/chains.txt ROUTED_DIR=$(LOW_POWER)/check_routed \
   ROUTED_FLOORPLAN=$(LOW_POWER)/floorplan/$(TOP).def \
