@@ -315,3 +315,58 @@ Rows 43 to 45 came from a review of the plan for the faster grade (revision C's 
      - the grade's IR drop in its sign-off (0.217% at 148.5 mW, runs 033 and 036); the integration notes' table (``scripts/feed_current.py``)
 
 No row of this review covered the grade's mutant check. With revision C's cases it caught 25 of 30 of the grade's mutants (run 032). The grade's own cases, revision C's with three zones added, bring it to 27 of 30 and 20 of 20 in control logic, and the grade is signed off with the release bars (runs 035 and 036).
+
+Low-power derivative
+--------------------
+
+Rows 46 to 53 came from a review of the plan for the low-power derivative (revision C's function at 81.92 MHz in revision A's outline, with each SRAM port's clock gated in its idle cycles). The review took revision C's power from release 1.3.1 (63.9 mW of Liberty power) and the SRAM views' 13.8 pJ on every clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 46
+     - A gate enable held open changes only clock edges or idle values, so the locked testbench, which sees only the ports, never fails on it, and sign-off's proof or set-aside of such mutants did not finish for two survivors in revisions A to C. A finer gate that replaced a register's load enable would make a held-open gate a real change that no case reaches.
+     - serious
+     - Every gate is redundant with the function's own enable: a port's chip select still decides each access, so a held-open gate changes only power and a held-closed one stops an access that the testbench sees. No finer register gate was added. The bar's margin is watched from the first trial, and every survivor gets its analysis.
+     - sign-off's mutant check on the derivative's RTL: 26 of 30 and the control bar, with two gate mutants set aside and one surviving (run 038)
+   * - 47
+     - Registers start at random in the random-start runs, so two designs with different registers show different outputs before reset has acted, and on a netlist ``scan_out`` follows a chain whose order differs from revision C's.
+     - moderate
+     - The comparison takes every ``mac_``, ``s_axi_`` and ``irq`` output from the first edge after each domain's reset has acted, at RTL, and ``mac_data`` and ``s_axi_rdata``, which no reset clears, from their first valid in the random-start runs. ``scan_out`` is left to the scan flush, and the proof of the layout netlist against the derivative's RTL carries the comparison to the layout.
+     - ``make trace-compare`` (sixteen runs, every traced edge equal), ``make trace-compare-bad`` (fails with profile bank 0's read gate enable a cycle late), ``make low-power-equiv``
+   * - 48
+     - The SRAM views give one energy for a read, a write and a deselected cycle, so what an idle, clocked cycle costs in silicon is not characterized, and most of the saving comes from that figure.
+     - moderate
+     - Every power figure that includes the SRAMs is marked as an estimate, and the integration notes give the SRAM share apart from the standard cells' and the clock network's.
+     - the integration notes' power table, the README's marks
+   * - 49
+     - A power analysis that charges every clock pin at two transitions a period would show no saving from any gate.
+     - moderate
+     - The first trial gated one SRAM port and read its pin's activity and the macro's power from sign-off before the rest of the RTL was changed.
+     - run 037: sum bank 0's port 1 at 8.6% of the clock's transitions and 2.07 mW less
+   * - 50
+     - The gates take their clock earlier in the tree and new sub-trees are built, so the mean insertion of ``clk`` and ``s_axi_aclk`` can move from revision A's, which a chip balanced its clock against.
+     - moderate
+     - Delay cells ahead of the root bring the latest group's mean arrival at placement to a target set from revision A's, and the SRAM gates hang on a buffer beside a node one level above the taps, with delay cells that bring each pin to the registers' mean.
+     - the clock report on the routed layout against revision A's at ss and ff (run 038), the integration notes
+   * - 51
+     - Every reset acts through the registers' data inputs, so a group whose gate is closed by its load enable keeps stale values through a reset in mid-traffic.
+     - minor
+     - Every gate is open while its domain's reset is asserted (its enable is ORed with the reset), as the unit gates are. No finer register gate was added.
+     - the testbench's reset runs, as locked, and the trace comparison
+   * - 52
+     - Port 0's clock pin faces the 25 um side channel, which lies under a hard placement blockage, so its gate cannot stand beside it.
+     - minor
+     - Each SRAM gate stands in the face channel at the end of its macro nearer its pin, 20 um from the side channel's mouth, with its enable logic beside it. The floorplan check admits the eighteen enable registers into the face channels and beyond the spare clusters' reach, and counts them.
+     - the floorplan check on the derivative's placed and routed layouts (``registers admitted at the SRAM gates``, seen failing with a count of 19)
+   * - 53
+     - The plan counted the preamble memory's port 0 as busy only for preamble writes, but AXI reads of the preamble memory use it too.
+     - minor
+     - The busy count and the gate's enable include those reads: the register block's port claim covers reads and writes.
+     - the specification's busy cycles per port, the testbench's ``preamble`` case (six AXI reads of the memory)

@@ -507,3 +507,137 @@ The floorplan takes revision A's core (2,255.38 by 2,706.40 um) from the setting
 Placement takes the compact derivative's settings rather than revision A's. The grade's tracker is half as large again as revision A's (35,971 um²), so its square of low density reaches into engine 0's strip, and the legaliser cannot hold the cells of two regions that overlap. With the square kept clear of the strip, the datapaths that the placer packs against the strips' edges passed the global route's adjusted met1 and met2 capacity by a track at a few gcells. The engines therefore have no strips, the density target is 0.45, each cell gets a site of padding either side in the second global placement, and the placer's swelling aims at 80% of the tracks, the capacity that the global route leaves after its 20% adjustment. The global route then has no overflow. The spare cells follow revision A's region rules with 40 clusters, and the greedy cover aims at 290 um instead of 280, which keeps every register within 300 um.
 
 The clock structure is drawn as revision A's: a trunk from the south edge to the root, the unit gates on the root and an H-tree of eight taps for the ungated sinks, with delay cells that balance the groups' mean arrivals. In revision A's placement the engines' registers ran along the macro columns, and their leaf trees spread by 0.23 to 0.36 ns at ss. An H-tree of its own below each unit gate shortened them, but its wires overflowed the global route at the mouth of S0's north face channel, so it was not kept. Without the engines' strips their registers gather beside their banks, and the routed ``clk`` tree reaches its 6,821 sinks with a mean insertion delay of 4.80 ns and a spread of 0.59 ns at ss, 6% of the period, against revision A's 5.01 and 0.68 ns (run 032).
+
+Low-power derivative
+--------------------
+
+The low-power derivative, ``ranging_detector_low_power``, runs revision C's function at 81.92 MHz with less power: each SRAM port's clock runs only in the cycles in which the port is accessed. It has revision C's ports, registers, modes and behaviour, and revision A's die, keep-out, pin positions, grid, feed points, macro arrangement and forty spare clusters, so it is a drop-in for revision A and reads as revision C to software. It is a new layout from RTL, not an ECO, and never reopens another level.
+
+Its RTL is revision C's copy with the derivative's own module files put over it (``lowpower/``), so ``rtl/`` and ``fast/`` are unchanged. The testbench is the one used for revision C, unchanged, with revision C's cases.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes the power of each instance from the final netlist with its parasitics and the activity of the sustained workload at ss. Summed by unit and by class (``make power-units`` on revision C's sign-off of run 036), revision C draws 63.94 mW besides the 51 mW that the IR analysis adds for the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Class
+     - Revision C, mW
+     - Largest parts
+   * - SRAM ports
+     - 38.76
+     - 2.26 mW for each port of a 512x32 bank, 0.77 and 1.55 mW for the preamble memory's ports
+   * - logic
+     - 9.72
+     - timing repair buffers 4.8, the report link's head 1.6
+   * - registers
+     - 8.13
+     - engines 1.9 each, back end 0.4
+   * - clock network
+     - 7.32
+     - leaf trees below the taps 3.4, gated trees 2.6, H-tree 0.7
+
+The SRAM views charge 13.8 pJ on every edge of a 512x32 port's clock pin and 9.39 pJ on the 1024x8's, whatever the chip select says, and no other pin carries internal power. Each port's share is that energy times its clock pin's transitions. An idle port whose clock runs therefore costs as much as a busy one.
+
+Busy cycles
+~~~~~~~~~~~
+
+A counter bound to the memory models (``make port-busy``) counts, on the sustained workload of revision C, each port's clock edges and the edges at which its chip select is active. The workload has six zones in 49,418 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 18 18
+
+   * - Port
+     - Access
+     - Busy edges per zone
+     - Busy share of edges
+     - Idle share
+   * - S0 to S3, port 0
+     - correlator write
+     - 533
+     - 6.5%
+     - 93.5%
+   * - S0 to S3, port 1
+     - correlator read, transform stage 0
+     - 704
+     - 8.6%
+     - 91.4%
+   * - P0 to P3, port 0
+     - transform write
+     - 5,120
+     - 62.2%
+     - 37.8%
+   * - P0 to P3, port 1
+     - transform, power pass and estimator read
+     - 5,120 to 5,122
+     - 62.2%
+     - 37.8%
+   * - preamble memory, port 0 (``s_axi_aclk``)
+     - AXI writes and reads
+     - 128
+     - 3.1%
+     - 96.9%
+   * - preamble memory, port 1
+     - correlator read
+     - 2,133
+     - 25.9%
+     - 74.1%
+
+The sustained workload writes 768 preamble words and reads none over AXI, so its port 0 count is all writes. AXI reads use the same port and count the same way, one edge each; the testbench's preamble case makes six of them among its 69 writes.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+A port whose clock runs only at its busy edges saves its idle share of its power: 0.935 × 2.26 + 0.914 × 2.26 = 4.18 mW in each sum bank, 2 × 0.378 × 2.28 = 1.72 mW in each profile bank, and 0.969 × 0.77 + 0.741 × 1.55 = 1.90 mW in the preamble memory, 25.5 mW in all. That is 40% of revision C's power, before the gates' own cost and the edges that a gate must pass beyond the accesses. A clock gate (sky130_fd_sc_hd__sdlclkp_4) drew 6.4 uW on the workload and a delay cell 2.8 uW in revision C, so eighteen gates and their balancing cost well under 1 mW. The goal of 54.3 mW asks for 9.6 mW.
+
+Clocking
+~~~~~~~~
+
+Each SRAM port's clock pin is driven by a clock gate of its own, eighteen in all, each behind the clock gate wrapper with its test enable on ``scan_en``, so that shift mode clocks every macro as before. The gate's enable is the port's access in the next cycle, loaded into a register beside the gate (``write_open``, ``read_open``, ``port_open``). The units give the next values of the registers that decide each access (the engines' ``issuing``, stage and half, the correlator's pipeline valid bits, bin parity and half, the power pass's and estimator's read request, the register block's port claim), and the bank ports decode them per port as they decode the registered values for the chip selects. A port's own chip select still decides each access, so a gate held open costs only power and a gate held closed stops an access that the testbench sees. Every gate is open while its domain's reset is asserted.
+
+A write port also takes the edge after each write. A macro registers its control inputs at each clock edge, and with the clock stopped after a write its input registers would hold that write; the memory model then takes a later read of the same word on the other port for a collision and returns unknown data. The extra edge registers the deselect. It adds 2,143 edges to each sum bank's port 0 on the workload, where writes alternate between the banks of a pair, and 14 to each profile bank's, whose writes come in bursts.
+
+Read data registers capture only in the cycle after a read (``read_done``, the chip select delayed a cycle). Revision C's captured in every cycle and used the value only in that cycle, so nothing that the logic reads changes.
+
+On the sustained workload, the derivative's eighteen ports see 298,520 clock edges where revision C's saw 864,815:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Port
+     - Revision C edges
+     - Derivative edges
+     - Busy edges
+   * - S0 to S3, port 0
+     - 49,418
+     - 5,340 to 5,343
+     - 3,200
+   * - S0 to S3, port 1
+     - 49,418
+     - 4,232
+     - 4,224
+   * - P0 to P3, port 0
+     - 49,418
+     - 30,734
+     - 30,720
+   * - P0 to P3, port 1
+     - 49,418
+     - 30,731 to 30,740
+     - 30,723 to 30,732
+   * - preamble memory, port 0
+     - 24,709
+     - 1,540
+     - 768
+   * - preamble memory, port 1
+     - 49,418
+     - 12,808
+     - 12,800
+
+Finer gates on register groups and held operands at the engines' and the estimator's multipliers were not added: the SRAM gates alone bring the derivative well under the goal (see Power), so the figures show no need for them, and registers and logic are left as revision C's.
+
+No change costs a cycle, a register that software reads or a test mode. The transform still takes 5,120 butterfly cycles a sum, the back end's busy time per zone is revision C's (``make low-power-busy``), and the tracker's cycle match holds (``make low-power-cycle-match``).

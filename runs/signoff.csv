@@ -41,6 +41,21 @@ ranging_detector_fast,setup_slack_ns,0.354581
 ranging_detector_fast,synth_cells,33702
 ranging_detector_fast,timed_endpoints,28916
 ranging_detector_fast,wire_length_um,2.6856e+06
+ranging_detector_low_power,bench_report_latency,6522
+ranging_detector_low_power,cell_area_um2,356179
+ranging_detector_low_power,core_area_um2,6.10396e+06
+ranging_detector_low_power,die_area_um2,6.29108e+06
+ranging_detector_low_power,excepted_endpoints,755
+ranging_detector_low_power,exceptions,8
+ranging_detector_low_power,hold_slack_ns,0.066099
+ranging_detector_low_power,liberty_power_mw,37.7141
+ranging_detector_low_power,max_delays_ns,76.621
+ranging_detector_low_power,period_ns,12.207
+ranging_detector_low_power,power_mw,88.7141
+ranging_detector_low_power,setup_slack_ns,0.640529
+ranging_detector_low_power,synth_cells,29059
+ranging_detector_low_power,timed_endpoints,21357
+ranging_detector_low_power,wire_length_um,2.34849e+06
 ranging_detector_revb,bench_report_latency,6522
 ranging_detector_revb,cell_area_um2,371573
 ranging_detector_revb,core_area_um2,6.10396e+06
