@@ -283,6 +283,95 @@ The chip's grid carries more current into the grade than into revision A, becaus
 
 ``make views`` writes the grade's views in ``build/views/fast`` from its routed database in ``build/fast`` (``make fast-route``), with the grade's constraints, and ``make views-check`` reads them back as the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the grade by using the views from ``build/views/fast``. Its timing models hold the grade's clock periods and are valid only at them.
 
+Low-power derivative
+--------------------
+
+The low-power derivative, ``ranging_detector_low_power``, has revision C's function at revision A's clocks with each SRAM port's clock gated in its idle cycles (specification, Low-power derivative). It is a drop-in for revision A: its die, keep-out, pins (every layer and position), grid, met5 feed points and forty spare clusters are revision A's, and its clocks, port budgets, resets, modes and scan are as for the revisions, with five chains of 1,195, 1,196, 1,195, 1,196 and 290 flip-flops. Software reads it as revision C, because its registers, their reset values, the interrupt and the report timing are revision C's.
+
+A chip balanced its clocks against revision A's insertion delay, so the derivative's mean insertion at its registers and SRAM clock pins is held near revision A's at both the slow and the fast corner. The figures come from the project's clock report on each routed layout (``make -f flow/Makefile clocks`` and the derivative's flow).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock, corner
+     - Revision A (run 036)
+     - Derivative (run 038)
+     - Difference
+     - Limit
+   * - ``clk``, ss_100C_1v60
+     - 5.008 ns
+     - 4.871 ns
+     - −0.137 ns
+     - ±0.3 ns
+   * - ``s_axi_aclk``, ss_100C_1v60
+     - 5.037 ns
+     - 5.221 ns
+     - +0.184 ns
+     - ±0.3 ns
+   * - ``clk``, ff_n40C_1v95
+     - 1.787 ns
+     - 1.752 ns
+     - −0.035 ns
+     - ±0.3 ns
+   * - ``s_axi_aclk``, ff_n40C_1v95
+     - 1.791 ns
+     - 1.853 ns
+     - +0.062 ns
+     - ±0.3 ns
+
+Its power on the sustained workload at ss, from sign-off's power of each instance summed by class (``make power-units``), is a third lower than revision C's. The SRAM figures rest on views that are characterized at the typical corner only and charge a deselected clock edge as much as an access, so the SRAM share is an estimate, given apart from the standard cells' and the clock network's. The drop analysis adds 6 mW for each 512x32 and 3 mW for the 1024x8 on top, as for every configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - Revision C (run 036)
+     - Derivative (run 038)
+   * - SRAM ports (estimate)
+     - 38.76 mW
+     - 13.71 mW
+   * - registers
+     - 8.13 mW
+     - 8.28 mW
+   * - logic
+     - 9.72 mW
+     - 8.85 mW
+   * - clock network
+     - 7.32 mW
+     - 6.88 mW
+   * - Liberty power
+     - 63.94 mW
+     - 37.71 mW
+   * - sign-off's power, with the drop analysis's 51 mW
+     - 114.94 mW
+     - 88.71 mW
+
+The derivative draws less current from the chip's grid than revision A does. ``make low-power-feed-current`` takes each feed side's current from its sign-off's static IR analysis at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration (run)
+     - Power at ss
+     - Block's own drop
+     - West edge, VDD / VSS
+     - East edge, VDD / VSS
+   * - revision A (run 029)
+     - 114.9 mW
+     - 0.158%
+     - 38.98 / 39.50 mA
+     - 32.85 / 32.33 mA
+   * - low-power derivative (run 038)
+     - 88.7 mW
+     - 0.134%
+     - 30.11 / 30.53 mA
+     - 25.33 / 24.91 mA
+
+``make views`` writes the derivative's views in ``build/views/low_power`` from its routed database in ``build/low_power`` (``make low-power-route``), with revision A's constraints, and ``make views-check`` reads them back as the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the derivative by using the views from ``build/views/low_power``.
+
 Spare cells and metal-only changes
 ----------------------------------
 

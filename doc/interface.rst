@@ -290,3 +290,8 @@ Faster speed grade
 ------------------
 
 The faster grade (``ranging_detector_fast``) has revision C's ports, report word, registers, transfer rules and resets, with ``clk`` at 102.4 MHz and ``s_axi_aclk`` at 51.2 MHz. The minimum reset lengths are counted in cycles and stay as above. The one change seen at the ports is the report timing within the 7,200 cycles: the estimator takes 27 cycles an arrival instead of 41, so a zone's reports leave earlier than revision C's (the first 12 cycles later, each later one earlier), and the order of reports, their words and the valid/ready rules are unchanged.
+
+Low-power derivative
+--------------------
+
+Nothing changes at the ports of the low-power derivative (``ranging_detector_low_power``): its ports, clocks, report word and timing, registers, transfer rules and resets are revision C's, cycle for cycle.
