@@ -16,7 +16,8 @@ include tools/sim.mk
 test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
   compact-layout compact-equiv compact-early busy-time-bad fast-sim fast-cycle-match fast-busy fast-layout fast-equiv \
   fast-early fast-units fast-units-four-state fast-survivors fast-survivors-probed low-power-sim low-power-cycle-match \
-  low-power-busy trace-compare trace-compare-bad port-busy low-power-layout low-power-equiv low-power-early
+  low-power-busy trace-compare trace-compare-bad port-busy low-power-gate-check low-power-gate-check-bad low-power-layout \
+  low-power-equiv low-power-early
 
 # reference model
 model:

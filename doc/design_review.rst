@@ -334,7 +334,7 @@ Rows 46 to 53 came from a review of the plan for the low-power derivative (revis
      - A gate enable held open changes only clock edges or idle values, so the locked testbench, which sees only the ports, never fails on it, and sign-off's proof or set-aside of such mutants did not finish for two survivors in revisions A to C. A finer gate that replaced a register's load enable would make a held-open gate a real change that no case reaches.
      - serious
      - Every gate is redundant with the function's own enable: a port's chip select still decides each access, so a held-open gate changes only power and a held-closed one stops an access that the testbench sees. No finer register gate was added. The bar's margin is watched from the first trial, and every survivor gets its analysis.
-     - sign-off's mutant check on the derivative's RTL: 26 of 30 and the control bar, with two gate mutants set aside and one surviving (run 038)
+     - sign-off's mutant check on the derivative's RTL: 26 of 30 and the control bar, with two gate mutants set aside and one surviving (run 038); ``make low-power-gate-check``, which holds every gate against its port's chip select and fails on a copy with that survivor
    * - 47
      - Registers start at random in the random-start runs, so two designs with different registers show different outputs before reset has acted, and on a netlist ``scan_out`` follows a chain whose order differs from revision C's.
      - moderate

@@ -165,3 +165,42 @@ low-power-feed-current:
 # bank 0 read port gets its gate enable a cycle late
 TRACE_BAD_FILE := ranging_detector.sv
 TRACE_BAD_SED := s/^  sram_512x32 u_prof_bank0 (/  logic read_next_late;\n  always_ff @(posedge clk) read_next_late <= profile_macro_read_next[0];\n\n&/;s/^\( *\)\.read_next    (profile_macro_read_next\[0\]),/\1.read_next    (read_next_late),/
+
+# each SRAM port's gate against its chip select on every edge of every run (tests/power/gate_check.sv): the
+# locked testbench sees a gate only when it stops an access, and this check also sees one that opens with none.
+# It must fail on a copy whose P1 read gate opens for the back end's reads of P0 as well, as sign-off's
+# surviving mutant 11 of run 038 does, while the testbench passes that copy.
+LOW_POWER_GATES := $(LOW_POWER)/gate_check
+GATE_CHECK_MONITOR := tests/power/gate_check.sv
+GATE_CHECK_BAD_SED := s/(prof_rd_en \& ((^prof_rd_bin) == bank\[0\]))/(prof_rd_en \& (((^prof_rd_bin) | (INDEX == 1)) == bank[0]))/
+
+.PHONY: low-power-gate-check low-power-gate-check-bad
+
+$(LOW_POWER_GATES)/files.f: $(LOW_POWER_RTL)/files.f $(GATE_CHECK_MONITOR)
+	@mkdir -p $(@D)
+	{ cat $<; echo $(GATE_CHECK_MONITOR); } > $@
+
+$(LOW_POWER_GATES)/bench/bench: $(LOW_POWER_GATES)/files.f $(wildcard $(shell cat $(LOW_POWER_RTL)/files.f 2>/dev/null)) \
+  $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
+	$(call sim_verilate,$(LOW_POWER_GATES)/files.f,$(LOW_POWER_GATES)/bench)
+
+low-power-gate-check: $(LOW_POWER_GATES)/bench/bench $(REVC_DIR)/runs_all.txt
+	@rm -f $(LOW_POWER_GATES)/logs/failed
+	$(call sim_list,$(LOW_POWER_GATES)/bench/bench,$(REVC_DIR)/runs_all.txt,$(LOW_POWER_GATES)/logs)
+	@! grep -qv '^0$$' $(LOW_POWER_GATES)/logs/failed
+	@for log in $(LOW_POWER_GATES)/logs/*.log; do \
+	  grep -q '^FIGURE gate_check 18 ports, [1-9][0-9]* clock edges, 0 failures$$' $$log \
+	    || { echo "$$log: no clean gate check"; grep -m 3 'GATE' $$log; exit 1; }; \
+	done
+	@grep -h '^FIGURE gate_check' $(LOW_POWER_GATES)/logs/*.log | sort | uniq -c
+
+low-power-gate-check-bad: $(LOW_POWER_GATES)/bench/bench
+	rm -rf $(LOW_POWER_GATES)/bad && mkdir -p $(LOW_POWER_GATES)/bad && cp -r $(LOW_POWER_RTL) $(LOW_POWER_GATES)/bad/rtl
+	sed -i 's#^$(LOW_POWER_RTL)/#$(LOW_POWER_GATES)/bad/rtl/#' $(LOW_POWER_GATES)/bad/rtl/files.f
+	sed -i '$(GATE_CHECK_BAD_SED)' $(LOW_POWER_GATES)/bad/rtl/bank_ports.sv
+	! cmp -s $(LOW_POWER_RTL)/bank_ports.sv $(LOW_POWER_GATES)/bad/rtl/bank_ports.sv
+	{ cat $(LOW_POWER_GATES)/bad/rtl/files.f; echo $(GATE_CHECK_MONITOR); } > $(LOW_POWER_GATES)/bad/files.f
+	$(call sim_verilate,$(LOW_POWER_GATES)/bad/files.f,$(LOW_POWER_GATES)/bad/bench)
+	@$(call sim_judge,$(LOW_POWER_GATES)/bad/bench/bench,+case=kinds +cases=$(LOW_POWER_CASES),$(LOW_POWER_GATES)/bad/kinds.log)
+	grep -m 1 'GATE FAIL [0-9]*: .*u_prof_bank1\.u_gate_check\.u_read, read gate open with no access' \
+	  $(LOW_POWER_GATES)/bad/kinds.log

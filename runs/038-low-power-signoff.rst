@@ -116,7 +116,7 @@ Sign-off drew its mutants from the derivative's RTL and caught 26 of 30 (86.7%, 
      - As in revisions A to C: the profile banks are read in every cycle, and now also clocked for those reads, but the address and each unit's capture cycles are the unmutated design's, so no output differs. The probe rules fail on it (``profile banks 0 and 2 are read with no power pass or estimator running``), and sign-off's bench does not load them.
    * - 11
      - the bin parity held high in ``profile_macro_read_next``; in the mutated netlist it reaches only P1's read gate enable register
-     - P1's read gate opens for every back-end read, P0's as well as its own. The chip select still decides each read, so only idle clock edges are added and no output differs. No case can reach it. A check of each gate against its port's chip select would, and the locked bench has none.
+     - P1's read gate opens for every back-end read, P0's as well as its own. The chip select still decides each read, so only idle clock edges are added and no output differs, and no case can reach it. The project's gate check (below) fails on it.
    * - 17
      - bit 0 of the compressor's constant for a power of 0
      - As in revisions A to C: unreachable (testbench notes, Mutants).
@@ -128,11 +128,15 @@ Sign-off drew its mutants from the derivative's RTL and caught 26 of 30 (86.7%, 
      - As in revisions A to C (engine 1's busy term): it holds engine 1's gate open while idle and only the probe rules see it.
    * - 91, 99 (control)
      - bank P2's read gate enable register held high; the correlator's sum read term of the gate decode held high
-     - Set aside by sign-off as changes of macro pins while idle: gates held open, which finding 46 of the design review expects.
+     - Set aside by sign-off as changes of macro pins while idle: gates held open, which row 46 of the design review expects. The gate check sees both kinds.
 
-No survivor is reachable by a case, so no case was added.
+No survivor is reachable by a case, so no case was added. Since the locked bench sees a gate only when it stops an access, ``make low-power-gate-check`` binds a check into each SRAM wrapper of the derivative's RTL that holds every port's gate against the port's own chip select at every edge of the fourteen runs: an access must find the gate open, and an open gate must have an access, the edge after a write on a write port, or a reset in this or the last cycle. All fourteen runs pass it with no failure. ``make low-power-gate-check-bad`` builds a copy in which P1's read gate opens for every back-end read, as mutant 11 does. The testbench passes that copy, and the gate check fails on it::
+
+    GATE FAIL 108368000: ranging_detector_tb.dut.u_prof_bank1.u_gate_check.u_read, read gate open with no access
+
+Sign-off's mutant check does not load the gate check, as it does not load the probe rules, so its figure stays 26 of 30.
 
 What was not done
 -----------------
 
-Finer register gates and held multiplier operands were not tried, because the goal was met without them. The read data registers' capture enable costs about 330 cells at the read faces. No check compares each gate's enable with its port's chip select, which would catch mutant 11 and the two that were set aside.
+Finer register gates and held multiplier operands were not tried, because the goal was met without them. The read data registers' capture enable costs about 330 cells at the read faces. The gate check runs on the RTL only, not on the netlists, and not on the two random-start runs.
