@@ -46,6 +46,33 @@ Only one power attempt was made, the SRAM gates, because it met the goal with ro
      - Reset bypass as the kit's multiplexer (RTL)
      - sign-off's crossing check had failed: synthesis folded the bypass into a multiplexer with a consensus term, through which ``rst_n`` reached 154 gate enables with ``scan_mode`` low
 
+At placement
+------------
+
+The final layout's legal placement (ideal clocks, placement parasitics) has +0.468 ns of setup at ss, the estimator's worst, and +0.526 ns of hold (``make low-power-place``). With the tree built, the path classes at ss with every endpoint listed (``CLASSES_STAGE=clock_tree CLASSES_MARGIN=13``) give the classes that the gates touch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class at the clock tree stage, ss
+     - Worst setup
+     - Endpoints
+   * - SRAM read data (macro to its read register)
+     - +2.588 ns
+     - 272
+   * - clock gate enable (unit and SRAM gates)
+     - +3.081 ns
+     - 22
+   * - SRAM address and write data
+     - +4.715 ns
+     - 427
+   * - the banks' own registers (gate enable and read-done registers, per bank)
+     - +3.124 to +5.503 ns
+     - 38 each
+
+Hold at ff after the tree is +0.151 ns, and the global route of the final layout has no overflow (tightest 99% of what detailed routing can fill, at the corner of S0's south channel).
+
 Sign-off
 --------
 
