@@ -641,3 +641,82 @@ On the sustained workload, the derivative's eighteen ports see 298,520 clock edg
 Finer gates on register groups and held operands at the engines' and the estimator's multipliers were not added: the SRAM gates alone bring the derivative well under the goal (see Power), so the figures show no need for them, and registers and logic are left as revision C's.
 
 No change costs a cycle, a register that software reads or a test mode. The transform still takes 5,120 butterfly cycles a sum, the back end's busy time per zone is revision C's (``make low-power-busy``), and the tracker's cycle match holds (``make low-power-cycle-match``).
+
+The reset synchronizers' bypass (``reset_sync``) is the kit's multiplexer, instantiated. As written in revision C it was synthesized here into a multiplexer with a consensus term, through which ``rst_n`` reached every clock gate's enable with ``scan_mode`` low, and sign-off's crossing check failed on it. The function is revision C's.
+
+Power
+~~~~~
+
+Sign-off's power of each instance on the sustained workload at ss, summed by ``make power-units`` (revision C from run 036, the derivative from run 038):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Unit or class
+     - Revision C, mW
+     - Derivative, mW
+     - Change, mW
+   * - sum banks S0 to S3, each
+     - 4.63
+     - 0.56
+     - −4.07
+   * - profile banks P0 to P3, each
+     - 4.69
+     - 3.02 to 3.03
+     - −1.66
+   * - preamble memory
+     - 2.35
+     - 0.51
+     - −1.84
+   * - clock network
+     - 7.32
+     - 6.81
+     - −0.51
+   * - cells added by the layout (repair buffers, spares, port buffers)
+     - 6.59
+     - 5.32
+     - −1.27
+   * - engines 0 and 1
+     - 3.06, 3.04
+     - 3.23, 3.15
+     - +0.28
+   * - back end
+     - 2.26
+     - 2.28
+     - +0.02
+   * - other units
+     - 2.01
+     - 2.06
+     - +0.05
+   * - SRAM ports (class)
+     - 38.76
+     - 13.71
+     - −25.05
+   * - registers (class)
+     - 8.13
+     - 8.28
+     - +0.15
+   * - logic (class)
+     - 9.72
+     - 8.85
+     - −0.87
+   * - clock network (class)
+     - 7.32
+     - 6.88
+     - −0.44
+   * - all
+     - 63.94
+     - 37.71
+     - −26.23
+
+The SRAM ports save 25.05 mW, close to the 25.06 mW that their clock edges on the workload give. The clock network class holds the eighteen gates and the 170 delay cells of the balancing, 0.42 mW against revision C's 0.13 mW, and less leaf tree. Logic falls with fewer repair buffers in the compact derivative's placement. The goal of 54.3 mW is met with 16.6 mW to spare, so the derivative adds no finer register gates.
+
+Layout
+~~~~~~
+
+The floorplan is revision A's, with its core from the settings and every pin copied from revision A's floorplan, so the die, keep-out, pins, grid and feed points are revision A's, and so is the macro arrangement. The synthesized netlist (29,059 cells, 265,694 um² at the floorplan) starts at 44.98% utilization.
+
+Placement takes the compact derivative's settings, as the faster grade does. With revision A's, the gate groups at the macro corners and the read data enables at the read faces took the global route over the adjusted capacity by a track at up to nine gcells, all at the mouths of the face channel between S0 and S1. Right after global placement each SRAM port's gate moves into the face channel at the end of its macro nearer its clock pin, 20 um from the side channel's mouth, since port 0's pin faces the side channel under its hard blockage, and the OR of its enable and the enable register stand beside it. The spare cells follow revision A's rules with 40 clusters. The eighteen enable registers, some at the die's edge, are admitted into the face channels and beyond the clusters' 300 um reach, and the floorplan check counts them.
+
+The clock structure is revision A's trunk, root and H-tree of eight taps, with the unit gates on the root. The H-tree's region spans the SRAM gates, as it spanned the pins. Each SRAM gate hangs on a buffer of its own beside the nearest node one level above the taps, so that the gates' wires do not slow the H-tree, and delay cells ahead of each gate bring its pin to the latest group's mean arrival. Delay cells ahead of the root then bring the latest group's mean arrival at placement to 3.45 ns, which holds both clocks' routed mean insertion within 0.19 ns of revision A's at ss and ff (integration notes, Low-power derivative).
