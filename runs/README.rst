@@ -40,6 +40,10 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - 05ee45f
      - 036
      - The faster grade's own cases, which bring its mutant check to 27 of 30, and the true cause of its retimed entry. All five configurations SIGNOFF PASS with the release bars, with release 1.3.1's figures, and every view read back in the same run.
+   * - 1.4
+     - 33b61cd
+     - 039
+     - The low-power derivative, revision C's function with each SRAM port's clock gated, at 37.71 mW of Liberty power against a goal of 54.3 mW. All six configurations SIGNOFF PASS with the release bars, and every view read back in the same run. The netlists and final DEFs of the other five equal release 1.3.2's.
 
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
@@ -111,3 +115,9 @@ Run table
      - the faster grade's case folder: a zone for each of its mutants that a case can reach, the reason for each that none can, the mutant figure before and after, and the true cause of its retimed entry
    * - 036
      - release 1.3.2: one clean ``make release`` of the five configurations, all SIGNOFF PASS with the release bars, compared figure by figure with run 034
+   * - 037
+     - the low-power derivative's measurement: revision C's power by unit and class, each SRAM port's busy cycles, and the first trial with one SRAM port gated
+   * - 038
+     - the low-power derivative's RTL, the layout's rounds, its first whole sign-off against revision C's figures, and each mutant survivor's analysis
+   * - 039
+     - release 1.4: one clean ``make release`` of the six configurations, all SIGNOFF PASS with the release bars, with the other five's netlists and final DEFs against release 1.3.2's

@@ -39,3 +39,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036-release-1.3.2,2026-12-25,05ee45f,clean make release of rev A rev B rev C the compact derivative and the faster grade with release bars: all five SIGNOFF PASS (faster grade mutants 27 of 30 and 20 of 20); figures equal to run 034; views of all five read back (largest 9.6 ps); figures of the faster grade,0.355,0.000,0.075,0,0,467590
 037-low-power-trial,2026-12-25,uncommitted,low-power derivative: rev C power by unit and class and SRAM busy cycles; first trial with sum bank 0's read port gated and sign-off's power alone: the pin at 8.6% of the clock's transitions and 2.07 mW less (power_mw 112.58),-,-,-,-,-,-
 038-low-power-signoff,2026-12-25,20aca88,low-power derivative: RTL with 18 SRAM port gates and layout in rev A's outline: SIGNOFF PASS with --record (liberty power 37.71 mW; mutants 26 of 30),0.641,0.000,0.066,0,0,356179
+039-release-1.4,2026-12-25,33b61cd,clean make release of rev A rev B rev C the compact derivative the faster grade and the low-power derivative with release bars: all six SIGNOFF PASS; the five earlier configurations' netlists and final DEFs equal run 036's; views of all six read back (largest 9.6 ps); figures of the low-power derivative,0.641,0.000,0.066,0,0,356179
