@@ -38,7 +38,7 @@ First round
    * - 5
      - A 30,000-cycle ``mac_ready`` stall drops zones 4 to 6 silently, and the MAC assigns zone 7's arrivals to zone 4.
      - serious
-     - An 8-bit sequence number in every report, and one summary report with the counts and the first missing number ahead of the next accepted zone.
+     - An 8-bit sequence number in every report, and one summary report with the counts and the first missing number ahead of the next first report of an accepted zone to enter the queue.
      - ``late_drop``
    * - 6
      - With wrap, arrivals at bins 2 and 1,019 and a window of 4: bin 1,022 lies in both windows and is written into two entries.

@@ -99,7 +99,7 @@ Ports
      - out
      - 1
      - s_axi_aclk
-     - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered on ``s_axi_aclk``. In revision C this includes bit 4.
+     - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered on ``s_axi_aclk``. It rises one ``s_axi_aclk`` edge after the bits that set it. In revision C this includes bit 4.
    * - ``scan_en``
      - in
      - 1
@@ -195,7 +195,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
-     - Sticky events, each cleared by writing 1 with ``wstrb[0]`` set: [0] a zone's last report was taken by the MAC, [1] a zone was dropped, [2] a zone was malformed, [3] a zone was late, [4] an arrival report with its collided bit [58] set was taken by the MAC while ``IRQ_ENABLE[4]`` was 1, where the enable that counts is the value held going into the ``s_axi_aclk`` edge that samples the take, so a write of ``IRQ_ENABLE`` that takes effect at that edge counts only from the next event. Bit 4 exists in revision C only and reads 0 in revisions A and B. An event that arrives in the same ``s_axi_aclk`` cycle as a clear of its bit leaves the bit set.
+     - Sticky events, each cleared by writing 1 with ``wstrb[0]`` set: [0] a zone's last report was taken by the MAC, [1] a zone was dropped, [2] a zone was malformed, [3] a zone was late, set at the late zone's end, [4] an arrival report with its collided bit [58] set was taken by the MAC while ``IRQ_ENABLE[4]`` was 1, where the enable that counts is the value held going into the ``s_axi_aclk`` edge that samples the take, so a write of ``IRQ_ENABLE`` that takes effect at that edge counts only from the next event. Bit 4 exists in revision C only and reads 0 in revisions A and B. An event that arrives in the same ``s_axi_aclk`` cycle as a clear of its bit leaves the bit set.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -242,7 +242,7 @@ Transfers that meet
    * - Case
      - Outcome
    * - Write to ``CTRL``, a zone map or ``THRESHOLD`` while a zone runs
-     - The running zone keeps the map that it sampled at its start. The next zone to start samples the new value. A write and a zone start in the same ``clk`` cycle: the zone samples the value from before the write.
+     - The running zone keeps the map that it sampled at its start. The next zone to start samples the new value. A zone whose first subcarrier is taken before the ``s_axi_aclk`` edge at which the write takes effect samples the old value, and one taken at that edge or later samples the new value.
    * - Read and write of one register, accepted in the same ``s_axi_aclk`` cycle
      - The read returns the value from before the write.
    * - Write and read channels both valid
@@ -254,11 +254,11 @@ Transfers that meet
    * - Preamble read while a zone runs
      - Served at once, with the memory's current contents.
    * - Zone start while the previous accepted zone still holds the sums (from its end until its transform's first stage has read them)
-     - The new zone is dropped: it gets a sequence number, its subcarriers are ignored, ``IRQ_STATUS[1]`` is set and it is counted in the next summary. The stream's spacing rule excludes this case in normal operation.
+     - The new zone is dropped: it gets a sequence number, its subcarriers are ignored, ``IRQ_STATUS[1]`` is set and it is counted in the next summary. The stream's spacing rule excludes this case only after a zone that found the back end free. A zone that waited for the back end frees the sums within 600 cycles (1,100 with one engine) after the previous zone's last report has entered the queue, so a start after that is taken.
    * - Zone end while the back end still works on an earlier zone
      - The zone waits with its sums held, then is transformed. Its reports are late if its end broke the spacing rule.
-   * - ``mac_ready`` low with the queue full
-     - The estimator stops until a place frees. No report is lost. A long stall delays the next transform, which can lead to dropped zones.
+   * - ``mac_ready`` low with the queue full, or with a summary queued ahead of a zone's first report
+     - The estimator stops until its report can enter. No report is lost. A long stall delays the next transform, which can lead to dropped zones.
    * - Core reset during an AXI transfer
      - The AXI transfer completes. A held preamble write is released.
    * - Register reset during a zone
@@ -276,10 +276,10 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - Clears the zone in progress, the transform, the passes, the estimator, the report queue, the summary counts, the sequence number and any interrupt event still on its way to ``s_axi_aclk``. ``mac_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls until the queue holds a new report. Subcarriers are ignored until the third rising edge after ``rst_n`` rises, and taken from then on. The AXI side keeps its registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` included, and sees ``STATUS`` bits [2:0] and [6:3] at 0.
+     - Clears the zone in progress, the transform, the passes, the estimator, the report queue, the summary counts, the sequence number and any interrupt event still on its way to ``s_axi_aclk``. ``mac_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls until the queue holds a new report. A report taken at that edge is delivered, and its interrupt event is lost. Subcarriers are ignored until the third rising edge after ``rst_n`` rises, and taken from then on. The AXI side keeps its registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` included, and sees ``STATUS`` bits [2:0] and [6:3] at 0.
    * - ``s_axi_aresetn`` alone
      - 4 ``s_axi_aclk`` cycles
-     - Clears every register and the AXI channel state. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from the third rising ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls until the third edge after it rises, and an access may start in the cycle after that; ``irq`` is low. The core finishes every zone that it has sampled.
+     - Clears every register and the AXI channel state, and drops a held preamble write. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from the third rising ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls until the third edge after it rises, and an access may start in the cycle after that; ``irq`` is low. The core finishes every zone that it has sampled.
    * - Both
      - 4 ``s_axi_aclk`` cycles
      - Both effects. The preamble memory keeps its contents through any reset.
@@ -289,7 +289,7 @@ A reset input may change at any time. Each domain's reset is synchronized in ass
 Faster speed grade
 ------------------
 
-The faster grade (``ranging_detector_fast``) has revision C's ports, report word, registers, transfer rules and resets, with ``clk`` at 102.4 MHz and ``s_axi_aclk`` at 51.2 MHz. The minimum reset lengths are counted in cycles and stay as above. The one change seen at the ports is the report timing within the 7,200 cycles: the estimator takes 27 cycles an arrival instead of 41, so a zone's reports leave earlier than revision C's (the first 12 cycles later, each later one earlier), and the order of reports, their words and the valid/ready rules are unchanged.
+The faster grade (``ranging_detector_fast``) has revision C's ports, report word, registers, transfer rules and resets, with ``clk`` at 102.4 MHz and ``s_axi_aclk`` at 51.2 MHz. The minimum reset lengths are counted in cycles and stay as above. The one change seen at the ports is the report timing within the 7,200 cycles: the estimator takes 27 cycles an arrival instead of 41, so a zone's reports leave earlier than revision C's (the first 14 cycles later, the second in the same cycle, each later one earlier), and the order of reports, their words and the valid/ready rules are unchanged.
 
 Low-power derivative
 --------------------

@@ -135,7 +135,7 @@ Zone outcomes
    * - malformed
      - Counted as malformed, ``IRQ_STATUS[2]`` is set, and the sums are free at once.
 
-Dropped and malformed zones are counted beside the report queue, with the sequence number of the first one since the last summary. Before the first report of the next accepted zone, one summary report carries both counts (each saturating at 255) and that first sequence number, and the counts restart from 0.
+Dropped and malformed zones are counted beside the report queue, with the sequence number of the first one since the last summary. Before the next first report of an accepted zone to enter the queue (which can belong to a zone that ended before the missing ones), one summary report carries both counts (each saturating at 255) and that first sequence number, and the counts restart from 0.
 
 Transform
 ~~~~~~~~~
@@ -195,12 +195,12 @@ For each entry, strongest first, at its bin d, with pm, p0 and pp the powers at 
 - power: bits [23:8] of cp(p0).
 - phase: with A and B the profiles at d, x0 = B.re·A.re + B.im·A.im and y0 = B.im·A.re − B.re·A.im. If x0 < 0, start from x = −x0, y = −y0, z = 32,768; else x = x0, y = y0, z = 0. Then for i = 0 to 13: if y ≥ 0, x, y, z become x + (y >> i), y − (x >> i), z + A[i]; else x − (y >> i), y + (x >> i), z − A[i], with arithmetic shifts and z modulo 65,536. A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The phase field is z >> 4. Values stay within 36 bits.
 
-The estimator takes at most 60 cycles an arrival and stops while the report queue is full.
+The estimator takes at most 60 cycles an arrival and stops while its report cannot enter the queue (see Report link).
 
 Report link
 ~~~~~~~~~~~
 
-The queue holds eight arrival and no-arrival reports, and a ninth place takes only a summary. A zone's reports enter in order, and ``mac_valid`` offers the oldest. The estimator stops with a report computed but not queued while eight reports wait, so a ``mac_ready`` stall holds the back end, and with it the sums of a zone that waits for the transform. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary. In revision C, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report whose collided bit is 1 (see Revision C).
+The queue holds eight arrival and no-arrival reports, and a ninth place takes only a summary. It holds one summary at a time. A new summary waits until the queued one has been taken, and its zone's first report waits behind it. A zone's reports enter in order, and ``mac_valid`` offers the oldest. The estimator stops with a report computed but not queued while eight reports wait, or while a queued summary holds its zone's first report, so a ``mac_ready`` stall holds the back end, and with it the sums of a zone that waits for the transform. ``IRQ_STATUS[0]`` is set when the MAC takes a report marked last that is not a summary. In revision C, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report whose collided bit is 1 (see Revision C).
 
 Boundary rules
 ~~~~~~~~~~~~~~
@@ -212,7 +212,7 @@ These rules settle the cases where two events meet or a count reaches its limit.
 - A zone is late only when its end comes strictly less than the spacing after the previous accepted zone's end. The first accepted zone after a core reset is never late.
 - The idle limit ends a zone as malformed when 4,096 cycles pass with no subcarrier. A subcarrier in the 4,096th cycle keeps the zone alive.
 - A symbol of more than 1,024 subcarriers makes its zone malformed.
-- A register write takes effect one ``s_axi_aclk`` edge after both its address and data have been accepted. A zone whose first subcarrier is taken at that edge or earlier samples the old value.
+- A register write takes effect one ``s_axi_aclk`` edge after both its address and data have been accepted. A zone whose first subcarrier is taken before that edge samples the old value, and one taken at that edge or later samples the new value.
 - A kind counts as busy for the preamble write hold from its zone's first subcarrier until its last accumulate has landed, after a malformed end too. A held preamble write with ``wstrb[0]`` at 0 changes no memory.
 - The tracker list is cleared at the start of each zone's search. A search length of 0 gives one no-arrival report.
 - The summary enters the queue one cycle ahead of the zone's first report. A dropped or malformed zone announced in that same cycle counts toward the next summary, and a dropped and a malformed zone announced together are counted under the sequence number given with them.
@@ -359,9 +359,9 @@ Revision B makes the collision window wrap from bin 1,023 to bin 0 when ``CTRL.W
 Revision C
 ----------
 
-Revision C adds an interrupt for collided arrivals. While ``IRQ_ENABLE[4]`` is 1, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report (type 0) whose collided bit [58] is 1, and ``irq`` rises with it like any other enabled bit. Software clears the bit by writing 1 to ``IRQ_STATUS[4]`` with ``wstrb[0]`` set, as for bits 0 to 3. With ``IRQ_ENABLE[4]`` at 0 the bit never sets, and every port and register behaves exactly as in revision B. ``IRQ_ENABLE[4]`` reads back as written in revision C and reads 0 in revisions A and B, so software can tell revision C apart by writing 1 to it and reading it back.
+Revision C adds an interrupt for collided arrivals. While ``IRQ_ENABLE[4]`` is 1, ``IRQ_STATUS[4]`` is set when the MAC takes an arrival report (type 0) whose collided bit [58] is 1, and ``irq`` follows as for any other enabled bit. Software clears the bit by writing 1 to ``IRQ_STATUS[4]`` with ``wstrb[0]`` set, as for bits 0 to 3. With ``IRQ_ENABLE[4]`` at 0 the bit never sets, and every port and register behaves exactly as in revision B. ``IRQ_ENABLE[4]`` reads back as written in revision C and reads 0 in revisions A and B, so software can tell revision C apart by writing 1 to it and reading it back.
 
-The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The take (``mac_valid`` and ``mac_ready`` high at a ``clk`` edge) is registered on ``clk`` in the following cycle and then held for two ``clk`` cycles, so that exactly one ``s_axi_aclk`` edge samples it. The enable that counts is the value that ``IRQ_ENABLE[4]`` holds going into that sampling edge, so a write of ``IRQ_ENABLE`` that takes effect at the same edge counts only from the next event. When a clear of bit 4 and a new event meet at the same ``s_axi_aclk`` edge, the event wins and the bit stays 1, as for bits 0 to 3.
+The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The take (``mac_valid`` and ``mac_ready`` high at a ``clk`` edge t) is registered on ``clk`` in the following cycle and then held for two ``clk`` cycles, so that exactly one ``s_axi_aclk`` edge samples it, the first at or after t + 2. The enable that counts is the value that ``IRQ_ENABLE[4]`` holds going into that sampling edge, so a write of ``IRQ_ENABLE`` that takes effect at the same edge counts only from the next event. When a clear of bit 4 and a new event meet at the same ``s_axi_aclk`` edge, the event wins and the bit stays 1, as for bits 0 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +489,7 @@ The two cycle budgets hold: each engine takes 5,120 butterfly cycles a sum (5,12
      - 27
    * - estimator, eight arrivals
      - 328
-     - 242
+     - 244
    * - back end busy per zone, sustained workload (worst zone)
      - 6,512
      - 6,428
