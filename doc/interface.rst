@@ -149,7 +149,7 @@ Report word
      - The zone ended less than the minimum spacing after the previous accepted zone. 0 in a summary.
    * - [58]
      - collided
-     - Arrival only: a second arrival was seen inside this arrival's collision window.
+     - Arrival only: a second arrival was seen inside this arrival's collision window, judged against this arrival's reported power (specification, Peak tracker).
    * - [57:55]
      - index
      - Arrival only: position in the zone's list, 0 for the strongest.
@@ -219,7 +219,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
    * - 0x110 + 0x20·K
      - ``WINDOW``
      - RW
-     - [3:0] collision window half-width W in bins. [10:8] collision shift: a weaker local maximum marks a collision when its power is at least the arrival's power divided by 2 to this power.
+     - [3:0] collision window half-width W in bins. [10:8] collision shift: a weaker local maximum marks a collision when its power is at least the arrival's reported power divided by 2 to this power.
    * - 0x1000 to 0x1FFC
      - ``PREAMBLE``
      - RW

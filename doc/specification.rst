@@ -177,12 +177,14 @@ The search window is the bins (search_start + k) mod 1,024 for k = 0 to M − 1,
 Peak tracker
 ~~~~~~~~~~~~
 
-The tracker keeps a list of up to eight entries, each with a bin, a compressed power and a collided flag, sorted by power, strongest first. The list is empty at the start of each zone's search. A bin that is not over the threshold changes nothing. For a bin d over the threshold, with power c:
+The tracker keeps a list of up to eight entries, each with a bin, a compressed power, a local maximum flag and a collided flag, sorted by power, strongest first. It also keeps a rival power for the entry that the last bin over the threshold entered, inserted or replaced: the greatest power among the local maxima that have counted against that entry, or none. Because bins come in increasing order modulo 1,024 and M ≤ 1,023 − W, a bin can hit only that entry. The collision reference of a stored power is formed as a bin's is, min(power + (K << 18), 2^24 − 1). The list is empty and the rival power is none at the start of each zone's search. A bin that is not over the threshold changes nothing. For a bin d over the threshold, with power c:
 
-1. Window test. Entry i is hit when its distance to d is at most W. Without ``WRAP`` the distance is |d − bin_i|; with ``WRAP`` it is the circular distance min(|d − bin_i|, 1,024 − |d − bin_i|). Because M ≤ 1,023 − W and bins come in increasing order modulo 1,024, at most one entry is hit, in both revisions.
-2. A hit entry with power lower than c is replaced: its bin and power become d and c, its collided flag stays, and it moves ahead of every entry with power lower than c. Entries of equal power keep their order.
-3. A hit entry with power c or higher is marked collided when d is a local maximum and its collision reference is at least the entry's power. Otherwise nothing changes.
-4. With no hit, a new entry (not collided) is inserted behind every entry whose power is c or higher. If the list held eight entries, the last one is dropped; if c is not above the last entry's power, the list stays as it was.
+1. Window test. Entry i is hit when its distance to d is at most W. Without ``WRAP`` the distance is |d − bin_i|; with ``WRAP`` it is the circular distance min(|d − bin_i|, 1,024 − |d − bin_i|). At most one entry is hit, in both revisions.
+2. A hit entry with power lower than c is replaced. When the entry was a local maximum, its power joins the rival power (the greater of the two is kept). The entry's bin, power and local maximum flag become d, c and d's own, and its collided flag becomes 1 exactly when there is a rival power whose collision reference is at least c. The entry moves ahead of every entry with power lower than c. Entries of equal power keep their order.
+3. A hit entry with power c or higher is marked collided when d is a local maximum and d's collision reference is at least the entry's power. When d is a local maximum, c also joins the rival power. Otherwise nothing changes.
+4. With no hit, a new entry (not collided) is inserted behind every entry whose power is c or higher, and the rival power becomes none. If the list held eight entries, the last one is dropped; if c is not above the last entry's power, the list and the rival power stay as they were.
+
+An arrival is therefore collided exactly when a local maximum that hit it, or that it replaced, has a collision reference of at least the arrival's reported power. A mark made against a weaker power that the entry later left behind does not survive.
 
 The path from the registered bin through the eight power compares, the eight window tests, the insertion select and the entry multiplexers is a one-cycle loop, because each bin's update depends on the list that the previous bin left. The window tests are one module, ``collision_window``, kept as its own hierarchy in synthesis and layout, whose eight one-hot hit outputs are named nets. Revision B changes only its inside. The plain form of the loop is kept as the base tracker. The tracker in the design precomputes the compares against the previous bin's outcome one cycle early and drives the select from duplicated registers, and its reports must equal the base tracker's, cycle for cycle, over the sustained workload.
 

@@ -155,6 +155,7 @@ module back_end #(
     .next_power     (next_power),
     .next_reference (next_reference),
     .window         (window),
+    .coll_shift     (coll_shift),
     .wrap           (wrap),
     .entry_bins     (entry_bins),
     .entry_powers   (entry_powers),

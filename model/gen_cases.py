@@ -398,10 +398,43 @@ def collisions(revision):
     case.program(1, 512, 0, 100, 700, 800, 8, 10 * 256, 8, 3, cycle=end + 400)
     spread = modems((150.5, 24, 0.4), (158.25, 20, -1.3), (300.75, 23, 2.2), (420.0, 16, -2.9),
                     (427.5, 22, 1.0), subcarriers=512)
-    case.zone(1, 512, 0, spread, sigma, end=end + 7200)
+    end = case.zone(1, 512, 0, spread, sigma, end=end + 7200)
+
+    # kind 1 takes 1,024 subcarriers from here on, so the rest of its preamble is loaded
+    case.program(0, 512, 0, 0, 1024, 500, 8, 8 * 256, 8, 2, cycle=end + 400)
+    case.program(1, 1024, 0, 0, 1024, 800, 7, 0xFFFF, 4, 1)
+    case.load(case.preamble_writes(1, 1024)[256:])
+    rng = case.rng
+
+    # A lone modem's sidelobes, two bins apart at 512 subcarriers and four at 256, carry one list entry up its
+    # rising skirt. Noise leaves some sidelobes weaker than the one before, and their marks must not reach the peak.
+    skirts = [(512, 8, 2, 200, 100.0), (512, 4, 3, 200, None), (512, 6, 2, 20, None), (256, 8, 2, 200, None),
+              (512, 5, 2, 200, None)]
+    for subcarriers, window, shift, noise, delay in skirts:
+        if delay is None:
+            delay = round(rng.uniform(60, 440) * 4) / 4
+        modem = Modem(delay, 16000, rng.uniform(-math.pi, math.pi))
+        case.set_size(0, subcarriers, 0, cycle=end + 400)
+        case.write(base + rm.WINDOW, window | (shift << 8))
+        end = case.zone(0, subcarriers, 0, [modem], noise, end=end + 7200)
+
+    # pairs of arrivals at whole bins, s = 2 to W apart, the second with 0.6 or 1 / 0.6 of the first's power
+    noise = 200
+    pairs = [(4, 1, True), (8, 3, False), (6, 2, True), (5, 1, False)]
+    for window, shift, weaker_first in pairs:
+        case.write(base + rm.ZONE_STRIDE + rm.WINDOW, window | (shift << 8), cycle=end + 400)
+        pair = []
+        for index in range(4):
+            d = 100 + 150 * index + rng.randrange(40)
+            strong = amplitude_for(rng.uniform(36, 42), noise, 1024, 0)
+            weak = strong * math.sqrt(0.6)
+            first, second = (weak, strong) if weaker_first else (strong, weak)
+            pair += [Modem(d, first, rng.uniform(-math.pi, math.pi)),
+                     Modem(d + rng.randint(2, window), second, rng.uniform(-math.pi, math.pi))]
+        end = case.zone(1, 1024, 0, pair, noise, end=end + 7200)
     case.requires = ["collided", "collision_refused", "replaced", "ties", "overflow_dropped",
-                     "overflow_ignored"]
-    case.sensitive_to = ["no_clip"]
+                     "overflow_ignored", "rival_joined", "collided_cleared", "replaced_collided"]
+    case.sensitive_to = ["no_clip", "collided_kept"]
     return case
 
 

@@ -219,13 +219,22 @@ def is_local_maximum(powers, d):
 
 
 class Entry:
-    def __init__(self, bin_index, power):
+    def __init__(self, bin_index, power, local_maximum=False):
         self.bin = bin_index
         self.power = power
+        self.local_maximum = local_maximum
         self.collided = False
 
     def __repr__(self):
         return "Entry(%d, %d, %d)" % (self.bin, self.power, self.collided)
+
+
+class Tracker:
+    def __init__(self):
+        self.entries = []
+        # the entry that the last bin over the threshold entered, and its rival power
+        self.entered = None
+        self.rival = None
 
 
 def distance(a, b, wrap):
@@ -243,6 +252,14 @@ def beyond_reach(d, entry_bin, window):
     return False
 
 
+def collision_reference(power, shift):
+    return min(power + (shift << 18), (1 << 24) - 1)
+
+
+def joined(rival, power):
+    return power if rival is None else max(rival, power)
+
+
 def place_of(entries, power):
     position = 0
     while position < len(entries) and entries[position].power >= power:
@@ -250,11 +267,12 @@ def place_of(entries, power):
     return position
 
 
-def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap, coverage=None, faults=()):
+def tracker_step(tracker, d, power, over, local_maximum, reference, window, wrap, shift, coverage=None, faults=()):
     coverage = coverage if coverage is not None else Counter()
     if not over:
         return
     coverage["bins_over"] += 1
+    entries = tracker.entries
     # the fault wrap_missed_entry_N loses the hit across the wrap of list entry N
     # and wrap_tail_unbounded hits list entries 4 to 7 across the wrap wherever the window falls short of it
     hits = [entry for position, entry in enumerate(entries) if distance(d, entry.bin, wrap) <= window
@@ -267,12 +285,26 @@ def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap
         coverage["hit_across_wrap_entry_%d" % entries.index(hits[0])] += 1
     if hits:
         entry = hits[0]
+        if entry is not tracker.entered:
+            raise ModelError("bin %d hits entry %d, which the last bin over the threshold did not enter"
+                             % (d, entries.index(entry)))
         if entry.power < power:
+            if entry.local_maximum:
+                tracker.rival = joined(tracker.rival, entry.power)
+                coverage["rival_joined"] += 1
             entries.remove(entry)
             if any(other.power == power for other in entries):
                 coverage["ties"] += 1
             entry.bin = d
             entry.power = power
+            entry.local_maximum = local_maximum
+            collided = tracker.rival is not None and collision_reference(tracker.rival, shift) >= power
+            coverage["replaced_collided" if collided else "replaced_clear"] += 1
+            if entry.collided and not collided:
+                coverage["collided_cleared"] += 1
+            # the fault collided_kept is the earlier rule, in which a replacement kept the flag
+            if "collided_kept" not in faults:
+                entry.collided = collided
             entries.insert(place_of(entries, power), entry)
             coverage["replaced"] += 1
         else:
@@ -284,6 +316,9 @@ def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap
                 entry.collided = True
             elif local_maximum:
                 coverage["collision_refused"] += 1
+            if local_maximum:
+                tracker.rival = joined(tracker.rival, power)
+                coverage["rival_joined"] += 1
         return
     if any(other.power == power for other in entries):
         coverage["ties"] += 1
@@ -293,7 +328,10 @@ def tracker_step(entries, d, power, over, local_maximum, reference, window, wrap
             return
         entries.pop()
         coverage["overflow_dropped"] += 1
-    entries.insert(place_of(entries, power), Entry(d, power))
+    entry = Entry(d, power, local_maximum)
+    entries.insert(place_of(entries, power), entry)
+    tracker.entered = entry
+    tracker.rival = None
     coverage["inserted"] += 1
 
 
@@ -302,15 +340,14 @@ def search(powers, params, faults=(), coverage=None):
     threshold = compress(threshold_of(powers, params, faults))
     coverage["noise_odd_start"] += params["noise_start"] & 1
     coverage["noise_wrapped"] += params["noise_start"] + (1 << params["noise_log2"]) > BINS
-    shift = params["collision_shift"] << 18
-    entries = []
+    shift = params["collision_shift"]
+    tracker = Tracker()
     for k in range(search_length(params, faults)):
         d = (params["search_start"] + k) % BINS
         power = compress(powers[d])
-        reference = min(power + shift, (1 << 24) - 1)
-        tracker_step(entries, d, power, power > threshold, is_local_maximum(powers, d),
-                     reference, params["window"], params["wrap"], coverage, faults)
-    return entries
+        tracker_step(tracker, d, power, power > threshold, is_local_maximum(powers, d),
+                     collision_reference(power, shift), params["window"], params["wrap"], shift, coverage, faults)
+    return tracker.entries
 
 
 # estimator

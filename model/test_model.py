@@ -150,9 +150,10 @@ def test_compress_monotonic():
 
 # peak tracker
 
-def step(entries, d, power, local_maximum=True, reference=None, window=2, wrap=0):
-    reference = power if reference is None else reference
-    rm.tracker_step(entries, d, power, True, local_maximum, reference, window, wrap)
+def step(tracker, d, power, local_maximum=True, reference=None, window=2, wrap=0, shift=0, coverage=None,
+         faults=()):
+    reference = rm.collision_reference(power, shift) if reference is None else reference
+    rm.tracker_step(tracker, d, power, True, local_maximum, reference, window, wrap, shift, coverage, faults)
 
 
 def state(entries):
@@ -160,98 +161,178 @@ def state(entries):
 
 
 def test_tracker_insert_order_and_ties():
-    entries = []
+    tracker = rm.Tracker()
     for d, power in ((0, 5), (100, 7), (200, 7), (300, 3)):
-        step(entries, d, power)
-    assert state(entries) == [(100, 7, 0), (200, 7, 0), (0, 5, 0), (300, 3, 0)]
+        step(tracker, d, power)
+    assert state(tracker.entries) == [(100, 7, 0), (200, 7, 0), (0, 5, 0), (300, 3, 0)]
 
 
 def test_tracker_below_threshold():
-    entries = []
-    rm.tracker_step(entries, 5, 100, False, True, 100, 2, 0)
-    assert entries == []
+    tracker = rm.Tracker()
+    rm.tracker_step(tracker, 5, 100, False, True, 100, 2, 0, 0)
+    assert tracker.entries == [] and tracker.entered is None
 
 
 def test_tracker_replace():
-    entries = []
+    tracker = rm.Tracker()
     for d, power in ((100, 9), (200, 7), (300, 5)):
-        step(entries, d, power)
-    entries[2].collided = True
-    step(entries, 302, 7)
-    assert state(entries) == [(100, 9, 0), (200, 7, 0), (302, 7, 1)]
-    step(entries, 303, 8)
-    assert state(entries) == [(100, 9, 0), (303, 8, 1), (200, 7, 0)]
+        step(tracker, d, power)
+    tracker.entries[2].collided = True
+    step(tracker, 302, 7)
+    assert state(tracker.entries) == [(100, 9, 0), (200, 7, 0), (302, 7, 0)]
+    step(tracker, 303, 8)
+    assert state(tracker.entries) == [(100, 9, 0), (303, 8, 0), (200, 7, 0)]
+    assert tracker.entered is tracker.entries[1]
 
 
 def test_tracker_collision():
-    entries = []
-    step(entries, 10, 100, window=4)
-    step(entries, 13, 60, local_maximum=False, reference=200, window=4)
-    assert state(entries) == [(10, 100, 0)]
-    step(entries, 14, 60, local_maximum=True, reference=99, window=4)
-    assert state(entries) == [(10, 100, 0)]
-    step(entries, 14, 60, local_maximum=True, reference=100, window=4)
-    assert state(entries) == [(10, 100, 1)]
-    step(entries, 13, 100, local_maximum=True, reference=100, window=4)
-    assert state(entries) == [(10, 100, 1)]
+    tracker = rm.Tracker()
+    step(tracker, 10, 100, window=4)
+    step(tracker, 13, 60, local_maximum=False, reference=200, window=4)
+    assert state(tracker.entries) == [(10, 100, 0)]
+    step(tracker, 14, 60, local_maximum=True, reference=99, window=4)
+    assert state(tracker.entries) == [(10, 100, 0)]
+    step(tracker, 14, 60, local_maximum=True, reference=100, window=4)
+    assert state(tracker.entries) == [(10, 100, 1)]
+    step(tracker, 13, 100, local_maximum=True, reference=100, window=4)
+    assert state(tracker.entries) == [(10, 100, 1)]
 
 
 def test_tracker_collision_reference():
     shift = 2 << 18
     entry_power = rm.compress(4000)
-    entries = []
-    step(entries, 10, entry_power, window=4)
+    tracker = rm.Tracker()
+    step(tracker, 10, entry_power, window=4)
     weaker = rm.compress(1000)
-    step(entries, 12, weaker, reference=min(weaker + shift, (1 << 24) - 1), window=4)
-    assert state(entries) == [(10, entry_power, 1)]
-    entries = []
-    step(entries, 10, entry_power, window=4)
+    step(tracker, 12, weaker, reference=min(weaker + shift, (1 << 24) - 1), window=4)
+    assert state(tracker.entries) == [(10, entry_power, 1)]
+    tracker = rm.Tracker()
+    step(tracker, 10, entry_power, window=4)
     weaker = rm.compress(999)
-    step(entries, 12, weaker, reference=min(weaker + shift, (1 << 24) - 1), window=4)
-    assert state(entries) == [(10, entry_power, 0)]
+    step(tracker, 12, weaker, reference=min(weaker + shift, (1 << 24) - 1), window=4)
+    assert state(tracker.entries) == [(10, entry_power, 0)]
+
+
+def test_tracker_climbing_skirt():
+    # sidelobes rise to the peak, with one weaker than the sidelobe before it
+    skirt = ((10, 1000, True), (12, 900, True), (14, 1500, True), (16, 5000, True), (17, 30000, False),
+             (18, 60000, True))
+    collided = []
+    for faults in ((), ("collided_kept",)):
+        coverage = rm.Counter()
+        tracker = rm.Tracker()
+        for d, power, local_maximum in skirt:
+            step(tracker, d, rm.compress(power), local_maximum, window=8, shift=2, coverage=coverage, faults=faults)
+            collided.append(int(tracker.entries[0].collided))
+        assert state(tracker.entries) == [(18, rm.compress(60000), int(bool(faults)))]
+        assert tracker.rival == rm.compress(5000)
+        if not faults:
+            assert coverage["collided_cleared"] == 1
+    assert collided == [0, 1, 1, 1, 0, 0] + [0, 1, 1, 1, 1, 1]
+
+
+def test_tracker_weaker_first():
+    for weaker, shift, expected in ((600, 1, 1), (400, 1, 0), (400, 2, 1)):
+        for faults in ((), ("collided_kept",)):
+            tracker = rm.Tracker()
+            step(tracker, 100, rm.compress(weaker), window=4, shift=shift, faults=faults)
+            step(tracker, 103, rm.compress(1000), window=4, shift=shift, faults=faults)
+            assert state(tracker.entries) == [(103, rm.compress(1000), 0 if faults else expected)]
+    tracker = rm.Tracker()
+    step(tracker, 100, rm.compress(600), local_maximum=False, window=4, shift=1)
+    step(tracker, 103, rm.compress(1000), window=4, shift=1)
+    assert state(tracker.entries) == [(103, rm.compress(1000), 0)]
+    for excess, expected in ((0, 1), (1, 0)):
+        tracker = rm.Tracker()
+        step(tracker, 100, rm.compress(600), window=4, shift=1)
+        stronger = rm.collision_reference(rm.compress(600), 1) + excess
+        step(tracker, 103, stronger, window=4, shift=1)
+        assert state(tracker.entries) == [(103, stronger, expected)]
+
+
+def test_tracker_stronger_first():
+    for weaker, expected in ((600, 1), (400, 0)):
+        for faults in ((), ("collided_kept",)):
+            tracker = rm.Tracker()
+            step(tracker, 100, rm.compress(1000), window=4, shift=1, faults=faults)
+            step(tracker, 103, rm.compress(weaker), window=4, shift=1, faults=faults)
+            assert state(tracker.entries) == [(100, rm.compress(1000), expected)]
+            assert tracker.rival == rm.compress(weaker)
+    tracker = rm.Tracker()
+    step(tracker, 100, rm.compress(1000), local_maximum=False, window=8, shift=1)
+    step(tracker, 103, rm.compress(600), window=8, shift=1)
+    step(tracker, 105, rm.compress(300), window=8, shift=1)
+    step(tracker, 107, rm.compress(1100), window=8, shift=1)
+    assert state(tracker.entries) == [(107, rm.compress(1100), 1)]
+
+
+def test_tracker_full_list_keeps_rival():
+    tracker = rm.Tracker()
+    for index in range(8):
+        step(tracker, 100 * index, rm.compress(8000 - 500 * index), local_maximum=False, window=4, shift=2)
+    step(tracker, 702, rm.compress(2000), window=4, shift=2)
+    assert tracker.rival == rm.compress(2000)
+    step(tracker, 750, rm.compress(100), window=4, shift=2)
+    assert tracker.entered is tracker.entries[-1] and tracker.rival == rm.compress(2000)
+    step(tracker, 704, rm.compress(5200), window=4, shift=2)
+    assert state(tracker.entries)[6] == (704, rm.compress(5200), 1)
+
+
+def test_tracker_hit_on_earlier_entry():
+    # bins out of search order, the third hitting an entry that an earlier bin entered
+    for wrap, bins in ((0, (100, 500, 102)), (1, (1020, 500, 2))):
+        tracker = rm.Tracker()
+        step(tracker, bins[0], rm.compress(4000), window=8, wrap=wrap, shift=1)
+        step(tracker, bins[1], rm.compress(9000), window=8, wrap=wrap, shift=1)
+        try:
+            step(tracker, bins[2], rm.compress(5000), window=8, wrap=wrap, shift=1)
+        except rm.ModelError as error:
+            assert "hits entry 1" in str(error)
+            continue
+        raise AssertionError("hit on an earlier entry was not refused")
 
 
 def test_tracker_overflow():
-    entries = []
+    tracker = rm.Tracker()
     for index in range(8):
-        step(entries, 100 * index, 80 - 10 * index)
-    full = state(entries)
-    step(entries, 850, 10)
-    assert state(entries) == full
-    step(entries, 900, 15)
-    assert len(entries) == 8
-    assert state(entries)[-2:] == [(600, 20, 0), (900, 15, 0)]
-    assert 700 not in [entry.bin for entry in entries]
+        step(tracker, 100 * index, 80 - 10 * index)
+    full = state(tracker.entries)
+    step(tracker, 850, 10)
+    assert state(tracker.entries) == full
+    step(tracker, 900, 15)
+    assert len(tracker.entries) == 8
+    assert state(tracker.entries)[-2:] == [(600, 20, 0), (900, 15, 0)]
+    assert 700 not in [entry.bin for entry in tracker.entries]
 
 
 def test_tracker_window_edge():
-    entries = []
-    step(entries, 50, 10, window=3)
-    step(entries, 54, 5, window=3)
-    assert state(entries) == [(50, 10, 0), (54, 5, 0)]
-    entries = []
-    step(entries, 50, 10, window=0)
-    step(entries, 51, 20, window=0)
-    assert state(entries) == [(51, 20, 0), (50, 10, 0)]
+    tracker = rm.Tracker()
+    step(tracker, 50, 10, window=3)
+    step(tracker, 54, 5, window=3)
+    assert state(tracker.entries) == [(50, 10, 0), (54, 5, 0)]
+    tracker = rm.Tracker()
+    step(tracker, 50, 10, window=0)
+    step(tracker, 51, 20, window=0)
+    assert state(tracker.entries) == [(51, 20, 0), (50, 10, 0)]
 
 
 def test_tracker_wrap():
-    entries = []
-    step(entries, 1022, 10, window=4, wrap=0)
-    step(entries, 1, 20, window=4, wrap=0)
-    assert state(entries) == [(1, 20, 0), (1022, 10, 0)]
-    entries = []
-    step(entries, 1022, 10, window=4, wrap=1)
-    step(entries, 1, 20, window=4, wrap=1)
-    assert state(entries) == [(1, 20, 0)]
+    tracker = rm.Tracker()
+    step(tracker, 1022, 10, window=4, wrap=0)
+    step(tracker, 1, 20, window=4, wrap=0)
+    assert state(tracker.entries) == [(1, 20, 0), (1022, 10, 0)]
+    tracker = rm.Tracker()
+    step(tracker, 1022, 10, window=4, wrap=1)
+    step(tracker, 1, 20, window=4, wrap=1)
+    assert state(tracker.entries) == [(1, 20, 0)]
 
 
 def test_tracker_wrap_coverage():
     coverage = rm.Counter()
-    entries = []
-    rm.tracker_step(entries, 1023, 10, True, True, 10, 4, 1, coverage)
-    rm.tracker_step(entries, 2, 20, True, True, 20, 4, 1, coverage)
-    assert state(entries) == [(2, 20, 0)]
+    tracker = rm.Tracker()
+    rm.tracker_step(tracker, 1023, 10, True, True, 10, 4, 1, 0, coverage)
+    rm.tracker_step(tracker, 2, 20, True, True, 20, 4, 1, 0, coverage)
+    assert state(tracker.entries) == [(2, 20, 0)]
     assert coverage["hit_across_wrap"] == 1
 
 
@@ -260,10 +341,10 @@ def test_tracker_wrap_missed_entry():
                              (("wrap_missed_entry_1",), [(100, 50, 0), (200, 40, 0), (1022, 30, 1)]),
                              (("wrap_missed_entry_2",), [(100, 50, 0), (200, 40, 0), (1022, 30, 0), (1, 20, 0)])):
         coverage = rm.Counter()
-        entries = []
+        tracker = rm.Tracker()
         for d, power in ((100, 50), (200, 40), (1022, 30), (1, 20)):
-            rm.tracker_step(entries, d, power, True, True, 30, 4, 1, coverage, faults)
-        assert state(entries) == expected
+            rm.tracker_step(tracker, d, power, True, True, 30, 4, 1, 0, coverage, faults)
+        assert state(tracker.entries) == expected
         assert coverage["hit_across_wrap_entry_2"] == (0 if "wrap_missed_entry_2" in faults else 1)
 
 
@@ -275,9 +356,10 @@ def test_wrap_not_read():
 
 
 def test_tracker_two_hits():
-    entries = [rm.Entry(2, 50), rm.Entry(1019, 40)]
+    tracker = rm.Tracker()
+    tracker.entries = [rm.Entry(2, 50), rm.Entry(1019, 40)]
     try:
-        step(entries, 1022, 30, window=4, wrap=1)
+        step(tracker, 1022, 30, window=4, wrap=1)
     except rm.ModelError:
         return
     raise AssertionError("two hits were not refused")

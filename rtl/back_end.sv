@@ -145,6 +145,7 @@ module back_end #(
     .bin_peak       (bin_peak),
     .bin_reference  (bin_reference),
     .window         (window),
+    .coll_shift     (coll_shift),
     .wrap           (wrap),
     .entry_bins     (entry_bins),
     .entry_powers   (entry_powers),

@@ -9,6 +9,7 @@ module peak_tracker (
   input  logic         bin_peak,
   input  logic [23:0]  bin_reference,
   input  logic [3:0]   window,
+  input  logic [2:0]   coll_shift,
   input  logic         wrap,
   output logic [79:0]  entry_bins,
   output logic [191:0] entry_powers,
@@ -66,10 +67,44 @@ module peak_tracker (
 
   logic [7:0]       mark;
   logic             inherited_collided;
+
+  logic [7:0]       list_peak;
+  logic [7:0]       previous_peak;
+  logic [23:0]      rival_power;
+  logic             rival_valid;
+  logic             hit_any;
+  logic             touching;
+  logic             replacing_hit;
+  logic             inserting_new;
+  logic             replaced_peak;
+  logic [23:0]      replaced_power;
+  logic             joined_valid;
+  logic [23:0]      joined_power;
+  logic [6:0]       rival_exponent;
+  logic [23:0]      rival_reference;
+  logic [6:0]       replaced_exponent;
+  logic [23:0]      replaced_reference;
+  logic [23:0]      marked_power;
   logic [7:0][9:0]  previous_bin;
   logic [7:0][23:0] previous_power;
   logic [7:0]       previous_collided;
   logic [7:0]       previous_valid;
+
+  // Compares are written as trees, because synthesis builds a plain compare as a ripple chain wherever its
+  // estimate shows time to spare, and at placement that chain misses the clock.
+  function automatic logic at_least(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] greater;
+    logic [23:0] equal;
+    greater = left & ~right;
+    equal = ~(left ^ right);
+    for (int span = 1; span < 24; span = 2 * span) begin
+      for (int i = 0; i + span < 24; i = i + 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    at_least = greater[0] | equal[0];
+  endfunction
 
   // registered bin
   always_ff @(posedge clk) begin
@@ -167,9 +202,64 @@ module peak_tracker (
     power_greater_equal <= next_greater_equal;
   end
 
+  // rival power of the last entry to enter
+  // A bin can hit only the last entry to enter, so one register holds its rival power. A replacement judges the
+  // collided flag against the new power, so a mark made against a weaker power does not travel to the peak.
+  assign hit_any = |entry_hit;
+  assign touching = entry_update & hit_any;
+  assign replacing_hit = entry_update & |(entry_hit & ~entry_greater_equal);
+  assign inserting_new = entry_update & ~hit_any & ~entry_greater_equal[7];
+  assign replaced_peak = |(entry_hit & list_peak);
+
+  always_comb begin
+    replaced_power = 24'd0;
+    for (int i = 0; i < 8; i++) begin
+      replaced_power = replaced_power | ({24{entry_hit[i] & list_peak[i]}} & list_power[i]);
+    end
+  end
+
+  assign joined_valid = rival_valid | replaced_peak;
+  assign joined_power = (rival_valid & ~(replaced_peak & at_least(replaced_power, rival_power))) ? rival_power : replaced_power;
+  assign rival_exponent = {1'b0, rival_power[23:18]} + {4'd0, coll_shift};
+  assign rival_reference = rival_exponent[6] ? 24'hffffff : {rival_exponent[5:0], rival_power[17:0]};
+  assign replaced_exponent = {1'b0, replaced_power[23:18]} + {4'd0, coll_shift};
+  assign replaced_reference = replaced_exponent[6] ? 24'hffffff : {replaced_exponent[5:0], replaced_power[17:0]};
+  assign marked_power = (rival_valid & at_least(rival_power, current_power)) ? rival_power : current_power;
+
+  // the rival and the replaced entry are judged apart, which keeps the maximum out of the flag's path
+  assign inherited_collided = (rival_valid & hit_any & at_least(rival_reference, current_power)) | (replaced_peak & at_least(replaced_reference, current_power));
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      rival_valid <= 1'b0;
+    end else if (replacing_hit) begin
+      rival_valid <= joined_valid;
+    end else if (touching & current_peak) begin
+      rival_valid <= 1'b1;
+    end else if (inserting_new) begin
+      rival_valid <= 1'b0;
+    end
+  end
+
+  // no reset, as these act only through rival_valid and the entry bits
+  always_ff @(posedge clk) begin
+    if (replacing_hit) begin
+      rival_power <= joined_power;
+    end else if (touching & current_peak) begin
+      rival_power <= marked_power;
+    end
+  end
+
+  assign previous_peak = {list_peak[6:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      list_peak[i] <= (entry_take_new[i] & current_peak) | (entry_take_previous[i] & previous_peak[i]) | (entry_keep[i] & list_peak[i]);
+    end
+  end
+
   // entry multiplexers
   assign mark = {8{entry_update & current_peak}} & entry_hit & entry_greater_equal & entry_reference_reach;
-  assign inherited_collided = |(entry_hit & list_collided);
   assign previous_bin = {list_bin[6:0], 10'd0};
   assign previous_power = {list_power[6:0], 24'd0};
   assign previous_collided = {list_collided[6:0], 1'b0};

@@ -7,13 +7,15 @@ module tracker_match (
   input logic        bin_over,
   input logic        bin_peak,
   input logic [23:0] bin_reference,
-  input logic [3:0]  window
+  input logic [3:0]  window,
+  input logic [2:0]  coll_shift
 );
 
   logic         rst = 1'b1;
   logic         last_valid = 1'b0;
   logic [9:0]   last_bin;
   logic [3:0]   first_window;
+  logic [2:0]   first_shift;
   logic [10:0]  count = 11'd0;
   logic [79:0]  bins;
   logic [79:0]  base_bins;
@@ -30,6 +32,7 @@ module tracker_match (
     last_valid <= bin_valid & ~clear & ~rst;
     if (rst) begin
       first_window <= window;
+      first_shift <= coll_shift;
     end
     if (rst || clear) begin
       count <= 11'd0;
@@ -42,6 +45,7 @@ module tracker_match (
   always_comb begin
     if (!rst) begin
       assume (window == first_window);
+      assume (coll_shift == first_shift);
       if (bin_valid && last_valid) assume (bin == last_bin + 10'd1);
       if (bin_valid && !last_valid) assume (count == 11'd0);
       if (bin_valid) assume (count < 11'd1023 - {7'd0, window});
@@ -59,6 +63,7 @@ module tracker_match (
     .bin_peak       (bin_peak),
     .bin_reference  (bin_reference),
     .window         (window),
+    .coll_shift     (coll_shift),
     .wrap           (1'b0),
     .entry_bins     (bins),
     .entry_powers   (powers),
@@ -77,6 +82,7 @@ module tracker_match (
     .bin_peak       (bin_peak),
     .bin_reference  (bin_reference),
     .window         (window),
+    .coll_shift     (coll_shift),
     .wrap           (1'b0),
     .entry_bins     (base_bins),
     .entry_powers   (base_powers),

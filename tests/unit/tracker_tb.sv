@@ -13,6 +13,7 @@ module tracker_tb;
   logic         bin_peak;
   logic [23:0]  bin_reference;
   logic [3:0]   window;
+  logic [2:0]   coll_shift;
   logic [79:0]  entry_bins;
   logic [191:0] entry_powers;
   logic [7:0]   entry_collided;
@@ -35,6 +36,7 @@ module tracker_tb;
     .bin_peak       (bin_peak),
     .bin_reference  (bin_reference),
     .window         (window),
+    .coll_shift     (coll_shift),
     .wrap           (1'b0),
     .entry_bins     (entry_bins),
     .entry_powers   (entry_powers),
@@ -57,7 +59,7 @@ module tracker_tb;
     $readmemh({folder, "/tracker_in.mem"}, stimulus);
     $readmemh({folder, "/tracker_out.mem"}, expected);
     cycles = int'(stimulus[0]);
-    {bin_valid, clear, bin, bin_power, bin_over, bin_peak, bin_reference, window} = '0;
+    {bin_valid, clear, bin, bin_power, bin_over, bin_peak, bin_reference, window, coll_shift} = '0;
     repeat (3) @(posedge clk);
     #1 rst = 1'b0;
     for (int c = 0; c < cycles; c++) begin
@@ -70,6 +72,7 @@ module tracker_tb;
       bin_peak = current[37];
       bin_reference = current[61:38];
       window = current[65:62];
+      coll_shift = current[68:66];
       #1;
       if (seen !== expected[c]) begin
         if (errors < 10) $display("cycle %0d: list %h, expected %h", c, seen, expected[c]);

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import sys
@@ -11,9 +12,9 @@ import ranging_model as rm  # noqa: E402
 BINS = 1024
 
 
-def pack_input(valid, clear, d, power, over, peak, reference, window):
+def pack_input(valid, clear, d, power, over, peak, reference, window, shift):
     return (valid | (clear << 1) | (d << 2) | (power << 12) | (over << 36) | (peak << 37)
-            | (reference << 38) | (window << 62))
+            | (reference << 38) | (window << 62) | (shift << 66))
 
 
 def pack_list(entries):
@@ -23,20 +24,12 @@ def pack_list(entries):
     return word
 
 
-def copy_list(entries):
-    copies = []
-    for entry in entries:
-        copy = rm.Entry(entry.bin, entry.power)
-        copy.collided = entry.collided
-        copies.append(copy)
-    return copies
-
-
 def searches(rng, count):
     # each search is one clear and a run of consecutive bins, as the power pass feeds them
     cycles = []
     for _ in range(count):
         window = rng.choice([0, 1, 2, 3, 4, 7, 15, 15, rng.randrange(16)])
+        shift = rng.randrange(8)
         start = rng.randrange(BINS)
         longest = BINS - 1 - window
         length = rng.choice([longest, longest, rng.randrange(longest + 1), rng.randrange(64)])
@@ -44,10 +37,10 @@ def searches(rng, count):
         pool = [rng.randrange(1 << 24) for _ in range(4)]
         for _ in range(rng.randrange(4)):
             cycles.append((0, 0, rng.randrange(BINS), rng.randrange(1 << 24), rng.randrange(2),
-                           rng.randrange(2), rng.randrange(1 << 24), window))
-        cycles.append((0, 1, 0, 0, 0, 0, 0, window))
+                           rng.randrange(2), rng.randrange(1 << 24), window, shift))
+        cycles.append((0, 1, 0, 0, 0, 0, 0, window, shift))
         for _ in range(rng.randrange(3)):
-            cycles.append((0, 0, 0, 0, 0, 0, 0, window))
+            cycles.append((0, 0, 0, 0, 0, 0, 0, window, shift))
         for k in range(length):
             draw = rng.random()
             if draw < 0.3:
@@ -56,32 +49,32 @@ def searches(rng, count):
                 power = rng.randrange(1 << 24)
             else:
                 power = (rng.randrange(20, 34) << 18) | rng.randrange(1 << 18)
-            reference = min(power + (rng.randrange(8) << 18), (1 << 24) - 1)
+            reference = rm.collision_reference(power, shift)
             if rng.random() < 0.2:
                 reference = rng.randrange(1 << 24)
             cycles.append((1, 0, (start + k) % BINS, power, int(rng.random() < over_rate),
-                           rng.randrange(2), reference, window))
+                           rng.randrange(2), reference, window, shift))
         for _ in range(rng.randrange(1, 5)):
             cycles.append((0, 0, rng.randrange(BINS), rng.randrange(1 << 24), rng.randrange(2),
-                           rng.randrange(2), rng.randrange(1 << 24), window))
-    cycles.extend([(0, 0, 0, 0, 0, 0, 0, 0)] * 4)
+                           rng.randrange(2), rng.randrange(1 << 24), window, shift))
+    cycles.extend([(0, 0, 0, 0, 0, 0, 0, 0, 0)] * 4)
     return cycles
 
 
 def expected_lists(cycles, coverage):
     # the list in each cycle: a bin at the input in cycle c shows in cycle c + 2
-    entries = []
+    tracker = rm.Tracker()
     current = None
     lists = []
-    for valid, clear, d, power, over, peak, reference, window in cycles:
-        lists.append(pack_list(entries))
+    for valid, clear, d, power, over, peak, reference, window, shift in cycles:
+        lists.append(pack_list(tracker.entries))
         if clear:
-            entries = []
+            tracker = rm.Tracker()
         elif current is not None:
-            entries = copy_list(entries)
-            rm.tracker_step(entries, current[0], current[1], True, bool(current[2]), current[3],
-                            current[4], False, coverage)
-        current = (d, power, peak, reference, window) if (valid and over and not clear) else None
+            tracker = copy.deepcopy(tracker)
+            rm.tracker_step(tracker, current[0], current[1], True, bool(current[2]), current[3],
+                            current[4], False, current[5], coverage)
+        current = (d, power, peak, reference, window, shift) if (valid and over and not clear) else None
     return lists
 
 
