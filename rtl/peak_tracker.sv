@@ -68,23 +68,22 @@ module peak_tracker (
   logic [7:0]       mark;
   logic             inherited_collided;
 
-  logic [7:0]       list_peak;
-  logic [7:0]       previous_peak;
+  logic [23:0]      entered_power;
+  logic             entered_peak;
   logic [23:0]      rival_power;
   logic             rival_valid;
   logic             hit_any;
   logic             touching;
+  logic             marking;
   logic             replacing_hit;
   logic             inserting_new;
-  logic             replaced_peak;
-  logic [23:0]      replaced_power;
-  logic             joined_valid;
+  logic             entering_new;
   logic [23:0]      joined_power;
+  logic [23:0]      marked_power;
   logic [6:0]       rival_exponent;
   logic [23:0]      rival_reference;
-  logic [6:0]       replaced_exponent;
-  logic [23:0]      replaced_reference;
-  logic [23:0]      marked_power;
+  logic [6:0]       entered_exponent;
+  logic [23:0]      entered_reference;
   logic [7:0][9:0]  previous_bin;
   logic [7:0][23:0] previous_power;
   logic [7:0]       previous_collided;
@@ -203,60 +202,53 @@ module peak_tracker (
   end
 
   // rival power of the last entry to enter
-  // A bin can hit only the last entry to enter, so one register holds its rival power. A replacement judges the
-  // collided flag against the new power, so a mark made against a weaker power does not travel to the peak.
+  // A bin can hit only the last entry to enter, so one register holds its rival power, and the entry's own power
+  // and local maximum flag are that bin's. A replacement judges the collided flag against the new power, so a
+  // mark made against a weaker power does not travel to the peak.
   assign hit_any = |entry_hit;
   assign touching = entry_update & hit_any;
+  assign marking = touching & current_peak & ~|(entry_hit & ~entry_greater_equal);
   assign replacing_hit = entry_update & |(entry_hit & ~entry_greater_equal);
   assign inserting_new = entry_update & ~hit_any & ~entry_greater_equal[7];
-  assign replaced_peak = |(entry_hit & list_peak);
-
-  always_comb begin
-    replaced_power = 24'd0;
-    for (int i = 0; i < 8; i++) begin
-      replaced_power = replaced_power | ({24{entry_hit[i] & list_peak[i]}} & list_power[i]);
-    end
-  end
-
-  assign joined_valid = rival_valid | replaced_peak;
-  assign joined_power = (rival_valid & ~(replaced_peak & at_least(replaced_power, rival_power))) ? rival_power : replaced_power;
+  assign entering_new = replacing_hit | inserting_new;
+  assign joined_power = (rival_valid & ~(entered_peak & at_least(entered_power, rival_power))) ? rival_power : entered_power;
+  assign marked_power = (rival_valid & at_least(rival_power, current_power)) ? rival_power : current_power;
   assign rival_exponent = {1'b0, rival_power[23:18]} + {4'd0, coll_shift};
   assign rival_reference = rival_exponent[6] ? 24'hffffff : {rival_exponent[5:0], rival_power[17:0]};
-  assign replaced_exponent = {1'b0, replaced_power[23:18]} + {4'd0, coll_shift};
-  assign replaced_reference = replaced_exponent[6] ? 24'hffffff : {replaced_exponent[5:0], replaced_power[17:0]};
-  assign marked_power = (rival_valid & at_least(rival_power, current_power)) ? rival_power : current_power;
-
-  // the rival and the replaced entry are judged apart, which keeps the maximum out of the flag's path
-  assign inherited_collided = (rival_valid & hit_any & at_least(rival_reference, current_power)) | (replaced_peak & at_least(replaced_reference, current_power));
+  assign entered_exponent = {1'b0, entered_power[23:18]} + {4'd0, coll_shift};
+  assign entered_reference = entered_exponent[6] ? 24'hffffff : {entered_exponent[5:0], entered_power[17:0]};
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       rival_valid <= 1'b0;
-    end else if (replacing_hit) begin
-      rival_valid <= joined_valid;
-    end else if (touching & current_peak) begin
-      rival_valid <= 1'b1;
-    end else if (inserting_new) begin
-      rival_valid <= 1'b0;
+      entered_peak <= 1'b0;
+    end else begin
+      if (replacing_hit) begin
+        rival_valid <= rival_valid | entered_peak;
+      end else if (marking) begin
+        rival_valid <= 1'b1;
+      end else if (inserting_new) begin
+        rival_valid <= 1'b0;
+      end
+      if (entering_new) begin
+        entered_peak <= current_peak;
+      end
     end
   end
 
-  // no reset, as these act only through rival_valid and the entry bits
+  // no reset, as these act only through rival_valid and entered_peak
   always_ff @(posedge clk) begin
     if (replacing_hit) begin
       rival_power <= joined_power;
-    end else if (touching & current_peak) begin
+    end else if (marking) begin
       rival_power <= marked_power;
     end
-  end
-
-  assign previous_peak = {list_peak[6:0], 1'b0};
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      list_peak[i] <= (entry_take_new[i] & current_peak) | (entry_take_previous[i] & previous_peak[i]) | (entry_keep[i] & list_peak[i]);
+    if (entering_new) begin
+      entered_power <= current_power;
     end
   end
+
+  assign inherited_collided = hit_any & ((rival_valid & at_least(rival_reference, current_power)) | (entered_peak & at_least(entered_reference, current_power)));
 
   // entry multiplexers
   assign mark = {8{entry_update & current_peak}} & entry_hit & entry_greater_equal & entry_reference_reach;
