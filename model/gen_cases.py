@@ -432,9 +432,17 @@ def collisions(revision):
             pair += [Modem(d, first, rng.uniform(-math.pi, math.pi)),
                      Modem(d + rng.randint(2, window), second, rng.uniform(-math.pi, math.pi))]
         end = case.zone(1, 1024, 0, pair, noise, end=end + 7200)
+
+    # The search starts one bin behind a stronger one, so its first bin enters as no local maximum. Two weaker
+    # peaks whose codes agree from bit 14 up mark that entry, and the stronger one (the first) stays the rival
+    # power. The peak at bin 306 then replaces the entry with a power between the two collision references.
+    case.program(0, 1024, 0, 300, 64, 600, 8, 8 * 256, 8, 1, cycle=end + 400)
+    rival = modems((299.0, 48.25, 0.4), (300.0, 42.96, -1.2), (302.0, 42.3, 2.1), (304.0, 42.19, 0.7),
+                   (306.0, 45.25, -2.5))
+    end = case.zone(0, 1024, 0, rival, sigma, end=end + 7200)
     case.requires = ["collided", "collision_refused", "replaced", "ties", "overflow_dropped",
                      "overflow_ignored", "rival_joined", "collided_cleared", "replaced_collided"]
-    case.sensitive_to = ["no_clip", "collided_kept"]
+    case.sensitive_to = ["no_clip", "collided_kept", "rival_low_bits"]
     return case
 
 

@@ -316,7 +316,12 @@ def tracker_step(tracker, d, power, over, local_maximum, reference, window, wrap
                 entry.collided = True
             elif local_maximum:
                 coverage["collision_refused"] += 1
-            if local_maximum:
+            # the fault rival_low_bits loses a rival whose code agrees with the bin's from bit 14 up
+            if local_maximum and "rival_low_bits" in faults and tracker.rival is not None \
+                    and tracker.rival >> 14 == power >> 14:
+                tracker.rival = power
+                coverage["rival_joined"] += 1
+            elif local_maximum:
                 tracker.rival = joined(tracker.rival, power)
                 coverage["rival_joined"] += 1
         return
