@@ -1,10 +1,13 @@
 # global placement
-set place_density 0.5
+# The density, the site kept free either side of each cell and the swelling aimed at 80% of the tracks (what the
+# global route leaves after its 20% adjustment of met1 and met2) are those under which the faster grade and the
+# low-power derivative route revision A's outline clean. With the engine strips at a density of 0.5, every
+# layout of the tracker with the rival power overflowed the adjusted met2 capacity by a track or more, at the
+# mouth of the face channel between S0 and S1 or in the centre.
+set place_density 0.45
 set place_seed 1
-# sites kept free either side of each cell in the second global placement, and the routing demand over capacity
-# that its swelling of cells aims at (empty for the placer's own)
-set place_padding 0
-set routability_target {}
+set place_padding 1
+set routability_target 0.8
 
 # repair and legalisation
 set slew_margin 20
@@ -13,12 +16,9 @@ set repair_max_slew 0.75
 set tie_padding {sky130_fd_sc_hd__conb_1 1 1}
 set tie_separation 2.0
 
-# engine guides: each engine is kept in a strip beside its column of banks
-set engine_guides {
-    {u_engine0 west {u_sum_bank0 u_sum_bank1 u_prof_bank0 u_prof_bank1}}
-    {g_engine1.u_engine1 east {u_sum_bank2 u_sum_bank3 u_prof_bank2 u_prof_bank3}}
-}
-set engine_guide_width 360.0
+# engine guides: none, the engines settle beside their banks (a strip took engine 0's datapath to the side
+# channel's mouth)
+set engine_guides {}
 
 # tracker region, where the cell density stays low
 set tracker_module u_back.u_tracker

@@ -39,6 +39,7 @@ set spare_read_faces {
 # the rest by greedy cover, which puts them over the engines, the correlator and the demapper input, so that
 # every register is within reach of a cluster; every other register is a candidate place
 set spare_cover_clusters 12
-set spare_cover_aim 280.0
+# 290 um rather than 280, which left a demapper input register at the west edge 60 um past the reach
+set spare_cover_aim 290.0
 set spare_cover_stride 2
 set spare_register_reach 300.0

@@ -8,3 +8,7 @@ set engine_guides {}
 set place_density 0.45
 set place_padding 1
 set routability_target 0.8
+
+# The grade's tracker with the rival power took its square's met2 a track over the adjusted capacity, so the
+# square is drawn for a fill of 22% rather than 25%.
+set tracker_fill 0.22
