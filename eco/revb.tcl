@@ -434,11 +434,23 @@ proc a_functions {} {
 }
 
 # the window's inputs in revision A, where the wrap test's inputs are looked for first
+# The layout's timing repair can rebuild a hit's last gate outside the module's name, so the hit drivers
+# count as the window's cells.
 set window_cells u_back.u_tracker.u_window.
 set wrap_cells u_back.u_tracker.u_window.u_wrap.
+set hit_drivers {}
+foreach hit [dict keys $window_hits] {
+    set driver [output_iterm [dict get $a_net $hit]]
+    if {$driver ne ""} {
+        lappend hit_drivers [[$driver getInst] getName]
+    }
+}
+proc window_cell {inst} {
+    expr {[string first $::window_cells [plain [$inst getName]]] == 0 || [$inst getName] in $::hit_drivers}
+}
 set window_inputs [dict create]
 foreach inst [$block getInsts] {
-    if {[string first $window_cells [plain [$inst getName]]] != 0} {
+    if {![window_cell $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -447,7 +459,7 @@ foreach inst [$block getInsts] {
             continue
         }
         set driver [output_iterm $net]
-        if {$driver ne "" && [string first $window_cells [plain [[$driver getInst] getName]]] == 0} {
+        if {$driver ne "" && [window_cell [$driver getInst]]} {
             continue
         }
         set value [a_value $net]
