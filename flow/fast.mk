@@ -239,7 +239,7 @@ fast-survivors-probed: $(FAST_SURVIVORS)/8/rtl/files.f $(FAST_SURVIVORS)/18/rtl/
 
 $(FAST_SURVIVORS)/8/rtl/files.f: $(FAST_RTL)/files.f flow/fast.mk
 	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(FAST_RTL)/. $(@D)
-	sed -i "196s/pass_rd_en | estimator_rd_en;/pass_rd_en | 1'b1;/" $(@D)/back_end.sv
+	sed -i "197s/pass_rd_en | estimator_rd_en;/pass_rd_en | 1'b1;/" $(@D)/back_end.sv
 	grep -q "assign prof_rd_en = pass_rd_en | 1'b1;" $(@D)/back_end.sv
 	sed -e 's#^$(FAST_RTL)/#$(@D)/#' $(FAST_RTL)/files.f > $@
 
