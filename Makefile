@@ -471,9 +471,28 @@ eco-revc-checks: eco-revc-files $(ECO_CLOCKS) $(REVC_CLOCKS) $(REVC_DIR)/masks/r
 	python3 scripts/clock_compare.py --before $(ECO_DIR)/clocks --corners $(ECO_CLOCK_CORNERS) --after $(REVC_DIR)/clocks
 	$(REVC_LAYOUT) scan-flush reset-xcheck routed-layout-check
 
-signoff-revc:
-	$(MAKE) --no-print-directory eco-revc
-	$(MAKE) --no-print-directory eco-revc-checks
+# revision C laid out from its RTL with revision A's settings, core and pins: the tracker's collided rule took
+# every configuration's layout anew (run 040), and the nets of revision B that the metal-only change taps above
+# were no longer there to tap, so eco-revc and eco-revc-checks stay as they ran at 2e39385, outside the sign-off
+REVC_BUILD := build/revc
+REVC_FLOW = $(MAKE) --no-print-directory -f flow/Makefile floorplan && \
+  $(MAKE) --no-print-directory -f flow/Makefile FLOW_BUILD=$(REVC_BUILD) FLOW_RTL=$(REVC_RTL)/files.f \
+  FLOW_PINS=build/flow/floorplan/$(TOP).def
+REVC_CHECKS = $(MAKE) --no-print-directory GATE_FLOW=$(REVC_BUILD) GATE_DIR=$(REVC_BUILD)/gate_sim \
+  GATE_CHAINS=$(REVC_BUILD)/scan_stitch/chains.txt ROUTED_DEF=$(REVC_BUILD)/final/$(TOP).def \
+  ROUTED_CHAINS=$(REVC_BUILD)/scan_stitch/chains.txt ROUTED_DIR=$(REVC_BUILD)/check_routed \
+  ROUTED_FLOORPLAN=$(REVC_BUILD)/floorplan/$(TOP).def \
+  "ROUTED_SETTINGS=--settings flow/settings --reference build/flow/final/$(TOP).def"
+
+.PHONY: revc-route revc-checks
+revc-route: eco-rtl-revc
+	$(REVC_FLOW) route
+
+revc-checks: revc-route
+	$(MAKE) --no-print-directory -f flow/Makefile final
+	$(REVC_CHECKS) scan-flush reset-xcheck routed-layout-check
+
+signoff-revc: revc-checks
 	signoff run $(REVC_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:

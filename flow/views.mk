@@ -1,7 +1,7 @@
 # hand-off views of the three revisions, the compact and low-power derivatives and the faster grade, and their
 # read-back, from the project's root: make -f flow/views.mk views|check. Revision A comes from the flow's routed
-# database, revision B from the ECO's, revision C from the metal-only change's and the derivatives and the grade
-# from their own flows', and all six are only read here
+# database, revision B from the ECO's, and revision C, the derivatives and the grade from their own flows', and
+# all six are only read here
 TOP := ranging_detector
 VIEWS := build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -163,7 +163,7 @@ endef
 
 $(eval $(call revision,reva,build/flow,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
 $(eval $(call revision,revb,build/eco,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
-$(eval $(call revision,revc,build/eco/revc,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
+$(eval $(call revision,revc,build/revc,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
 $(eval $(call revision,compact,build/compact,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))
 $(eval $(call revision,fast,build/fast,$(FAST_SDC),$(VIEWS)/fast/model.sdc,$(FAST_PORTS_SDC)))
 $(eval $(call revision,low_power,build/low_power,$(FLOW_SDC),$(VIEWS)/model.sdc,$(PORTS_SDC)))

@@ -1,23 +1,14 @@
-# revision C: a metal-only change on revision B's routed database, carried by spare cells
-# the frozen table's exceptions are written from the change's net list by scripts/change_except.py (make eco-revc)
-include = ["signoff/ranging_detector.limits.toml", "build/eco/revc/final/frozen_except.toml"]
+# revision C: its RTL laid out with revision A's settings, core and pins (make revc-route)
+include = "signoff/ranging_detector.limits.toml"
 design = "designs/ranging_detector_revc.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 # the flat layout with nine SRAMs takes its tools past their default time-outs
 patience = 2
 
 [files]
-synth = "build/eco/revc/synthesis/ranging_detector.v"
-def = "build/eco/revc/final/ranging_detector.def"
-gds = "build/eco/revc/final/ranging_detector.gds"
-
-# the kept items and held layers were fixed before the first run, and the exception was added after the first runs
-# had shown the new mcon vias' li1 changes
-[frozen]
-start = "build/eco/final/ranging_detector.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["li1", "via3", "met4", "via4", "met5"]
-reason = "revision C is a metal-only change: spare cells already in revision B's layout are rewired on met1 to met3, so every cell, the fill, li1 and met4 upwards are held. Each new mcon via carries a li1 pad that lies inside the cell's li1 pin, so the li1 mask does not change, and the mask comparison in make eco-revc-checks finds every held layer unchanged. The exception names only nets that the change itself routes, taken from its net list, and that list holds no port, clock or scan control net. Five of them are spare flops' scan chain nets that now carry the new registers, named as before and after the change, and every chain link is as in revision B"
+synth = "build/revc/synthesis/ranging_detector.v"
+def = "build/revc/final/ranging_detector.def"
+gds = "build/revc/final/ranging_detector.gds"
 
 [[mode]]
 name = "func"
@@ -64,7 +55,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; functional mode holds scan_en and scan_mode low"
 
-# the change leaves the grid and its feed points as they are
+# revision A's grid and feed points
 # the chip's grid joins the block only at its met5 pins on the west and east edges
 # sources from scripts/power_sources.py on the routed DEF
 [power]
@@ -164,20 +155,3 @@ sources.VSS = [
     ["met5", 2303.98, 2091.68], ["met5", 2303.98, 2118.88], ["met5", 2303.98, 2146.08], ["met5", 2303.98, 2173.28],
     ["met5", 2303.98, 2200.48],
 ]
-
-# no cell added, removed, resized or moved: the spares carry the whole change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
