@@ -477,12 +477,12 @@ eco-revc-checks: eco-revc-files $(ECO_CLOCKS) $(REVC_CLOCKS) $(REVC_DIR)/masks/r
 REVC_BUILD := build/revc
 REVC_FLOW = $(MAKE) --no-print-directory -f flow/Makefile floorplan && \
   $(MAKE) --no-print-directory -f flow/Makefile FLOW_BUILD=$(REVC_BUILD) FLOW_RTL=$(REVC_RTL)/files.f \
-  FLOW_PINS=build/flow/floorplan/$(TOP).def
+  FLOW_VARIANT=flow/settings_revc FLOW_PINS=build/flow/floorplan/$(TOP).def
 REVC_CHECKS = $(MAKE) --no-print-directory GATE_FLOW=$(REVC_BUILD) GATE_DIR=$(REVC_BUILD)/gate_sim \
   GATE_CHAINS=$(REVC_BUILD)/scan_stitch/chains.txt ROUTED_DEF=$(REVC_BUILD)/final/$(TOP).def \
   ROUTED_CHAINS=$(REVC_BUILD)/scan_stitch/chains.txt ROUTED_DIR=$(REVC_BUILD)/check_routed \
   ROUTED_FLOORPLAN=$(REVC_BUILD)/floorplan/$(TOP).def \
-  "ROUTED_SETTINGS=--settings flow/settings --reference build/flow/final/$(TOP).def"
+  "ROUTED_SETTINGS=--settings flow/settings --settings flow/settings_revc --reference build/flow/final/$(TOP).def"
 
 .PHONY: revc-route revc-checks
 revc-route: eco-rtl-revc
