@@ -491,15 +491,17 @@ set new_registers {}
 proc touch {net} {
     dict set ::touched [$net getName] 1
 }
+# a name taken by a cell or a net, which share one name space in the written netlist
+proc name_taken {name} {
+    expr {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"}
+}
 proc free_name {name kind} {
-    set found [expr {$kind eq "inst" ? [$::block findInst $name] : [$::block findNet $name]}]
-    if {$found eq "NULL"} {
+    if {![name_taken $name]} {
         return $name
     }
     for {set index 1} {1} {incr index} {
         set candidate "${name}_eco$index"
-        set found [expr {$kind eq "inst" ? [$::block findInst $candidate] : [$::block findNet $candidate]}]
-        if {$found eq "NULL"} {
+        if {![name_taken $candidate]} {
             return $candidate
         }
     }
