@@ -370,3 +370,13 @@ Rows 46 to 53 came from a review of the plan for the low-power derivative (revis
      - minor
      - The busy count and the gate's enable include those reads: the register block's port claim covers reads and writes.
      - the specification's busy cycles per port, the testbench's ``preamble`` case (six AXI reads of the memory)
+   * - 54
+     - A lone modem in a 512-subcarrier zone with noise on its skirt is reported collided, because a weak sidelobe marks the entry on the rising skirt and the flag travels with every replacement to the peak. Two modems in one window, the weaker at the lower delay, give one report with bit 58 at 0.
+     - serious
+     - The tracker keeps a rival power for the last entry to enter and judges the flag at each replacement against the new power, with the replaced entry counted where it was a local maximum (specification, Peak tracker).
+     - the ``collisions`` case's skirt and pair zones, which the earlier RTL fails; the model's fault ``collided_kept`` (run 040)
+   * - 55
+     - The rival's compare and the replaced entry's select added to the one-cycle loop take revision A's placed tracker loop below the 1.0 ns that revision B's window needs.
+     - serious
+     - The replaced entry is always the last to enter, so its power and flag are kept in a register pair, and both references are compared with the new power from registers, off the select.
+     - the tracker loop in the flow's timing of each routed layout, the tracker cycle match and unit vectors (run 040)

@@ -73,7 +73,7 @@ Clocks
    * - on-chip variation
      - 5% on cells and wires, 10% on the SRAMs, early and late
 
-The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. At ss, ``clk``'s mean insertion delay is 5.01 ns with a spread of 0.68 ns in each revision, and sign-off's clock skew is 0.597 to 0.599 ns (runs 017 and 018, reproduced in run 020). The timing models carry the insertion delays at every corner.
+The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. At ss, ``clk``'s mean insertion delay is 4.52 ns with a spread of 0.58 ns in revision A's layout of run 040, 0.49 ns earlier than in release 1.4 (5.01 ns), and ``s_axi_aclk``'s is 4.71 ns. A chip that balanced its clocks against release 1.4's views must take the new views' insertion delays. The timing models carry the insertion delays at every corner.
 
 Port budgets
 ------------
@@ -288,36 +288,36 @@ Low-power derivative
 
 The low-power derivative, ``ranging_detector_low_power``, has revision C's function at revision A's clocks with each SRAM port's clock gated in its idle cycles (specification, Low-power derivative). It is a drop-in for revision A: its die, keep-out, pins (every layer and position), grid, met5 feed points and forty spare clusters are revision A's, and its clocks, port budgets, resets, modes and scan are as for the revisions, with five chains of 1,195, 1,196, 1,195, 1,196 and 290 flip-flops. Software reads it as revision C, because its registers, their reset values, the interrupt and the report timing are revision C's.
 
-A chip balanced its clocks against revision A's insertion delay, so the derivative's mean insertion at its registers and SRAM clock pins is held near revision A's at both the slow and the fast corner. The figures come from the project's clock report on each routed layout (``make -f flow/Makefile clocks`` and the derivative's flow).
+A chip balanced its clocks against revision A's insertion delay, so the derivative's mean insertion at its registers and SRAM clock pins is meant to stay within 0.3 ns of revision A's at both the slow and the fast corner. The figures come from the project's clock report on each routed layout (``make -f flow/Makefile clocks`` and the derivative's flow). Revision A's layout of run 040, without the engines' strips, reaches its registers 0.485 ns (``clk``) and 0.326 ns (``s_axi_aclk``) earlier at ss than release 1.4's (5.008 and 5.037 ns), while the derivative's tree was set against release 1.4's figures. At ss the derivative's ``s_axi_aclk`` is now later than revision A's by more than the 0.3 ns, which is an open item.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Clock, corner
-     - Revision A (run 036)
-     - Derivative (run 038)
+     - Revision A (run 040)
+     - Derivative (run 040)
      - Difference
      - Limit
    * - ``clk``, ss_100C_1v60
-     - 5.008 ns
-     - 4.871 ns
-     - −0.137 ns
+     - 4.523 ns
+     - 4.795 ns
+     - +0.272 ns
      - ±0.3 ns
    * - ``s_axi_aclk``, ss_100C_1v60
-     - 5.037 ns
-     - 5.221 ns
-     - +0.184 ns
+     - 4.711 ns
+     - 5.149 ns
+     - +0.438 ns (missed)
      - ±0.3 ns
    * - ``clk``, ff_n40C_1v95
-     - 1.787 ns
-     - 1.752 ns
-     - −0.035 ns
+     - 1.629 ns
+     - 1.720 ns
+     - +0.091 ns
      - ±0.3 ns
    * - ``s_axi_aclk``, ff_n40C_1v95
-     - 1.791 ns
-     - 1.853 ns
-     - +0.062 ns
+     - 1.684 ns
+     - 1.836 ns
+     - +0.152 ns
      - ±0.3 ns
 
 Its power on the sustained workload at ss, from sign-off's power of each instance summed by class (``make power-units``), is a third lower than revision C's. The SRAM figures rest on views that are characterized at the typical corner only and charge a deselected clock edge as much as an access, so the SRAM share is an estimate, given apart from the standard cells' and the clock network's. The drop analysis adds 6 mW for each 512x32 and 3 mW for the 1024x8 on top, as for every configuration.
@@ -375,13 +375,13 @@ The derivative draws less current from the chip's grid than revision A does. ``m
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.1 on, revision A's layout holds 40 clusters of spare cells (specification, Spare cells), and revisions B and C inherit them. Each cluster has one sky130_fd_sc_hd__sdfxtp_1 flop, two each of nand2_1, nor2_1 and inv_1, one each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1, buf_4 and dlygate4sd3_1, one diode_2 and its own conb_1 tie cell. The instances are named ``spare_<region>_<n>_<kind>_<k>`` with the regions ``tracker`` (8 clusters), ``axi`` (6, flops on ``s_axi_aclk``), ``estimator`` (2), ``report`` (2), ``channel`` (10, one for each face where a bank's read data leaves) and ``cover`` (12). Every register of the design is within 300 um of a cluster. Unused gates have their inputs on their cluster's tie nets (``spare_<region>_<n>_low`` and ``_high``) and their outputs open. Unused flops have their data input tied low and their output on their scan chain only, and sit on the nearest ungated leaf of their domain's clock tree.
+From release 1.1 on, revision A's layout holds 40 clusters of spare cells (specification, Spare cells), revision B inherits them and revision C's own layout holds them too. Each cluster has one sky130_fd_sc_hd__sdfxtp_1 flop, two each of nand2_1, nor2_1 and inv_1, one each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1, buf_4 and dlygate4sd3_1, one diode_2 and its own conb_1 tie cell. The instances are named ``spare_<region>_<n>_<kind>_<k>`` with the regions ``tracker`` (8 clusters), ``axi`` (6, flops on ``s_axi_aclk``), ``estimator`` (2), ``report`` (2), ``channel`` (10, one for each face where a bank's read data leaves) and ``cover`` (12). Every register of the design is within 300 um of a cluster. Unused gates have their inputs on their cluster's tie nets (``spare_<region>_<n>_low`` and ``_high``) and their outputs open. Unused flops have their data input tied low and their output on their scan chain only, and sit on the nearest ungated leaf of their domain's clock tree.
 
 A metal-only change is described cell by cell (``eco/revc.eco`` for revision C, with the functions that it taps in ``eco/revc_targets.txt``). ``scripts/eco_match.py`` finds the nets of the routed start that compute each tapped function and keeps only those that equal it over every value of the registers and ports that either reads, ``scripts/spare_plan.py`` takes the nearest unused spare of each kind and writes the start's DEF with the new connections, and the changed nets alone are routed on met1 to met3 with every other net held as fixed wiring, then spliced back (``tools/metal_route.mk``). A tapped net whose wiring reaches met4 is refused, since routing it again would change a held layer. The result is proved equivalent to the patched RTL, compared mask by mask with the start's GDS, and signed off with a frozen table that holds the base layers, li1, via3, met4, via4 and met5.
 
 ``tools/metal_route.mk`` takes the patched DEF, which carries the change's connectivity, and a list of the changed nets, one a line and spelled as in the DEF. These nets may have no wiring or stale wiring. The spliced layout is ``ranging_detector.def`` in the output folder, with the splice check in ``splice.txt`` and the changed nets' wire length by layer in ``lengths.txt``. Its other variables are given in the Tools page's Metal-only changes section. ``make metal-route-test`` tries the method on revision B's routed database (``build/eco/final``, or ``METAL_START`` and ``METAL_BUILD``), where 20 stripped nets and two rewired gate inputs are routed, spliced and read back, and runs the checks' bad inputs.
 
-Revision C uses 33 spares (figures in run 018) and changes the met1, met2, met3, mcon, via and via2 masks. Its ``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]`` registers and the three registers of the event's path are spare flops, on the clock leaves and scan chains where revision A put them, so the chains' order is revision A's and their lengths are revision B's.
+Revision C is laid out from its RTL since run 040, so every spare cell of revisions A, B and C is unused. The metal-only change above made revision C through release 1.4, with 33 spares and new met1, met2, met3, mcon, via and via2 masks (run 018), and runs as it stands at commit 2e39385. On the layouts of run 040, three of its tapped functions have no net on met1 to met3.
 
 The delay cells and diodes, which revision C did not need, are rehearsed on revision C's layout by ``make spare-rehearsal``. It puts a spare delay cell in series with a register's data input and joins a spare diode to a long net, routes, splices and reads the layout back as above, and proves its netlist equivalent to revision C's. It starts from ``build/eco/revc/final``, or from ``SPARE_START`` and ``SPARE_BUILD``. At ff_n40C_1v95 the register's hold slack must grow by the delay cell's delay within 20%, the design's worst setup and hold slack may lose at most 10 ps, and the diode's net must stay within its max transition. A diode joined to a net whose wiring reaches met4 fails the splice check, because routing the net again loses its via3 and met4 shapes. This is one of five bad inputs on which the rehearsal must fail, with an open, two figures past their bounds and a register input on the wrong net. The rehearsal's own timing step runs at ff alone. Its figures are in the run record Checks of the spare rehearsal, and revision C is still the only real change that the spare placement has been tried against.
 

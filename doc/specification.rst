@@ -280,7 +280,7 @@ The sign-off modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift
 Clock structure
 ~~~~~~~~~~~~~~~
 
-Both clock ports enter on the south edge, ``clk`` about 280 um west of the core's centre line. A buffer at the ``clk`` port drives a trunk straight north to a second buffer halfway and on to the root buffer, which stands at the centre of the registers and SRAM clock pins that ``clk`` reaches without a clock gate. The root drives the five unit clock gates and an H-tree. Each gate is placed at the centre of its own registers (688 in each engine, 423 in the correlator, 932 in the power pass with the tracker, 719 in the estimator), so that its tree starts among them, and the tree builder builds the tree below it. The H-tree halves the ungated sinks' region north and south, then west and east, then north and south, with a buffer at each node, into eight taps. Each of the 1,286 ungated registers and SRAM clock pins joins the tap whose region holds it, and the tree builder builds the leaf tree below each tap. The trunk and the H-tree are sky130_fd_sc_hd__clkbuf_16 and the leaf trees clkbuf_4 to clkbuf_16.
+Both clock ports enter on the south edge, ``clk`` about 280 um west of the core's centre line. A buffer at the ``clk`` port drives a trunk straight north to a second buffer halfway and on to the root buffer, which stands at the centre of the registers and SRAM clock pins that ``clk`` reaches without a clock gate. The root drives the five unit clock gates and an H-tree. Each gate is placed at the centre of its own registers (688 in each engine, 423 in the correlator, 982 in the power pass with the tracker, 719 in the estimator), so that its tree starts among them, and the tree builder builds the tree below it. The H-tree halves the ungated sinks' region north and south, then west and east, then north and south, with a buffer at each node, into eight taps. Each of the 1,286 ungated registers and SRAM clock pins joins the tap whose region holds it, and the tree builder builds the leaf tree below each tap. The trunk and the H-tree are sky130_fd_sc_hd__clkbuf_16 and the leaf trees clkbuf_4 to clkbuf_16.
 
 The gated trees are deeper than the taps' because their registers spread over up to 2.2 mm of the core. Delay cells (clkbuf_2) ahead of each tap and each gate bring the mean arrival of its sinks up to the latest group's, one cell at a time while the gap shrinks. Leaf buffers whose registers lie along a face channel drive long wires, so each leaf whose sinks see more than 0.18 ns of slew at the slow corner, with placement parasitics, is replaced by the next larger buffer, which holds sign-off's 150 ps at the typical corner.
 
@@ -291,7 +291,7 @@ The clock report (``scripts/clock_report.tcl``) gives each clock's insertion del
 Floorplan
 ---------
 
-The outline follows from the macros and the synthesized netlist. Eight 512x32 macros of 683.1 by 416.54 um and the 1024x8 macro of 455.3 by 446.46 um cover 2,479,581 um², and the synthesized cells of the frozen RTL 262,562 um², so 45% utilization asks for a core of 6,093,651 um². The height is taken first: the larger of the height that this area gives at an aspect ratio (height over width) of 1.2 and the height that the west column needs, rounded up to whole rows of 2.72 um. The width is then the larger of the area over that height and the height over 1.2, rounded up to whole sites of 0.46 um, so the rounding never takes the aspect past 1.2. The core is 2,255.38 by 2,706.40 um (995 rows, aspect 1.2000) and the starting utilization 44.92%. The die adds 25.3 um on the west and east, which is the side channel of the flush macros, and 10.88 um on the south and north, so it is 2,305.98 by 2,728.16 um, 6,291,084 um², within the limit of 6,300,000 um².
+The outline follows from the macros and the synthesized netlist. Eight 512x32 macros of 683.1 by 416.54 um and the 1024x8 macro of 455.3 by 446.46 um cover 2,479,581 um², and the synthesized cells of revision A's RTL 264,740 um², so 45% utilization asks for a core of 6,098,491 um². The height is taken first: the larger of the height that this area gives at an aspect ratio (height over width) of 1.2 and the height that the west column needs, rounded up to whole rows of 2.72 um. The width is then the larger of the area over that height and the height over 1.2, rounded up to whole sites of 0.46 um, so the rounding never takes the aspect past 1.2. The core is 2,255.38 by 2,706.40 um (995 rows, aspect 1.2000) and the starting utilization 44.96%. The die adds 25.3 um on the west and east, which is the side channel of the flush macros, and 10.88 um on the south and north, so it is 2,305.98 by 2,728.16 um, 6,291,084 um², within the limit of 6,300,000 um².
 
 The macros stand in two columns with a face channel below and above each macro. The west column holds 2,112.62 um of macros, and twelve spare rows (32.64 um) let the macro rows be chosen so that every top edge lies near its grid line, so its six face channels can be at most (2,706.40 − 2,112.62 − 32.64) / 6 = 93.52 um wide. They are 92 um. The busiest channel, between S0 and S1, used 71 met3 and 135 met1 tracks across its mouth in the routed layout with 100 um channels (run 011), against 135 and 270 tracks in 92 um.
 
@@ -317,6 +317,8 @@ The macros stand in two columns with a face channel below and above each macro. 
      - keep-out of 6% of the outline for the chip's sample-clock PLL, with a hard placement blockage and routing obstructions on met1 to met5
 
 Each macro's top edge lies about 0.8 um above a multiple of 6.9 um, on the row grid. Soft blockages keep the placer out of the channel mouths. The ``dm_`` pins are on the west edge at the channel between the preamble memory and S0; the ``mac_``, ``s_axi_``, ``irq``, ``scan_``, clock and reset pins are on the south edge. Signals route on met1 to met4. The grid has met1 rails, met4 straps (vertical) and met5 straps (horizontal), met5 straps over the macros joined to their met4 rings, and block pins on met5 at the west and east edges only, where the chip's grid joins it. Static drop must stay within 3% per rail at the slow corner (ss_100C_1v60), where every other target is taken, with the workload's power at that corner and 6 mW per 512x32 macro and 3 mW for the 1024x8. Sign-off is given only the met5 pins on the west and east edges as feed points.
+
+Global placement has no guides for the engines, which settle beside their banks, a density target of 0.45, a site of padding either side of each cell in its second pass, and the placer's swelling aimed at 80% of the tracks, the capacity that the global route leaves after its 20% adjustment of met1 and met2. The tracker keeps a square of low cell density (25% fill, at most 35%) where it first settles, which leaves room for revision B's window logic. Strips that held each engine beside its column, at a density of 0.5, took the global route a track over the adjusted met2 capacity at the mouth of the face channel between S0 and S1 once the tracker carried its rival power (run 040).
 
 Spare cells
 ~~~~~~~~~~~
@@ -344,14 +346,14 @@ Forty clusters of spare cells let a late fix go in by metal alone. A cluster hol
      - One on each face where a bank's read data leaves (port 1 on the north face of all nine macros, and port 0 on the preamble memory's south face), at the centre of the channel's registers. Where the placer took the bank's read registers out of the channel (P1's lie at the top of the centre), the cluster stands among them.
    * - Cover
      - 12
-     - By greedy cover, each at the register that brings the most registers still beyond 280 um within that distance. They fall over the engines, the correlator and the demapper input.
+     - By greedy cover, each at the register that brings the most registers still beyond 290 um within that distance. They fall over the engines, the correlator and the demapper input.
 
 Every register lies within 300 um of a cluster. Gate inputs are tied to the cluster's tie cell and outputs are left open, and gates, ties and diodes are held against sizing and removal. Each spare flop has its data input tied low and its output open, and is an ordinary sink and scan cell: the tree builder puts it on the nearest ungated leaf of its domain, it is stitched into its domain's chain, and it is held against sizing once the tree is built. A spare used as a register takes its reset from spare gates, like every other register. The spares add 680 cells (1.8% of the placed cells) and take no part in the starting utilization, which comes from the synthesized cells alone.
 
 RTL freeze
 ----------
 
-The revision A RTL is frozen at commit ba36710, where the testbench's twelve runs pass, coverage meets its bars without exclusions and the whole sign-off of the routed layout passes. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, given in its commit message and its run record. Revision B changes the RTL only through its patch in ``eco/``.
+The revision A RTL was frozen at commit ba36710, where the testbench's twelve runs pass, coverage meets its bars without exclusions and the whole sign-off of the routed layout passes. A later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, given in its commit message and its run record. The one such change is the tracker's collided rule (commits 26e0f32 and 1519c46, run 040), on which the earlier RTL fails the collisions case. Every configuration was laid out again from it. Revision B changes the RTL only through its patch in ``eco/``.
 
 Revision B
 ----------
@@ -378,7 +380,7 @@ The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The
 
 Revision C changes the RTL only through its patch in ``eco/``, which applies on top of revision B's patched copy.
 
-Revision C is made in metal alone on revision B's routed database. Its logic (five registers and twenty gates) is mapped onto spare cells that revision A's layout already holds (see Spare cells), the nets of revision B that it taps are found by their function, and only the changed nets are routed, on met1 to met3. No cell is added, removed, resized or moved, the fill stays, and li1, via3, met4, via4 and met5 are held. Each spare flop that becomes a register keeps its scan chain net, which takes the register's name.
+Revision C is laid out from its RTL with revision A's settings, core and pins, so its outline, keep-out, pins, grid, feed points and forty spare clusters are revision A's. The metal-only change that made it on revision B's routed database through release 1.4 (``make eco-revc``, with its logic of five registers and twenty gates on the spare cells, the nets of revision B that it taps found by their function, and only the changed nets routed on met1 to met3) runs as it stands at commit 2e39385. On the layouts of run 040 three of the nets that it taps are no longer there to tap, so it is not part of the sign-off.
 
 Compact derivative
 ------------------
@@ -506,7 +508,7 @@ Layout
 
 The floorplan takes revision A's core (2,255.38 by 2,706.40 um) from the settings and copies every pin's layer and box from revision A's floorplan, so the die, keep-out, pins, grid and feed points are revision A's. The macro arrangement is revision A's, because the placed paths did not call for a change. The grade's synthesized netlist is larger than revision A's (33,711 cells, 341,924 um² at the floorplan), so its starting utilization is 46.22%, a result rather than a target.
 
-Placement takes the compact derivative's settings rather than revision A's. The grade's tracker is half as large again as revision A's (35,971 um²), so its square of low density reaches into engine 0's strip, and the legaliser cannot hold the cells of two regions that overlap. With the square kept clear of the strip, the datapaths that the placer packs against the strips' edges passed the global route's adjusted met1 and met2 capacity by a track at a few gcells. The engines therefore have no strips, the density target is 0.45, each cell gets a site of padding either side in the second global placement, and the placer's swelling aims at 80% of the tracks, the capacity that the global route leaves after its 20% adjustment. The global route then has no overflow. The spare cells follow revision A's region rules with 40 clusters, and the greedy cover aims at 290 um instead of 280, which keeps every register within 300 um.
+Placement is revision A's (see Floorplan) with two changes. The grade's tracker is half as large again as revision A's (35,971 um²) and filled its square's met2 a track over the global route's adjusted capacity, so the square is drawn for a fill of 22% rather than 25%. At 9.765 ns the extracted wires took up to 0.18 ns more than the global route's estimate from a port path that the repair had left at its margin, so the grade's repair aims 0.3 ns past setup rather than 0.1 ns. The spare cells follow revision A's rules with 40 clusters, which keep every register within 300 um.
 
 The clock structure is drawn as revision A's: a trunk from the south edge to the root, the unit gates on the root and an H-tree of eight taps for the ungated sinks, with delay cells that balance the groups' mean arrivals. In revision A's placement the engines' registers ran along the macro columns, and their leaf trees spread by 0.23 to 0.36 ns at ss. An H-tree of its own below each unit gate shortened them, but its wires overflowed the global route at the mouth of S0's north face channel, so it was not kept. Without the engines' strips their registers gather beside their banks, and the routed ``clk`` tree reaches its 6,821 sinks with a mean insertion delay of 4.80 ns and a spread of 0.59 ns at ss, 6% of the period, against revision A's 5.01 and 0.68 ns (run 032).
 
@@ -719,6 +721,6 @@ Layout
 
 The floorplan is revision A's, with its core from the settings and every pin copied from revision A's floorplan, so the die, keep-out, pins, grid and feed points are revision A's, and so is the macro arrangement. The synthesized netlist (29,059 cells, 265,694 um² at the floorplan) starts at 44.98% utilization.
 
-Placement takes the compact derivative's settings, as the faster grade does. With revision A's, the gate groups at the macro corners and the read data enables at the read faces took the global route over the adjusted capacity by a track at up to nine gcells, all at the mouths of the face channel between S0 and S1. Right after global placement each SRAM port's gate moves into the face channel at the end of its macro nearer its clock pin, 20 um from the side channel's mouth, since port 0's pin faces the side channel under its hard blockage, and the OR of its enable and the enable register stand beside it. The spare cells follow revision A's rules with 40 clusters. The eighteen enable registers, some at the die's edge, are admitted into the face channels and beyond the clusters' 300 um reach, and the floorplan check counts them.
+Placement is revision A's (see Floorplan). Right after global placement each SRAM port's gate moves into the face channel at the end of its macro nearer its clock pin, 20 um from the side channel's mouth, since port 0's pin faces the side channel under its hard blockage, and the OR of its enable and the enable register stand beside it. The spare cells follow revision A's rules with 40 clusters. The eighteen enable registers, some at the die's edge, are admitted into the face channels and beyond the clusters' 300 um reach, and the floorplan check counts them.
 
 The clock structure is revision A's trunk, root and H-tree of eight taps, with the unit gates on the root. The H-tree's region spans the SRAM gates, as it spanned the pins. Each SRAM gate hangs on a buffer of its own beside the nearest node one level above the taps, so that the gates' wires do not slow the H-tree, and delay cells ahead of each gate bring its pin to the latest group's mean arrival. Delay cells ahead of the root then bring the latest group's mean arrival at placement to 3.45 ns, which holds both clocks' routed mean insertion within 0.19 ns of revision A's at ss and ff (integration notes, Low-power derivative).
