@@ -169,7 +169,7 @@ The write to ``CTRL`` should keep ``CTRL.ENABLE`` as wanted, and software should
 Compact derivative
 ------------------
 
-The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew in a smaller outline (specification, Compact derivative). It has revision C's ports, registers, clocks, modes, port budgets and behaviour, and only its outline, pin positions and timing views differ from revision C's. Its outline is 2,131.18 by 2,418.08 um (5,153,364 um²), with the west edge toward the demapper and the south edge toward the MAC and the register bus, as for the revisions. The pins keep the revisions' edges and layers. Positions are pin centres from the die's south-west corner, along the edge.
+The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew in a smaller outline (specification, Compact derivative). It has revision C's ports, registers, clocks, modes, port budgets and behaviour, and only its outline, pin positions and timing views differ from revision C's. Its outline is 2,134.40 by 2,418.08 um (5,161,150 um²) in run 040's layout, 3.22 um wider than run 028's because the tracker's rival power added to revision C's cells, with the west edge toward the demapper and the south edge toward the MAC and the register bus, as for the revisions. The pins keep the revisions' edges and layers. Positions are pin centres from the die's south-west corner, along the edge, as in run 028's layout; ``build/views/compact`` holds run 040's.
 
 .. list-table::
    :header-rows: 1

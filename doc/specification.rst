@@ -387,7 +387,7 @@ Compact derivative
 
 The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew at a starting utilization of 55% in a die of at most 5,200,000 um². Its RTL is revision A's frozen RTL with the patches of revisions B and C applied to a copy, so it has revision C's ports, registers and behaviour and reads as revision C to software. Every other target is revision A's, among them the aspect range of 1.0 to 1.2, a keep-out of about 6% of its own outline, the pin edges and layers, the port budgets and at least 1.0 ns of slack on the tracker loop at the slow corner. It is not an ECO and never reopens revisions A, B or C.
 
-The synthesized netlist of revision C's RTL holds 28,712 cells of 262,342 um², so with the macros a start of 55% asks for a core of about 4.99 mm². At an aspect of 1.2 the core would be 2,040.10 by 2,448.00 um, which leaves the centre between the columns' side channels 623.3 um wide. The first two arrangements used that outline, and the global route was tightest in the centre while the face channels used under half their tracks (run record Compact derivative: arrangements). The outline is therefore derived as in revision A but at an aspect of 1.15, which widens the centre and lowers the face channels. The core is 2,080.58 by 2,396.32 um (881 rows, aspect 1.1518) and the starting utilization 55.00%. The centre runs from x 733.70 to 1,397.48 um and is 663.78 um wide, against about 840 um in revision A. With the side channels and margins of revision A the die is 2,131.18 by 2,418.08 um, 5,153,364 um², within the limit of 5,200,000 um².
+The synthesized netlist of revision C's RTL holds 28,712 cells of 262,342 um², so with the macros a start of 55% asks for a core of about 4.99 mm². At an aspect of 1.2 the core would be 2,040.10 by 2,448.00 um, which leaves the centre between the columns' side channels 623.3 um wide. The first two arrangements used that outline, and the global route was tightest in the centre while the face channels used under half their tracks (run record Compact derivative: arrangements). The outline is therefore derived as in revision A but at an aspect of 1.15, which widens the centre and lowers the face channels. The core is 2,080.58 by 2,396.32 um (881 rows, aspect 1.1518) and the starting utilization 55.00%. The centre runs from x 733.70 to 1,397.48 um and is 663.78 um wide, against about 840 um in revision A. With the side channels and margins of revision A the die is 2,131.18 by 2,418.08 um, 5,153,364 um², within the limit of 5,200,000 um². With the tracker's rival power (run 040) the synthesized cells are 266,330 um², the core 2,083.80 by 2,396.32 um and the die 2,134.40 by 2,418.08 um, 5,161,150 um², so every position east of the centre's west edge lies up to 3.22 um further east than the figures of this section, which are those of run 028's layout.
 
 Kept in the west column as in revision A, the preamble memory would leave that column's six face channels only 2,396.32 − 2,112.62 = 283.70 um, under 48 um each. The preamble memory therefore stands in the centre, and each column holds four banks, 1,666.16 um in all. The west column's five face channels share 2,396.32 − 1,666.16 = 730.16 um against a setting of at least 138 um. They are 138.7 um below S0, 149.2 um between banks and 143.8 um above P1, and they keep their rows as in revision A. The east column ends under the keep-out, so its five channels share 1,996.48 − 10.88 − 1,666.16 = 319.4 um against a setting of at least 58 um. They are 70.7 um below S2, 59.5 um between banks and 70.3 um under the keep-out. An east channel keeps rows only in a band of 11 um (four rows) at the north face of the bank below it, where port 1's read data leaves, and the rest of the channel carries wires alone.
 
