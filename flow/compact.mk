@@ -38,3 +38,11 @@ compact-checks: compact-route
 # its own verdict, after revision C's, which it never reopens
 signoff-compact: compact-checks
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# the routed layout's picture
+.PHONY: compact-picture
+compact-picture: doc/layout_compact.png
+doc/layout_compact.png: $(COMPACT)/final/done flow/picture.tcl
+	PICTURE_DEF=$(COMPACT)/final/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(COMPACT)/picture.log 2>&1 \
+	  || { tail -5 $(COMPACT)/picture.log; exit 1; }
