@@ -45,6 +45,8 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - 039
      - The low-power derivative, revision C's function with each SRAM port's clock gated, at 37.71 mW of Liberty power against a goal of 54.3 mW. All six configurations SIGNOFF PASS with the release bars, and every view read back in the same run. The netlists and final DEFs of the other five equal release 1.3.2's.
 
+Run 040 changed the tracker's collided rule and laid every configuration out again. Its sign-offs ran in a working build with ``--record``, and no release has been made from it yet.
+
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
 The item was open because sign-off's frozen check counts each new mcon via (L1M1_PR) as a li1 change, since the via carries a li1 pad, while the plan holds li1 and lets mcon change. It was not a fault of the command, whose frozen table takes exceptions for such changes, and run 026 replaces the tool item with an exception taken from the change's own net list, with which revision C's whole sign-off passes. The pads lie inside the cells' li1 pins. The project's mask comparison (``scripts/mask_compare.py``, in ``make eco-revc-checks``) finds revision C's li1 mask equal to revision B's over the whole die, and it fails on a copy with one li1 rectangle added. Sign-off 1.6d gives the same 59 items.

@@ -1,18 +1,18 @@
 name,figure,value
 ranging_detector,bench_report_latency,6522
-ranging_detector,cell_area_um2,370059
+ranging_detector,cell_area_um2,363101
 ranging_detector,core_area_um2,6.10396e+06
 ranging_detector,die_area_um2,6.29108e+06
-ranging_detector,excepted_endpoints,691
+ranging_detector,excepted_endpoints,695
 ranging_detector,exceptions,8
-ranging_detector,hold_slack_ns,0.079987
+ranging_detector,hold_slack_ns,0.103912
 ranging_detector,max_delays_ns,76.621
 ranging_detector,period_ns,12.207
-ranging_detector,power_mw,114.919
-ranging_detector,setup_slack_ns,0.83244
-ranging_detector,synth_cells,28796
-ranging_detector,timed_endpoints,21173
-ranging_detector,wire_length_um,2.76163e+06
+ranging_detector,power_mw,113.074
+ranging_detector,setup_slack_ns,0.94964
+ranging_detector,synth_cells,28925
+ranging_detector,timed_endpoints,21373
+ranging_detector,wire_length_um,2.29341e+06
 ranging_detector_compact,bench_report_latency,6522
 ranging_detector_compact,cell_area_um2,371357
 ranging_detector_compact,core_area_um2,4.98574e+06
@@ -57,31 +57,31 @@ ranging_detector_low_power,synth_cells,29059
 ranging_detector_low_power,timed_endpoints,21357
 ranging_detector_low_power,wire_length_um,2.34849e+06
 ranging_detector_revb,bench_report_latency,6522
-ranging_detector_revb,cell_area_um2,371573
+ranging_detector_revb,cell_area_um2,364473
 ranging_detector_revb,core_area_um2,6.10396e+06
 ranging_detector_revb,die_area_um2,6.29108e+06
-ranging_detector_revb,eco_cells_changed,216
-ranging_detector_revb,excepted_endpoints,693
+ranging_detector_revb,eco_cells_changed,195
+ranging_detector_revb,excepted_endpoints,697
 ranging_detector_revb,exceptions,8
-ranging_detector_revb,hold_slack_ns,0.080481
+ranging_detector_revb,hold_slack_ns,0.103704
 ranging_detector_revb,max_delays_ns,76.621
 ranging_detector_revb,period_ns,12.207
-ranging_detector_revb,power_mw,114.933
-ranging_detector_revb,setup_slack_ns,0.723995
-ranging_detector_revb,synth_cells,28833
-ranging_detector_revb,timed_endpoints,21181
-ranging_detector_revb,wire_length_um,2.78822e+06
+ranging_detector_revb,power_mw,113.083
+ranging_detector_revb,setup_slack_ns,0.939567
+ranging_detector_revb,synth_cells,29197
+ranging_detector_revb,timed_endpoints,21381
+ranging_detector_revb,wire_length_um,2.30896e+06
 ranging_detector_revc,bench_report_latency,6522
-ranging_detector_revc,cell_area_um2,371573
+ranging_detector_revc,cell_area_um2,366739
 ranging_detector_revc,core_area_um2,6.10396e+06
 ranging_detector_revc,die_area_um2,6.29108e+06
-ranging_detector_revc,excepted_endpoints,703
+ranging_detector_revc,excepted_endpoints,707
 ranging_detector_revc,exceptions,8
-ranging_detector_revc,hold_slack_ns,0.080481
+ranging_detector_revc,hold_slack_ns,0.083262
 ranging_detector_revc,max_delays_ns,76.621
 ranging_detector_revc,period_ns,12.207
-ranging_detector_revc,power_mw,114.936
-ranging_detector_revc,setup_slack_ns,0.722286
-ranging_detector_revc,synth_cells,28587
-ranging_detector_revc,timed_endpoints,21191
-ranging_detector_revc,wire_length_um,2.79226e+06
+ranging_detector_revc,power_mw,112.99
+ranging_detector_revc,setup_slack_ns,0.59179
+ranging_detector_revc,synth_cells,29226
+ranging_detector_revc,timed_endpoints,21401
+ranging_detector_revc,wire_length_um,2.28227e+06
