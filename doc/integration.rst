@@ -327,26 +327,26 @@ Its power on the sustained workload at ss, from sign-off's power of each instanc
    :widths: 40 20 20
 
    * - Class
-     - Revision C (run 036)
-     - Derivative (run 038)
+     - Revision C (run 040)
+     - Derivative (run 040)
    * - SRAM ports (estimate)
-     - 38.76 mW
-     - 13.71 mW
+     - 38.77 mW
+     - 13.72 mW
    * - registers
-     - 8.13 mW
+     - 8.21 mW
      - 8.28 mW
    * - logic
-     - 9.72 mW
-     - 8.85 mW
+     - 8.89 mW
+     - 9.40 mW
    * - clock network
-     - 7.32 mW
-     - 6.88 mW
+     - 6.12 mW
+     - 6.92 mW
    * - Liberty power
-     - 63.94 mW
-     - 37.71 mW
+     - 61.99 mW
+     - 38.32 mW
    * - sign-off's power, with the drop analysis's 51 mW
-     - 114.94 mW
-     - 88.71 mW
+     - 112.99 mW
+     - 89.32 mW
 
 The derivative draws less current from the chip's grid than revision A does. ``make low-power-feed-current`` takes each feed side's current from its sign-off's static IR analysis at ss_100C_1v60:
 
