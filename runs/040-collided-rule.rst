@@ -96,9 +96,51 @@ Each configuration's whole sign-off ran once with ``--record``, one after the ot
     SIGNOFF PASS ranging_detector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ranging_detector_revb: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS ranging_detector_revc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    (no verdict yet for ranging_detector_low_power)
-    (no verdict yet for ranging_detector_compact)
+    SIGNOFF PASS ranging_detector_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ranging_detector_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     (no verdict yet for ranging_detector_fast)
+
+Figures at ss before (release 1.4, run 039) and after (run 040), setup from sign-off and the tracker loop from the flow's extracted timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Setup before
+     - Setup after
+     - Loop before
+     - Loop after
+   * - revision A
+     - +0.832 ns
+     - +0.950 ns
+     - 1.739 ns
+     - 1.928 ns
+   * - revision B
+     - +0.724 ns
+     - +0.940 ns
+     - 1.715 ns
+     - 1.852 ns
+   * - revision C
+     - +0.722 ns
+     - +0.592 ns
+     - 1.714 ns
+     - 0.905 ns
+   * - compact derivative
+     - +1.417 ns
+     - +0.572 ns
+     - 1.752 ns
+     - 1.834 ns
+   * - faster grade
+     - +0.355 ns
+     - pending
+     - 1.708 ns
+     - 1.206 ns
+   * - low-power derivative
+     - +0.641 ns
+     - +0.378 ns
+     - 1.336 ns
+     - 1.274 ns
 
 Revision B's first sign-off failed: the ECO had named a new gate ``_1185_`` after its revision B instance while a net of revision A held that name, and the written netlist could not be read (``ERROR: Cannot add cell `\_1185_' because a signal with the same name was already created``), so the gate simulation, proof, rtl, structure, crossing, frozen, power and drop checks stopped, and three nets read as without parasitics. The ECO now takes names that neither a cell nor a net holds, and the run above is the second.
 

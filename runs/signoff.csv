@@ -14,19 +14,19 @@ ranging_detector,synth_cells,28925
 ranging_detector,timed_endpoints,21373
 ranging_detector,wire_length_um,2.29341e+06
 ranging_detector_compact,bench_report_latency,6522
-ranging_detector_compact,cell_area_um2,371357
-ranging_detector_compact,core_area_um2,4.98574e+06
-ranging_detector_compact,die_area_um2,5.15336e+06
-ranging_detector_compact,excepted_endpoints,705
+ranging_detector_compact,cell_area_um2,369491
+ranging_detector_compact,core_area_um2,4.99345e+06
+ranging_detector_compact,die_area_um2,5.16115e+06
+ranging_detector_compact,excepted_endpoints,709
 ranging_detector_compact,exceptions,8
-ranging_detector_compact,hold_slack_ns,0.084286
+ranging_detector_compact,hold_slack_ns,0.109646
 ranging_detector_compact,max_delays_ns,76.621
 ranging_detector_compact,period_ns,12.207
-ranging_detector_compact,power_mw,113.788
-ranging_detector_compact,setup_slack_ns,1.41745
-ranging_detector_compact,synth_cells,28703
-ranging_detector_compact,timed_endpoints,21202
-ranging_detector_compact,wire_length_um,2.53506e+06
+ranging_detector_compact,power_mw,113.877
+ranging_detector_compact,setup_slack_ns,0.571699
+ranging_detector_compact,synth_cells,29226
+ranging_detector_compact,timed_endpoints,21402
+ranging_detector_compact,wire_length_um,2.55559e+06
 ranging_detector_fast,bench_report_latency,6438
 ranging_detector_fast,cell_area_um2,467590
 ranging_detector_fast,core_area_um2,6.10396e+06
@@ -42,20 +42,20 @@ ranging_detector_fast,synth_cells,33702
 ranging_detector_fast,timed_endpoints,28916
 ranging_detector_fast,wire_length_um,2.6856e+06
 ranging_detector_low_power,bench_report_latency,6522
-ranging_detector_low_power,cell_area_um2,356179
+ranging_detector_low_power,cell_area_um2,375697
 ranging_detector_low_power,core_area_um2,6.10396e+06
 ranging_detector_low_power,die_area_um2,6.29108e+06
-ranging_detector_low_power,excepted_endpoints,755
+ranging_detector_low_power,excepted_endpoints,747
 ranging_detector_low_power,exceptions,8
-ranging_detector_low_power,hold_slack_ns,0.066099
-ranging_detector_low_power,liberty_power_mw,37.7141
+ranging_detector_low_power,hold_slack_ns,0.085853
+ranging_detector_low_power,liberty_power_mw,38.3177
 ranging_detector_low_power,max_delays_ns,76.621
 ranging_detector_low_power,period_ns,12.207
-ranging_detector_low_power,power_mw,88.7141
-ranging_detector_low_power,setup_slack_ns,0.640529
-ranging_detector_low_power,synth_cells,29059
-ranging_detector_low_power,timed_endpoints,21357
-ranging_detector_low_power,wire_length_um,2.34849e+06
+ranging_detector_low_power,power_mw,89.3177
+ranging_detector_low_power,setup_slack_ns,0.377575
+ranging_detector_low_power,synth_cells,29639
+ranging_detector_low_power,timed_endpoints,21551
+ranging_detector_low_power,wire_length_um,2.36152e+06
 ranging_detector_revb,bench_report_latency,6522
 ranging_detector_revb,cell_area_um2,364473
 ranging_detector_revb,core_area_um2,6.10396e+06

@@ -6,24 +6,24 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Run 040 changed the peak tracker's collided rule, so that bit 58 is judged against the arrival as it is reported, and laid every configuration out again. Its sign-offs ran one after the other in one build of the files of commit bb0cce4 (the later commits change documents only), each with `--record`; no clean `make release` has been run since. Every figure below comes from run 040. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Run 040 changed the peak tracker's collided rule, so that bit 58 is judged against the arrival as it is reported, and laid every configuration out again. Its sign-offs ran one after the other in one build of the files of commit bb0cce4 (the later commits change documents only), each with `--record`; no clean `make release` has been run since. The low-power derivative draws 38.32 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 61.99 mW. Every figure below comes from run 040. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade | Low-power |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | pending | pending | pending |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | pending | PASS |
 | core clock | 12.207 ns; 9.765 ns for the faster grade | 12.207 ns | 12.207 ns | 12.207 ns | 12.207 ns | 9.765 ns | 12.207 ns |
-| setup at ss, 5% OCV | 0.37 ns uncertainty | +0.950 ns † | +0.940 ns † | +0.592 ns † | pending | pending | pending |
-| hold, three corners | 50 ps uncertainty | +0.104 ns † | +0.104 ns † | +0.083 ns † | pending | pending | pending |
-| register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | pending | pending | pending |
-| port skew; clock skew | 0.5 ns; none | 0.091; 0.592 ns | 0.092; 0.594 ns | 0.196; 0.541 ns | pending | pending | pending |
+| setup at ss, 5% OCV | 0.37 ns uncertainty | +0.950 ns † | +0.940 ns † | +0.592 ns † | +0.572 ns † | pending | +0.378 ns † |
+| hold, three corners | 50 ps uncertainty | +0.104 ns † | +0.104 ns † | +0.083 ns † | +0.110 ns † | pending | +0.086 ns † |
+| register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | met | pending | met |
+| port skew; clock skew | 0.5 ns; none | 0.091; 0.592 ns | 0.092; 0.594 ns | 0.196; 0.541 ns | 0.218; 0.425 ns | pending | 0.196; 0.392 ns |
 | mean insertion at ss, clk; s_axi_aclk | within 0.3 ns of revision A's (low-power derivative) | 4.523; 4.711 ns |  |  |  |  | 4.795; 5.149 ns (s_axi_aclk +0.438 ns, missed) |
-| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns for revision A, 0.4 ns for the faster grade | 6,522; 1.928 ns | 6,522; 1.852 ns | 6,522; 0.905 ns | pending | pending | pending |
-| placed cells | 76,000 | 38,075, 680 of them spares | 38,252, 680 of them spares | 37,069, 680 of them spares | pending | pending | pending |
-| outline | aspect 1.0 to 1.2; start 45% (A to C), 55% (compact); die at most 6,300,000 / 5,200,000 um² | 6,291,082 um², aspect 1.20, 44.96% | same | same, 44.99% | 5,161,150 um², aspect 1.15, 55.00% | revision A's, 46.29% | revision A's, 45.04% |
+| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns for revision A, 0.4 ns for the faster grade | 6,522; 1.928 ns | 6,522; 1.852 ns | 6,522; 0.905 ns | 6,522; 1.834 ns | pending | 6,522; 1.274 ns |
+| placed cells | 76,000 | 38,075, 680 of them spares | 38,252, 680 of them spares | 37,069, 680 of them spares | 39,011, 680 of them spares | pending | 37,361, 680 of them spares |
+| outline | aspect 1.0 to 1.2; start 45% (A to C), 55% (compact); die at most 6,300,000 / 5,200,000 um² | 6,291,082 um², aspect 1.20, 44.96% | same | same, 44.99% | 5,161,150 um², aspect 1.15, 54.99% | revision A's, 46.29% | revision A's, 45.04% |
 | ECO | 250 cells, clock tree frozen, equivalent |  | 195 added, 19 removed, none moved | laid out from its RTL |  |  |  |
-| Liberty power at ss (power less the drop analysis's SRAM figures) | 54.3 mW (low-power derivative) |  |  | 61.99 mW † |  |  | pending |
-| IR drop at ss | 3% per rail | 0.158% at 113.1 mW † | 0.158% at 113.1 mW † | 0.159% at 113.0 mW † | pending | pending | pending |
-| mutants caught (all; control) | 85%; 70% | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | pending | pending | pending |
+| Liberty power at ss (power less the drop analysis's SRAM figures) | 54.3 mW (low-power derivative) |  |  | 61.99 mW † |  |  | 38.32 mW † |
+| IR drop at ss | 3% per rail | 0.158% at 113.1 mW † | 0.158% at 113.1 mW † | 0.159% at 113.0 mW † | 0.191% at 113.9 mW † | pending | 0.135% at 89.3 mW † |
+| mutants caught (all; control) | 85%; 70% | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | pending | 26 of 30; 19 of 20 |
 | views read back | within 25 ps | 8.3 ps | 8.3 ps | 8.1 ps | 9.6 ps | 8.5 ps | 8.8 ps |
 
 The tracker loop slack is the flow's extracted timing at ss; revision A keeps 1.0 ns for revision B's window, which revisions B and C carry. The starting utilization of the faster grade, the low-power derivative and revision C is reported, not held, since they take revision A's core. The views were built and read back by `make views views-check` on run 040's layouts. The routed layouts of the compact derivative, the faster grade and the low-power derivative are `doc/layout_compact.png`, `doc/layout_fast.png` and `doc/layout_low_power.png`.
@@ -40,7 +40,7 @@ Open:
 - The low-power derivative's `s_axi_aclk` reaches its registers 0.438 ns later than revision A's at ss, over the 0.3 ns that a drop-in must keep (`clk` +0.272 ns, and both within 0.21 ns at ff). Its root delay was set against release 1.4's revision A, whose trees were 0.49 ns later than run 040's without the engine strips (integration notes, Low-power derivative).
 - Revision C's tracker loop keeps 0.905 ns at ss in the flow's timing, under the 1.0 ns that revision A keeps for revision B's window; revision C carries the window, so no later change is planned on its loop.
 - Revision C's metal-only change does not run on the new layouts (three tapped nets are gone); revision C is laid out from its RTL, so revisions B and C no longer share their base layers.
-- Sign-off's mutant check catches 27 of 30 mutants in revisions A and C (survivors as before: 8, 17 and 19, and 100 in control logic); the other configurations' figures are in the table. The low-power derivative's survivor that opens P1's read gate in more cycles is caught by the project's gate check (`make low-power-gate-check-bad`), which sign-off's bench does not load (run 038).
+- Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and 26 of 30 in the low-power derivative, one above its bar; the compact derivative's and the faster grade's are in the table. Every survivor changes no output: the estimator's read request held high, a zero power's code bit and engine 0's gate enable held high (tb/README.rst), and engine 1's busy term in control logic. The low-power derivative's fourth opens P1's read gate in more cycles, which the project's gate check catches (`make low-power-gate-check-bad`) but sign-off's bench does not load (run 038).
 - The bounded proof that both tracker forms keep the same list (`tests/unit/run_back_end.sh`) did not finish at its default depth of ten within 30 minutes on the new tracker; depth four passes. The cycle match on all cases holds.
 - The faster grade's rtl check rests the write data registers that each engine's top product block feeds on its random runs, not on a proof (run 035). `make fast-equiv` proves the placed netlist equal to the RTL.
 - The low-power derivative's eighteen SRAM gate enable registers are admitted beyond the spare clusters' 300 um reach. Finer register gates and held multiplier operands were not tried.
