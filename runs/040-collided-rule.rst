@@ -98,7 +98,7 @@ Each configuration's whole sign-off ran once with ``--record``, one after the ot
     SIGNOFF PASS ranging_detector_revc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ranging_detector_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ranging_detector_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    (no verdict yet for ranging_detector_fast)
+    SIGNOFF PASS ranging_detector_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Figures at ss before (release 1.4, run 039) and after (run 040), setup from sign-off and the tracker loop from the flow's extracted timing:
 
@@ -133,7 +133,7 @@ Figures at ss before (release 1.4, run 039) and after (run 040), setup from sign
      - 1.834 ns
    * - faster grade
      - +0.355 ns
-     - pending
+     - +0.220 ns
      - 1.708 ns
      - 1.206 ns
    * - low-power derivative

@@ -28,19 +28,19 @@ ranging_detector_compact,synth_cells,29226
 ranging_detector_compact,timed_endpoints,21402
 ranging_detector_compact,wire_length_um,2.55559e+06
 ranging_detector_fast,bench_report_latency,6438
-ranging_detector_fast,cell_area_um2,467590
+ranging_detector_fast,cell_area_um2,467359
 ranging_detector_fast,core_area_um2,6.10396e+06
 ranging_detector_fast,die_area_um2,6.29108e+06
-ranging_detector_fast,excepted_endpoints,733
+ranging_detector_fast,excepted_endpoints,737
 ranging_detector_fast,exceptions,8
-ranging_detector_fast,hold_slack_ns,0.074528
+ranging_detector_fast,hold_slack_ns,0.088193
 ranging_detector_fast,max_delays_ns,69.295
 ranging_detector_fast,period_ns,9.765
-ranging_detector_fast,power_mw,148.53
-ranging_detector_fast,setup_slack_ns,0.354581
-ranging_detector_fast,synth_cells,33702
-ranging_detector_fast,timed_endpoints,28916
-ranging_detector_fast,wire_length_um,2.6856e+06
+ranging_detector_fast,power_mw,147.795
+ranging_detector_fast,setup_slack_ns,0.220314
+ranging_detector_fast,synth_cells,34109
+ranging_detector_fast,timed_endpoints,29116
+ranging_detector_fast,wire_length_um,2.7444e+06
 ranging_detector_low_power,bench_report_latency,6522
 ranging_detector_low_power,cell_area_um2,375697
 ranging_detector_low_power,core_area_um2,6.10396e+06

@@ -10,20 +10,20 @@ Run 040 changed the peak tracker's collided rule, so that bit 58 is judged again
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade | Low-power |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | pending | PASS |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | core clock | 12.207 ns; 9.765 ns for the faster grade | 12.207 ns | 12.207 ns | 12.207 ns | 12.207 ns | 9.765 ns | 12.207 ns |
-| setup at ss, 5% OCV | 0.37 ns uncertainty | +0.950 ns † | +0.940 ns † | +0.592 ns † | +0.572 ns † | pending | +0.378 ns † |
-| hold, three corners | 50 ps uncertainty | +0.104 ns † | +0.104 ns † | +0.083 ns † | +0.110 ns † | pending | +0.086 ns † |
-| register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | met | pending | met |
-| port skew; clock skew | 0.5 ns; none | 0.091; 0.592 ns | 0.092; 0.594 ns | 0.196; 0.541 ns | 0.218; 0.425 ns | pending | 0.196; 0.392 ns |
+| setup at ss, 5% OCV | 0.37 ns uncertainty | +0.950 ns † | +0.940 ns † | +0.592 ns † | +0.572 ns † | +0.220 ns † | +0.378 ns † |
+| hold, three corners | 50 ps uncertainty | +0.104 ns † | +0.104 ns † | +0.083 ns † | +0.110 ns † | +0.088 ns † | +0.086 ns † |
+| register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | met | met | met |
+| port skew; clock skew | 0.5 ns; none | 0.091; 0.592 ns | 0.092; 0.594 ns | 0.196; 0.541 ns | 0.218; 0.425 ns | 0.224; 0.370 ns | 0.196; 0.392 ns |
 | mean insertion at ss, clk; s_axi_aclk | within 0.3 ns of revision A's (low-power derivative) | 4.523; 4.711 ns |  |  |  |  | 4.795; 5.149 ns (s_axi_aclk +0.438 ns, missed) |
-| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns for revision A, 0.4 ns for the faster grade | 6,522; 1.928 ns | 6,522; 1.852 ns | 6,522; 0.905 ns | 6,522; 1.834 ns | pending | 6,522; 1.274 ns |
-| placed cells | 76,000 | 38,075, 680 of them spares | 38,252, 680 of them spares | 37,069, 680 of them spares | 39,011, 680 of them spares | pending | 37,361, 680 of them spares |
+| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns for revision A, 0.4 ns for the faster grade | 6,522; 1.928 ns | 6,522; 1.852 ns | 6,522; 0.905 ns | 6,522; 1.834 ns | 6,438; 1.206 ns | 6,522; 1.274 ns |
+| placed cells | 76,000 | 38,075, 680 of them spares | 38,252, 680 of them spares | 37,069, 680 of them spares | 39,011, 680 of them spares | 43,605, 680 of them spares | 37,361, 680 of them spares |
 | outline | aspect 1.0 to 1.2; start 45% (A to C), 55% (compact); die at most 6,300,000 / 5,200,000 um² | 6,291,082 um², aspect 1.20, 44.96% | same | same, 44.99% | 5,161,150 um², aspect 1.15, 54.99% | revision A's, 46.29% | revision A's, 45.04% |
 | ECO | 250 cells, clock tree frozen, equivalent |  | 195 added, 19 removed, none moved | laid out from its RTL |  |  |  |
 | Liberty power at ss (power less the drop analysis's SRAM figures) | 54.3 mW (low-power derivative) |  |  | 61.99 mW † |  |  | 38.32 mW † |
-| IR drop at ss | 3% per rail | 0.158% at 113.1 mW † | 0.158% at 113.1 mW † | 0.159% at 113.0 mW † | 0.191% at 113.9 mW † | pending | 0.135% at 89.3 mW † |
-| mutants caught (all; control) | 85%; 70% | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | pending | 26 of 30; 19 of 20 |
+| IR drop at ss | 3% per rail | 0.158% at 113.1 mW † | 0.158% at 113.1 mW † | 0.159% at 113.0 mW † | 0.191% at 113.9 mW † | 0.211% at 147.8 mW † | 0.135% at 89.3 mW † |
+| mutants caught (all; control) | 85%; 70% | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 20 of 20 | 26 of 30; 19 of 20 |
 | views read back | within 25 ps | 8.3 ps | 8.3 ps | 8.1 ps | 9.6 ps | 8.5 ps | 8.8 ps |
 
 The tracker loop slack is the flow's extracted timing at ss; revision A keeps 1.0 ns for revision B's window, which revisions B and C carry. The starting utilization of the faster grade, the low-power derivative and revision C is reported, not held, since they take revision A's core. The views were built and read back by `make views views-check` on run 040's layouts. The routed layouts of the compact derivative, the faster grade and the low-power derivative are `doc/layout_compact.png`, `doc/layout_fast.png` and `doc/layout_low_power.png`.
