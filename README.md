@@ -6,7 +6,7 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Run 040 changed the peak tracker's collided rule, so that bit 58 is judged against the arrival as it is reported, and laid every configuration out again. Its sign-offs ran one after the other in one build of the files of commit bb0cce4 (the later commits change documents only), each with `--record`; no clean `make release` has been run since. The low-power derivative draws 38.32 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 61.99 mW. Every figure below comes from run 040. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Run 040 changed the peak tracker's collided rule, so that bit 58 is judged against the arrival as it is reported, and laid every configuration out again. Its sign-offs ran one after the other in one build of the files of commit bb0cce4 (the later commits change only documents and sign-off's record rows), each with `--record`; no clean `make release` has been run since. The low-power derivative draws 38.32 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 61.99 mW. Every figure below comes from run 040. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade | Low-power |
 | --- | --- | --- | --- | --- | --- | --- | --- |
