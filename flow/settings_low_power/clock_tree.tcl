@@ -3,7 +3,7 @@
 set clock_macro_gate_level 2
 
 # delay cells ahead of the root raise the latest group's mean arrival here to the target, so that both clocks'
-# routed mean insertion stays near revision A's (5.008 ns for clk and 5.037 ns for s_axi_aclk at ss). Revision
-# A's routed clk mean lies 1.705 ns above its 3.303 ns here, the derivative's 1.54 ns above, and its s_axi_aclk
-# mean 0.19 ns above its clk mean, so the target is 3.45 ns.
-set clock_latest_target 3.45
+# routed mean insertion stays near revision A's (4.523 ns for clk and 4.711 ns for s_axi_aclk at ss). The
+# derivative's routed means lie 1.345 ns (clk) and 1.699 ns (s_axi_aclk) above the target, so 3.10 ns puts
+# both within 0.09 ns of revision A's.
+set clock_latest_target 3.10
