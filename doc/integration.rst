@@ -288,36 +288,36 @@ Low-power derivative
 
 The low-power derivative, ``ranging_detector_low_power``, has revision C's function at revision A's clocks with each SRAM port's clock gated in its idle cycles (specification, Low-power derivative). It is a drop-in for revision A: its die, keep-out, pins (every layer and position), grid, met5 feed points and forty spare clusters are revision A's, and its clocks, port budgets, resets, modes and scan are as for the revisions, with five chains of 1,195, 1,196, 1,195, 1,196 and 290 flip-flops. Software reads it as revision C, because its registers, their reset values, the interrupt and the report timing are revision C's.
 
-A chip balanced its clocks against revision A's insertion delay, so the derivative's mean insertion at its registers and SRAM clock pins is meant to stay within 0.3 ns of revision A's at both the slow and the fast corner. The figures come from the project's clock report on each routed layout (``make -f flow/Makefile clocks`` and the derivative's flow). Revision A's layout of run 040, without the engines' strips, reaches its registers 0.485 ns (``clk``) and 0.326 ns (``s_axi_aclk``) earlier at ss than release 1.4's (5.008 and 5.037 ns), while the derivative's tree was set against release 1.4's figures. At ss the derivative's ``s_axi_aclk`` is now later than revision A's by more than the 0.3 ns, which is an open item.
+A chip balanced its clocks against revision A's insertion delay, so the derivative's mean insertion at its registers and SRAM clock pins is meant to stay within 0.3 ns of revision A's at both the slow and the fast corner. The figures come from the project's clock report on each routed layout (``make -f flow/Makefile clocks`` and the derivative's flow), on run 041's build.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Clock, corner
-     - Revision A (run 040)
-     - Derivative (run 040)
+     - Revision A (run 041)
+     - Derivative (run 041)
      - Difference
      - Limit
    * - ``clk``, ss_100C_1v60
      - 4.523 ns
-     - 4.795 ns
-     - +0.272 ns
+     - 4.407 ns
+     - -0.116 ns
      - ±0.3 ns
    * - ``s_axi_aclk``, ss_100C_1v60
      - 4.711 ns
-     - 5.149 ns
-     - +0.438 ns (missed)
+     - 4.774 ns
+     - +0.063 ns
      - ±0.3 ns
    * - ``clk``, ff_n40C_1v95
      - 1.629 ns
-     - 1.720 ns
-     - +0.091 ns
+     - 1.582 ns
+     - -0.047 ns
      - ±0.3 ns
    * - ``s_axi_aclk``, ff_n40C_1v95
      - 1.684 ns
-     - 1.836 ns
-     - +0.152 ns
+     - 1.706 ns
+     - +0.022 ns
      - ±0.3 ns
 
 Its power on the sustained workload at ss, from sign-off's power of each instance summed by class (``make power-units``), is a third lower than revision C's. The SRAM figures rest on views that are characterized at the typical corner only and charge a deselected clock edge as much as an access, so the SRAM share is an estimate, given apart from the standard cells' and the clock network's. The drop analysis adds 6 mW for each 512x32 and 3 mW for the 1024x8 on top, as for every configuration.

@@ -723,4 +723,4 @@ The floorplan is revision A's, with its core from the settings and every pin cop
 
 Placement is revision A's (see Floorplan). Right after global placement each SRAM port's gate moves into the face channel at the end of its macro nearer its clock pin, 20 um from the side channel's mouth, since port 0's pin faces the side channel under its hard blockage, and the OR of its enable and the enable register stand beside it. The spare cells follow revision A's rules with 40 clusters. The eighteen enable registers, some at the die's edge, are admitted into the face channels and beyond the clusters' 300 um reach, and the floorplan check counts them.
 
-The clock structure is revision A's trunk, root and H-tree of eight taps, with the unit gates on the root. The H-tree's region spans the SRAM gates, as it spanned the pins. Each SRAM gate hangs on a buffer of its own beside the nearest node one level above the taps, so that the gates' wires do not slow the H-tree, and delay cells ahead of each gate bring its pin to the latest group's mean arrival. Delay cells ahead of the root then bring the latest group's mean arrival at placement to 3.45 ns, which holds both clocks' routed mean insertion within 0.19 ns of revision A's at ss and ff (integration notes, Low-power derivative).
+The clock structure is revision A's trunk, root and H-tree of eight taps, with the unit gates on the root. The H-tree's region spans the SRAM gates, as it spanned the pins. Each SRAM gate hangs on a buffer of its own beside the nearest node one level above the taps, so that the gates' wires do not slow the H-tree, and delay cells ahead of each gate bring its pin to the latest group's mean arrival. Delay cells ahead of the root would bring the latest group's mean arrival at placement up to 3.10 ns. It arrives at 3.145 ns without them, and both clocks' routed mean insertion stays within 0.12 ns of revision A's at ss and ff (integration notes, Low-power derivative).

@@ -42,20 +42,20 @@ ranging_detector_fast,synth_cells,34109
 ranging_detector_fast,timed_endpoints,29116
 ranging_detector_fast,wire_length_um,2.7444e+06
 ranging_detector_low_power,bench_report_latency,6522
-ranging_detector_low_power,cell_area_um2,375697
+ranging_detector_low_power,cell_area_um2,373750
 ranging_detector_low_power,core_area_um2,6.10396e+06
 ranging_detector_low_power,die_area_um2,6.29108e+06
-ranging_detector_low_power,excepted_endpoints,747
+ranging_detector_low_power,excepted_endpoints,743
 ranging_detector_low_power,exceptions,8
-ranging_detector_low_power,hold_slack_ns,0.085853
-ranging_detector_low_power,liberty_power_mw,38.3177
+ranging_detector_low_power,hold_slack_ns,0.090701
+ranging_detector_low_power,liberty_power_mw,38.0987
 ranging_detector_low_power,max_delays_ns,76.621
 ranging_detector_low_power,period_ns,12.207
-ranging_detector_low_power,power_mw,89.3177
-ranging_detector_low_power,setup_slack_ns,0.377575
+ranging_detector_low_power,power_mw,89.0987
+ranging_detector_low_power,setup_slack_ns,1.1129
 ranging_detector_low_power,synth_cells,29639
-ranging_detector_low_power,timed_endpoints,21551
-ranging_detector_low_power,wire_length_um,2.36152e+06
+ranging_detector_low_power,timed_endpoints,21549
+ranging_detector_low_power,wire_length_um,2.37602e+06
 ranging_detector_revb,bench_report_latency,6522
 ranging_detector_revb,cell_area_um2,364473
 ranging_detector_revb,core_area_um2,6.10396e+06
