@@ -61,6 +61,7 @@ else
 fi
 
 # bounded proof from reset
+# abc bmc3 takes about a minute for ten cycles, where smtbmc with yices takes over twelve minutes
 mkdir -p "$out/match"
 sed 's/^module peak_tracker (/module peak_tracker_base (/' rtl/base/peak_tracker.sv > "$out/match/peak_tracker_base.sv"
 cat > "$out/match/match.sby" <<SBY
@@ -69,7 +70,7 @@ mode bmc
 depth $depth
 
 [engines]
-smtbmc yices
+abc bmc3
 
 [script]
 read -formal -sv tracker_match.sv peak_tracker.sv peak_tracker_base.sv collision_window.sv tracker_select.sv
