@@ -6,14 +6,14 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
 include tools/sim.mk
 
-.PHONY: test model cases cases-check sim sim-four-state cycle-match signoff-function signoff-early \
+.PHONY: test model cases cases-check sim sim-four-state cycle-match back-end-units signoff-function signoff-early \
   layout place placed-check picture synthesis counts equiv signoff clean eco-rtl sim-revb cycle-match-revb \
   eco-rtl-revc sim-revc sim-four-state-revc cycle-match-revc sim-revb-on-revc \
   eco eco-files signoff-revb-eco \
   scan-flush reset-xcheck routed-check
 
 # what CI runs on every landing
-test: model cases-check sim cycle-match sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
+test: model cases-check sim cycle-match back-end-units sim-revb sim-revc sim-revb-on-revc signoff-function layout equiv signoff-early placed-check \
   compact-layout compact-equiv compact-early busy-time-bad fast-sim fast-cycle-match fast-busy fast-layout fast-equiv \
   fast-early fast-units fast-units-four-state fast-survivors fast-survivors-probed low-power-sim low-power-cycle-match \
   low-power-busy trace-compare trace-compare-bad port-busy low-power-gate-check low-power-gate-check-bad low-power-layout \
@@ -62,6 +62,11 @@ sim: sim-runs
 sim-four-state: sim-four-state-runs
 
 cycle-match: sim-cycle-match
+
+# the back end's unit benches against the model, and a bounded proof of ten cycles that both tracker forms keep
+# the same list
+back-end-units:
+	bash tests/unit/run_back_end.sh
 
 # sign-off's function group on the sources
 signoff-function:

@@ -41,7 +41,6 @@ Open:
 - Revision C's tracker loop keeps 0.905 ns at ss in the flow's timing, under the 1.0 ns that revision A keeps for revision B's window; revision C carries the window, so no later change is planned on its loop.
 - Revision C's metal-only change does not run on the new layouts (three tapped nets are gone); revision C is laid out from its RTL, so revisions B and C no longer share their base layers.
 - Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and 26 of 30 in the low-power derivative, one above its bar; the compact derivative's and the faster grade's are in the table. Every survivor changes no output: the estimator's read request held high, a zero power's code bit and engine 0's gate enable held high (tb/README.rst), and engine 1's busy term in control logic. The low-power derivative's fourth opens P1's read gate in more cycles, which the project's gate check catches (`make low-power-gate-check-bad`) but sign-off's bench does not load (run 038).
-- The bounded proof that both tracker forms keep the same list (`tests/unit/run_back_end.sh`) did not finish at its default depth of ten within 30 minutes on the new tracker; depth four passes. The cycle match on all cases holds.
 - The faster grade's rtl check rests the write data registers that each engine's top product block feeds on its random runs, not on a proof (run 035). `make fast-equiv` proves the placed netlist equal to the RTL.
 - The low-power derivative's eighteen SRAM gate enable registers are admitted beyond the spare clusters' 300 um reach. Finer register gates and held multiplier operands were not tried.
 - The SRAM figures are estimates (typical-only views that charge an idle clock edge as much as an access), and the power counts each SRAM twice.
@@ -52,14 +51,14 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C and the tracker cycle match, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative, the faster grade and the low-power derivative. It adds the faster grade's testbench runs, cycle match, back-end busy time, unit benches and mutant copies, and the low-power derivative's testbench runs, cycle match, busy time, its cycle-by-cycle comparison of every `mac_`, `s_axi_` and `irq` output with revision C's RTL, the SRAM ports' busy count and the check of each SRAM gate against its port's chip select. It took 23 minutes on a clean clone of commit bb0cce4 on seven cores, beside a sign-off on eight others.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C, the tracker cycle match, the back end's unit benches and a bounded proof of ten cycles that both tracker forms keep the same list, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative, the faster grade and the low-power derivative. It adds the faster grade's testbench runs, cycle match, back-end busy time, unit benches and mutant copies, and the low-power derivative's testbench runs, cycle match, busy time, its cycle-by-cycle comparison of every `mac_`, `s_axi_` and `irq` output with revision C's RTL, the SRAM ports' busy count and the check of each SRAM gate against its port's chip select. It took 23 minutes on a clean clone of commit bb0cce4 on seven cores, beside a sign-off on eight others.
 
 | Target | What it does |
 | --- | --- |
 | `make signoff` | the three revisions, the compact derivative, the faster grade and the low-power derivative built, checked and signed off, each verdict its own |
 | `make release` | `make signoff` with the release bars, then every configuration's views and their read-back |
 | `make views`, `make views-check` | the hand-off views and their read-back |
-| `make sim`, `make sim-four-state`, `make cycle-match` | the testbench in two and four states, the tracker cycle match |
+| `make sim`, `make sim-four-state`, `make cycle-match`, `make back-end-units` | the testbench in two and four states, the tracker cycle match, the back end's unit benches and the tracker forms' bounded proof |
 | `make sim-revb`, `make cycle-match-revb`, `make sim-revc`, `make cycle-match-revc` | the same for revisions B and C |
 | `make sim-revb-on-revc` | revision B's cases on revision C |
 | `make revc-route`, `make revc-checks` | revision C to GDS from its RTL, and its checks |
@@ -82,7 +81,7 @@ A release run must stand where sign-off finds the locked limits from its start, 
 
 ## Tools
 
-The project needs the sign-off command `signoff`, where only SIGNOFF PASS is signed off, plus synthesis, place and route, a simulator, an equivalence checker and the open tools (Verilator, OpenROAD, KLayout, Python 3, the sky130A kit). tools/README.rst names each tool, its version and its steps. build/ should link to a folder outside the checkout.
+The project needs the sign-off command `signoff`, where only SIGNOFF PASS is signed off, plus synthesis, place and route, a simulator, an equivalence checker and the open tools (Verilator, OpenROAD, KLayout, SymbiYosys with ABC, Python 3, the sky130A kit). tools/README.rst names each tool, its version and its steps. build/ should link to a folder outside the checkout.
 
 ## Repository
 
