@@ -489,13 +489,18 @@ REVC_CHECKS = $(MAKE) --no-print-directory GATE_FLOW=$(REVC_BUILD) GATE_DIR=$(RE
   ROUTED_FLOORPLAN=$(REVC_BUILD)/floorplan/$(TOP).def \
   "ROUTED_SETTINGS=--settings flow/settings --settings flow/settings_revc --reference build/flow/final/$(TOP).def"
 
-.PHONY: revc-route revc-checks
+.PHONY: revc-route revc-checks revc-equiv
 revc-route: eco-rtl-revc
 	$(REVC_FLOW) route
 
 revc-checks: revc-route
 	$(MAKE) --no-print-directory -f flow/Makefile final
 	$(REVC_CHECKS) scan-flush reset-xcheck routed-layout-check
+	$(MAKE) --no-print-directory revc-equiv
+
+# the proof of the placed netlist against revision C's RTL
+revc-equiv: eco-rtl-revc
+	$(REVC_FLOW) equiv
 
 signoff-revc: revc-checks
 	signoff run $(REVC_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
