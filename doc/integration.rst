@@ -327,26 +327,26 @@ Its power on the sustained workload at ss, from sign-off's power of each instanc
    :widths: 40 20 20
 
    * - Class
-     - Revision C (run 040)
-     - Derivative (run 040)
+     - Revision C (run 041)
+     - Derivative (run 041)
    * - SRAM ports (estimate)
      - 38.77 mW
      - 13.72 mW
    * - registers
      - 8.21 mW
-     - 8.28 mW
+     - 8.25 mW
    * - logic
      - 8.89 mW
-     - 9.40 mW
+     - 9.23 mW
    * - clock network
      - 6.12 mW
-     - 6.92 mW
+     - 6.90 mW
    * - Liberty power
      - 61.99 mW
-     - 38.32 mW
+     - 38.10 mW
    * - sign-off's power, with the drop analysis's 51 mW
      - 112.99 mW
-     - 89.32 mW
+     - 89.10 mW
 
 The derivative draws less current from the chip's grid than revision A does. ``make low-power-feed-current`` takes each feed side's current from its sign-off's static IR analysis at ss_100C_1v60:
 
@@ -359,16 +359,16 @@ The derivative draws less current from the chip's grid than revision A does. ``m
      - Block's own drop
      - West edge, VDD / VSS
      - East edge, VDD / VSS
-   * - revision A (run 029)
-     - 114.9 mW
+   * - revision A (run 041)
+     - 113.1 mW
      - 0.158%
-     - 38.98 / 39.50 mA
-     - 32.85 / 32.33 mA
-   * - low-power derivative (run 038)
-     - 88.7 mW
-     - 0.134%
-     - 30.11 / 30.53 mA
-     - 25.33 / 24.91 mA
+     - 38.35 / 38.88 mA
+     - 32.32 / 31.79 mA
+   * - low-power derivative (run 041)
+     - 89.1 mW
+     - 0.135%
+     - 30.25 / 30.67 mA
+     - 25.44 / 25.02 mA
 
 ``make views`` writes the derivative's views in ``build/views/low_power`` from its routed database in ``build/low_power`` (``make low-power-route``), with revision A's constraints, and ``make views-check`` reads them back as the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the derivative by using the views from ``build/views/low_power``.
 

@@ -44,8 +44,10 @@ A release is one clean ``make release`` from a fresh clone with an empty build f
      - 33b61cd
      - 039
      - The low-power derivative, revision C's function with each SRAM port's clock gated, at 37.71 mW of Liberty power against a goal of 54.3 mW. All six configurations SIGNOFF PASS with the release bars, and every view read back in the same run. The netlists and final DEFs of the other five equal release 1.3.2's.
-
-Run 040 changed the tracker's collided rule and laid every configuration out again. Its sign-offs ran in a working build with ``--record``, and no release has been made from it yet.
+   * - 1.5
+     - 20bd62f
+     - 041
+     - The peak tracker's collided flag judged against the reported arrival (run 040), with every configuration laid out again, and the low-power derivative's insertion delay set against the new revision A. All six configurations SIGNOFF PASS with the release bars, and every view read back in the same run.
 
 Release 1.1's run was made on a new machine. Every figure that it gave equals, to the last digit, the figures of runs 017 and 018 on the build of commit 728ccf3. Revision C has one open item, ``frozen:layer/li1``, listed in ``signoff/pending`` as a tool item. A run without the release bars gives SIGNOFF OPEN, and the release bars, which allow no open item, turn it into FAIL. Release 1.1 therefore holds two signed-off configurations and revision C's layout with its one open item.
 
@@ -123,3 +125,7 @@ Run table
      - the low-power derivative's RTL, the layout's rounds, its first whole sign-off against revision C's figures, and each mutant survivor's analysis
    * - 039
      - release 1.4: one clean ``make release`` of the six configurations, all SIGNOFF PASS with the release bars, with the other five's netlists and final DEFs against release 1.3.2's
+   * - 040
+     - the peak tracker's collided rule, every configuration laid out again, and each sign-off with ``--record``
+   * - 041
+     - the low-power derivative's root delay target against the new revision A, the tracker forms' proof at depth ten, and release 1.5: one clean ``make release`` of the six configurations, all SIGNOFF PASS with the release bars
