@@ -81,7 +81,7 @@ Excerpt of the low-power derivative's sign-off::
     PASS  record       17 of 17 items passed, 0 s
     figures: ... power_mw=89.099 period_ns=12.207 setup_slack_ns=1.1129 hold_slack_ns=0.090701 ... liberty_power_mw=38.099
 
-Every record check passed against the committed rows. Revisions A, B and C, the compact derivative and the faster grade give the setup, hold, port skew, clock skew, placed cell, IR drop and mutant figures that run 040 gave, at the README's precision, and revision A's synthesized netlist and final DEF are byte for byte those of this session's working build of commit 1e418cd. The low-power derivative's synthesized netlist and final DEF equal those of the build on which its ``--record`` sign-off ran, and its figures equal that sign-off's. Revision B's ECO added 196 cells (one of them an antenna diode) and removed 19, and moved none.
+Every record check passed against the committed rows. Revisions A, B and C, the compact derivative and the faster grade give the setup, hold, port skew, clock skew, placed cell, IR drop and mutant figures that run 040 gave, at the README's precision, and revision A's synthesized netlist and final DEF are byte for byte those of a working build of commit 1e418cd made before the release. The low-power derivative's synthesized netlist and final DEF equal those of the build on which its ``--record`` sign-off ran, and its figures equal that sign-off's. Revision B's ECO added 196 cells (one of them an antenna diode) and removed 19, and moved none.
 
 The largest difference between a view's timing model and the flat layout is 8.3 ps for revisions A and B, 8.1 ps for C, 9.6 ps for the compact derivative, 8.5 ps for the faster grade and 8.6 ps for the low-power derivative, against the 25 ps bound. Each view is written in a session with one corner loaded.
 
