@@ -354,7 +354,7 @@ Rows 46 to 53 came from a review of the plan for the low-power derivative (revis
      - The gates take their clock earlier in the tree and new sub-trees are built, so the mean insertion of ``clk`` and ``s_axi_aclk`` can move from revision A's, which a chip balanced its clock against.
      - moderate
      - Delay cells ahead of the root bring the latest group's mean arrival at placement to a target set from revision A's, and the SRAM gates hang on a buffer beside a node one level above the taps, with delay cells that bring each pin to the registers' mean.
-     - the clock report on the routed layout against revision A's at ss and ff (run 038), the integration notes
+     - the clock report on the routed layout against revision A's at ss and ff (runs 038 and 041, the target set again against run 040's revision A), the integration notes
    * - 51
      - Every reset acts through the registers' data inputs, so a group whose gate is closed by its load enable keeps stale values through a reset in mid-traffic.
      - minor
@@ -379,4 +379,4 @@ Rows 46 to 53 came from a review of the plan for the low-power derivative (revis
      - The rival's compare and the replaced entry's select added to the one-cycle loop take revision A's placed tracker loop below the 1.0 ns that revision B's window needs.
      - serious
      - The replaced entry is always the last to enter, so its power and flag are kept in a register pair, and both references are compared with the new power from registers, off the select.
-     - the tracker loop in the flow's timing of each routed layout, the tracker cycle match and unit vectors (run 040)
+     - the tracker loop in the flow's timing of each routed layout, the tracker cycle match and unit vectors (run 040), and the bounded proof of ten cycles that both tracker forms keep the same list (run 041)
