@@ -8,7 +8,7 @@ The derivative's insertion delay
 
 The derivative is a drop-in for revision A, so its mean insertion at ss and ff must stay within 0.3 ns of revision A's. Its root delay target of 3.45 ns had been set against release 1.4's revision A, whose trees reached the registers 0.485 ns (``clk``) and 0.326 ns (``s_axi_aclk``) later than the layouts of run 040, which have no engine strips. In run 040 the derivative's ``s_axi_aclk`` arrived 0.438 ns after revision A's at ss.
 
-At the tree, the latest group's mean arrival is 3.145 ns without delay cells ahead of the root, and the routed means lay 1.345 ns (``clk``) and 1.699 ns (``s_axi_aclk``) above the target. A target of 3.10 ns centres both on revision A's, and the tree step now adds no delay cell ahead of the root::
+At the tree, the latest group's mean arrival is 3.145 ns without delay cells ahead of the root. In run 040 the routed means lay 1.345 ns (``clk``) and 1.699 ns (``s_axi_aclk``) above the target of 3.45 ns. A target of 3.10 ns centres both on revision A's, and the tree step now adds no delay cell ahead of the root::
 
     clock balance: 0 delay cells ahead of the root, latest group mean 3.145 ns against a target of 3.100 ns
 
@@ -44,7 +44,7 @@ Mean insertion from the project's clock report on the routed layouts (revision A
      - 1.706 ns
      - +0.022 ns
 
-The derivative's whole sign-off then ran once with ``--record`` on the layout of commit 1e418cd (SIGNOFF PASS, 29 passed). Its setup slack at ss rose from +0.378 to +1.113 ns, and the worst path is now ``mac_ready``'s input to the report link. Hold is +0.091 ns, and Liberty power 38.10 mW against run 040's 38.32 mW. The tracker loop keeps 1.589 ns in the flow's timing (1.274 ns in run 040). The record row was renewed in commit 20bd62f.
+The derivative's whole sign-off then ran once with ``--record`` on the layout of commit 1e418cd (SIGNOFF PASS, 29 passed). Its setup slack at ss rose from +0.378 to +1.113 ns, and the worst path is now ``mac_ready``'s input to the report link. Run 040's timing reports were not kept, so the path that set +0.378 ns there is not known. Hold is +0.091 ns, and Liberty power 38.10 mW against run 040's 38.32 mW. The tracker loop keeps 1.589 ns in the flow's timing (1.274 ns in run 040). The record row was renewed in commit 20bd62f.
 
 Run 040's README gave the derivative 37,361 placed cells. This run's derivative has 38,868, of which 35,959 (without fill, taps and decaps) stand at legal placement, which the target does not reach. Run 040's build was not kept, so that figure could not be traced.
 
