@@ -73,7 +73,7 @@ Clocks
    * - on-chip variation
      - 5% on cells and wires, 10% on the SRAMs, early and late
 
-The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. At ss, ``clk``'s mean insertion delay is 4.52 ns with a spread of 0.58 ns in revision A's layout of run 040, 0.49 ns earlier than in release 1.4 (5.01 ns), and ``s_axi_aclk``'s is 4.71 ns. A chip that balanced its clocks against release 1.4's views must take the new views' insertion delays. The timing models carry the insertion delays at every corner.
+The ``clk`` tree starts at a buffer beside the port on the south edge, runs north to a root at the centre of the core, and from there feeds the five unit clock gates and an H-tree of eight taps (specification, Clock structure). ``s_axi_aclk``'s tree serves the register block at the south centre and is delayed at its root to match ``clk``'s mean arrival. At ss, ``clk``'s mean insertion delay is 4.52 ns with a spread of 0.58 ns in revision A's layout (run 041), and ``s_axi_aclk``'s is 4.71 ns. The timing models carry the insertion delays at every corner.
 
 Port budgets
 ------------
@@ -169,7 +169,7 @@ The write to ``CTRL`` should keep ``CTRL.ENABLE`` as wanted, and software should
 Compact derivative
 ------------------
 
-The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew in a smaller outline (specification, Compact derivative). It has revision C's ports, registers, clocks, modes, port budgets and behaviour, and only its outline, pin positions and timing views differ from revision C's. Its outline is 2,134.40 by 2,418.08 um (5,161,150 um²) in run 040's layout, 3.22 um wider than run 028's because the tracker's rival power added to revision C's cells, with the west edge toward the demapper and the south edge toward the MAC and the register bus, as for the revisions. The pins keep the revisions' edges and layers. Positions are pin centres from the die's south-west corner, along the edge, as in run 028's layout; ``build/views/compact`` holds run 040's.
+The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew in a smaller outline (specification, Compact derivative). It has revision C's ports, registers, clocks, modes, port budgets and behaviour, and only its outline, pin positions and timing views differ from revision C's. Its outline is 2,134.40 by 2,418.08 um (5,161,150 um²), with the west edge toward the demapper and the south edge toward the MAC and the register bus, as for the revisions. The pins keep the revisions' edges and layers. Positions are pin centres from the die's south-west corner, along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -183,47 +183,47 @@ The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid o
    * - ``dm_*`` (38 pins)
      - west
      - met3
-     - y 576.98 to 704.82
+     - y 654.50 to 704.82
      - ``clk``
    * - ``s_axi_*`` (108 pins)
      - south
      - met2
-     - x 734.39 to 1,128.15
+     - x 735.31 to 1,099.63, and ``s_axi_wdata[31]`` at 1,371.95
      - ``s_axi_aclk``
    * - ``irq``
      - south
      - met2
-     - x 928.51
+     - x 734.39
      - ``s_axi_aclk``
    * - ``rst_n``
      - south
      - met2
-     - x 958.87
+     - x 762.91
      -
    * - ``s_axi_aclk``
      - south
      - met2
-     - x 962.55
+     - x 832.83
      -
    * - ``s_axi_aresetn``
      - south
      - met2
-     - x 966.23
+     - x 772.11
      -
    * - ``clk``
      - south
      - met2
-     - x 1,132.75
+     - x 1,112.51
      -
    * - ``mac_*`` (66 pins)
      - south
      - met2
-     - x 1,292.83 to 1,394.03
+     - x 1,284.55 to 1,392.19
      - ``clk``
    * - ``scan_*`` (12 pins)
      - south
      - met2
-     - x 742.67 to 1,395.87
+     - x 767.51 to 1,378.39
      - as in Outline and pins
    * - ``VDD``, ``VSS``
      - west and east
@@ -231,11 +231,11 @@ The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid o
      - as under Power
      -
 
-The ``dm_`` pins stand at the channel between S0 and S1. The keep-out is 748.88 by 421.60 um, 6.13% of the outline, from x 1,382.30 um to the east edge and from y 1,996.48 um to the north edge. It is kept free of cells and of routing on met1 to met5, and the abstract obstructs it on met1 to met5 up to the block's north and east edges, as for the revisions. The layout holds 40 spare clusters of its own, as revision A's (Spare cells and metal-only changes).
+The ``dm_`` pins stand at the channel between S0 and S1. The keep-out is 752.10 by 421.60 um, 6.14% of the outline, from x 1,382.30 um to the east edge and from y 1,996.48 um to the north edge. It is kept free of cells and of routing on met1 to met5, and the abstract obstructs it on met1 to met5 up to the block's north and east edges, as for the revisions. The layout holds 40 spare clusters of its own, as revision A's (Spare cells and metal-only changes).
 
 Software reads the derivative as revision C, because ``CTRL.WRAP`` and ``IRQ_ENABLE[4]`` both read back as written. It has no register of its own that differs, so its registers cannot tell it from revision C. Where software must know which block it drives, it takes that from the block's identity on the chip, not from the registers.
 
-``make views`` writes the derivative's views in ``build/views/compact`` from its routed database in ``build/compact`` (``make compact-route``), and ``make views-check`` reads its timing models and its other views back as it does the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the derivative by using the views from ``build/views/compact``. No run has yet recorded the derivative's views or their read-back.
+``make views`` writes the derivative's views in ``build/views/compact`` from its routed database in ``build/compact`` (``make compact-route``), and ``make views-check`` reads its timing models and its other views back as it does the revisions'. The views keep the block's name, ``ranging_detector``, so a chip takes the derivative by using the views from ``build/views/compact``. Release 1.5 (run 041) built them and read them back, with a largest model difference of 9.6 ps.
 
 Faster speed grade
 ------------------

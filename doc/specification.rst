@@ -387,13 +387,13 @@ Compact derivative
 
 The compact derivative, ``ranging_detector_compact``, is revision C's RTL laid out anew at a starting utilization of 55% in a die of at most 5,200,000 um². Its RTL is revision A's frozen RTL with the patches of revisions B and C applied to a copy, so it has revision C's ports, registers and behaviour and reads as revision C to software. Every other target is revision A's, among them the aspect range of 1.0 to 1.2, a keep-out of about 6% of its own outline, the pin edges and layers, the port budgets and at least 1.0 ns of slack on the tracker loop at the slow corner. It is not an ECO and never reopens revisions A, B or C.
 
-The synthesized netlist of revision C's RTL holds 28,712 cells of 262,342 um², so with the macros a start of 55% asks for a core of about 4.99 mm². At an aspect of 1.2 the core would be 2,040.10 by 2,448.00 um, which leaves the centre between the columns' side channels 623.3 um wide. The first two arrangements used that outline, and the global route was tightest in the centre while the face channels used under half their tracks (run record Compact derivative: arrangements). The outline is therefore derived as in revision A but at an aspect of 1.15, which widens the centre and lowers the face channels. The core is 2,080.58 by 2,396.32 um (881 rows, aspect 1.1518) and the starting utilization 55.00%. The centre runs from x 733.70 to 1,397.48 um and is 663.78 um wide, against about 840 um in revision A. With the side channels and margins of revision A the die is 2,131.18 by 2,418.08 um, 5,153,364 um², within the limit of 5,200,000 um². With the tracker's rival power (run 040) the synthesized cells are 266,330 um², the core 2,083.80 by 2,396.32 um and the die 2,134.40 by 2,418.08 um, 5,161,150 um², so every position east of the centre's west edge lies up to 3.22 um further east than the figures of this section, which are those of run 028's layout.
+The derivative's synthesized netlist holds 29,235 cells of 266,330 um², so with the macros a start of 55% asks for a core of about 4.99 mm². At an aspect of 1.2 the core would be 2,040.10 by 2,448.00 um, which leaves the centre between the columns' side channels 623.3 um wide. Arrangements in that outline routed tightest in the centre while the face channels used under half their tracks (run record Compact derivative: arrangements). The outline is therefore derived as in revision A but at an aspect of 1.15, which widens the centre and lowers the face channels. The core is 2,083.80 by 2,396.32 um (881 rows, aspect 1.1500) and the starting utilization 54.99%. The centre runs from x 733.70 to 1,400.70 um and is 667.00 um wide, against about 840 um in revision A. With the side channels and margins of revision A the die is 2,134.40 by 2,418.08 um, 5,161,150 um², within the limit of 5,200,000 um².
 
 Kept in the west column as in revision A, the preamble memory would leave that column's six face channels only 2,396.32 − 2,112.62 = 283.70 um, under 48 um each. The preamble memory therefore stands in the centre, and each column holds four banks, 1,666.16 um in all. The west column's five face channels share 2,396.32 − 1,666.16 = 730.16 um against a setting of at least 138 um. They are 138.7 um below S0, 149.2 um between banks and 143.8 um above P1, and they keep their rows as in revision A. The east column ends under the keep-out, so its five channels share 1,996.48 − 10.88 − 1,666.16 = 319.4 um against a setting of at least 58 um. They are 70.7 um below S2, 59.5 um between banks and 70.3 um under the keep-out. An east channel keeps rows only in a band of 11 um (four rows) at the north face of the bank below it, where port 1's read data leaves, and the rest of the channel carries wires alone.
 
 The preamble memory stands unmirrored at x 784.30 um, y 168.64 um. Its bottom edge lies 157.76 um above the core's south edge, the lowest row above the channel setting of 148 um at which its top edge lies on the 6.9 um grid within 0.6 um. Its side channels hold no rows. The west one, 50.6 um up to the west column's side channel, is wide because the memory's port 0 pins, low on its west face, stand level with S0's port 0 pins across it. The east one, 40 um beside its port 1 pins, lets the centre's south-north wires pass the memory's north-east corner.
 
-The keep-out is 748.88 by 421.60 um, 6.13% of the outline, from x 1,382.30 um to the east edge and from y 1,996.48 um to the north edge. Its west edge is the east column's inner side channel edge (x 1,397.48 um) rounded down to the met4 strap pitch of 27.14 um. Its height is the one that gives 6% of the die, with the south edge rounded to the met5 strap pitch of 27.2 um.
+The keep-out is 752.10 by 421.60 um, 6.14% of the outline, from x 1,382.30 um to the east edge and from y 1,996.48 um to the north edge. Its west edge is the east column's inner side channel edge (x 1,400.70 um) rounded down to the met4 strap pitch of 27.14 um. Its height is the one that gives 6% of the die, with the south edge rounded to the met5 strap pitch of 27.2 um.
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +408,13 @@ The keep-out is 748.88 by 421.60 um, 6.13% of the outline, from x 1,382.30 um to
    * - centre, south-west
      - preamble memory, unmirrored, with channels free of rows on its west and east sides
    * - centre, north-east
-     - the tracker's region of low cell density, 314.3 um square, one face channel above P3's north face and against the keep-out's west edge (x 1,068.0 to 1,382.3 um, y 1,984.1 to 2,298.5 um)
+     - the tracker's region of low cell density, 339.0 um square, one face channel above P3's north face and against the keep-out's west edge (x 1,043.3 to 1,382.3 um, y 1,984.1 to 2,323.2 um)
    * - centre, elsewhere
-     - the other units, with no placement guides for the engines, because the placer keeps every other cell out of a guide's region and a centre of 664 um has no room to spare
+     - the other units, with no placement guides for the engines, because the placer keeps every other cell out of a guide's region and a centre of 667 um has no room to spare
    * - north-east corner
      - keep-out, as in revision A
 
-The pins keep revision A's edges and layers at positions of their own (Integration notes, Compact derivative). The ``dm_`` pins enter the west edge at the channel between S0 and S1, and ``clk`` enters the south edge about 67 um east of the core's centre line. The spare cells are as in revision A, with the face channel clusters at the same ten read faces, the north face of every macro and the preamble memory's south face.
+The pins keep revision A's edges and layers at positions of their own (Integration notes, Compact derivative). The ``dm_`` pins enter the west edge at the channel between S0 and S1, and ``clk`` enters the south edge about 45 um east of the core's centre line. The spare cells are as in revision A, with the face channel clusters at the same ten read faces, the north face of every macro and the preamble memory's south face.
 
 Faster speed grade
 ------------------
