@@ -61,9 +61,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
 
-# synthesis
+# synthesis; a derivative's settings may add constraints that synthesis alone reads
+SYNTH_VARIANT = $(if $(call variant_settings,synthesis),$(call variant_settings,synthesis) flow/settings/timing.tcl flow/constraints/tracker_margin.sdc)
 $(B)/stamps/synthesis: FORCE
-	$(call stamp,$(FLOW_RTL) $(RTL_SOURCES) tools/synth.tcl flow/settings/synthesis.tcl $(sort $(BASE_SDC) $(FLOW_SDC)) /opt/signoff/sdc.tcl,$(SYNTH_VERSION) $(ENGINES))
+	$(call stamp,$(FLOW_RTL) $(RTL_SOURCES) tools/synth.tcl flow/settings/synthesis.tcl $(SYNTH_VARIANT) $(sort $(BASE_SDC) $(FLOW_SDC)) /opt/signoff/sdc.tcl,$(SYNTH_VERSION) $(ENGINES))
 $(B)/synthesis/done: $(B)/stamps/synthesis
 	$(call run_synthesis,$(B)/synthesis,$(ENGINES))
 	@sha256sum $(B)/synthesis/$(TOP).v > $(B)/synthesis/done.hash

@@ -12,3 +12,6 @@ set dont_use {
 # the collision window keeps its border and its hit outputs keep their names, for the rev B patch
 set kept_modules {collision_window}
 set kept_nets {u_back/u_tracker/early_hit*}
+
+# constraints that synthesis alone reads, after the mode's
+set synthesis_constraints {}
