@@ -1,4 +1,7 @@
 source flow/settings/synthesis.tcl
+if {[info exists ::env(FLOW_VARIANT)] && [file exists $::env(FLOW_VARIANT)/synthesis.tcl]} {
+    source $::env(FLOW_VARIANT)/synthesis.tcl
+}
 set out $::env(SYNTH_OUT)
 if {[info exists ::env(ENGINES)] && $::env(ENGINES) ne ""} {
     set engines $::env(ENGINES)
@@ -39,6 +42,10 @@ read_rtl -top $top -parameter ENGINES=$engines {*}$files
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 set_dont_touch [get_nets $kept_nets]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# sourced, not read, so that a failing command stops the run
+foreach file $synthesis_constraints {
+    source $file
+}
 
 synthesize -stages $out/stages
 report_results > $out/results.txt
