@@ -72,16 +72,16 @@ ranging_detector_revb,synth_cells,29197
 ranging_detector_revb,timed_endpoints,21381
 ranging_detector_revb,wire_length_um,2.30896e+06
 ranging_detector_revc,bench_report_latency,6522
-ranging_detector_revc,cell_area_um2,366739
+ranging_detector_revc,cell_area_um2,363978
 ranging_detector_revc,core_area_um2,6.10396e+06
 ranging_detector_revc,die_area_um2,6.29108e+06
 ranging_detector_revc,excepted_endpoints,707
 ranging_detector_revc,exceptions,8
-ranging_detector_revc,hold_slack_ns,0.083262
+ranging_detector_revc,hold_slack_ns,0.097166
 ranging_detector_revc,max_delays_ns,76.621
 ranging_detector_revc,period_ns,12.207
-ranging_detector_revc,power_mw,112.99
-ranging_detector_revc,setup_slack_ns,0.59179
-ranging_detector_revc,synth_cells,29226
+ranging_detector_revc,power_mw,113.285
+ranging_detector_revc,setup_slack_ns,1.26553
+ranging_detector_revc,synth_cells,29174
 ranging_detector_revc,timed_endpoints,21401
-ranging_detector_revc,wire_length_um,2.28227e+06
+ranging_detector_revc,wire_length_um,2.29211e+06
