@@ -129,3 +129,5 @@ Run table
      - the peak tracker's collided rule, every configuration laid out again, and each sign-off with ``--record``
    * - 041
      - the low-power derivative's root delay target against the new revision A, the tracker forms' proof at depth ten, and release 1.5: one clean ``make release`` of the six configurations, all SIGNOFF PASS with the release bars
+   * - 042
+     - revision C's tracker loop built to its 1.0 ns margin in synthesis, its one new layout (1.996 ns) and its sign-off with ``--record``

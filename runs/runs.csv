@@ -42,3 +42,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 039-release-1.4,2026-12-25,33b61cd,clean make release of rev A rev B rev C the compact derivative the faster grade and the low-power derivative with release bars: all six SIGNOFF PASS; the five earlier configurations' netlists and final DEFs equal run 036's; views of all six read back (largest 9.6 ps); figures of the low-power derivative,0.641,0.000,0.066,0,0,356179
 040-collided-rule,2026-12-26,bb0cce4,collided flag judged against the reported arrival in every tracker; every configuration laid out again (rev A placement as the derivatives' and cover at 290 um; rev B ECO name and window-border fixes; rev C laid out from its RTL; low-power and rev C on rev A's core); sign-offs with --record; figures of revision A,0.950,0.000,0.104,0,0,363101
 041-release-1.5,2026-12-26,20bd62f,low-power root delay target 3.10 ns against the new revision A (insertion within 0.12 ns of revision A's) and its sign-off with --record; clean make release of all six configurations with release bars: all SIGNOFF PASS; views of all six read back (largest 9.6 ps); figures of the low-power derivative,1.113,0.000,0.091,0,0,373750
+042-revc-tracker-margin,2026-12-26,1e535c0,rev C synthesis gives the tracker's registers the period less the 1.0 ns margin (synthesis-only constraint); rev C laid out once and signed off with --record: SIGNOFF PASS; tracker loop 1.996 ns (0.905 before); views read back (8.7 ps); figures of revision C,1.266,0.000,0.097,0,0,363978
