@@ -379,4 +379,4 @@ Rows 46 to 53 came from a review of the plan for the low-power derivative (revis
      - The rival's compare and the replaced entry's select added to the one-cycle loop take revision A's placed tracker loop below the 1.0 ns that revision B's window needs.
      - serious
      - The replaced entry is always the last to enter, so its power and flag are kept in a register pair, and both references are compared with the new power from registers, off the select.
-     - the tracker loop in the flow's timing of each routed layout, the tracker cycle match and unit vectors (run 040), and the bounded proof of ten cycles that both tracker forms keep the same list (run 041)
+     - the tracker loop in the flow's timing of each routed layout, the tracker cycle match and unit vectors (run 040), revision C's loop at 1.996 ns after its synthesis took the margin (run 042), and the bounded proof of ten cycles that both tracker forms keep the same list (run 041)

@@ -327,25 +327,25 @@ Its power on the sustained workload at ss, from sign-off's power of each instanc
    :widths: 40 20 20
 
    * - Class
-     - Revision C (run 041)
+     - Revision C (run 042)
      - Derivative (run 041)
    * - SRAM ports (estimate)
      - 38.77 mW
      - 13.72 mW
    * - registers
-     - 8.21 mW
+     - 8.19 mW
      - 8.25 mW
    * - logic
-     - 8.89 mW
+     - 8.79 mW
      - 9.23 mW
    * - clock network
-     - 6.12 mW
+     - 6.53 mW
      - 6.90 mW
    * - Liberty power
-     - 61.99 mW
+     - 62.29 mW
      - 38.10 mW
    * - sign-off's power, with the drop analysis's 51 mW
-     - 112.99 mW
+     - 113.29 mW
      - 89.10 mW
 
 The derivative draws less current from the chip's grid than revision A does. ``make low-power-feed-current`` takes each feed side's current from its sign-off's static IR analysis at ss_100C_1v60:
@@ -388,7 +388,7 @@ The delay cells and diodes, which revision C did not need, are rehearsed on revi
 Hand-off views
 --------------
 
-``make views`` builds the views of the five configurations in ``build/views/reva``, ``revb``, ``revc``, ``compact`` and ``fast`` from the routed databases, revision A's from the layout flow, revision B's from the ECO, revision C's from the metal-only change and the compact derivative's and the faster grade's from their own layout flows, and rebuilds nothing of the layout. ``make release`` builds them from the release run's own layouts and reads them back. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
+``make views`` builds the views of the six configurations in ``build/views/reva``, ``revb``, ``revc``, ``compact``, ``fast`` and ``low_power`` from the routed databases, revision B's from the ECO and every other configuration's from its own layout flow, and rebuilds nothing of the layout. ``make release`` builds them from the release run's own layouts and reads them back. Each view is written again when its database changes. The README names the commit whose layouts the released views come from.
 
 .. list-table::
    :header-rows: 1

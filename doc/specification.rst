@@ -380,7 +380,7 @@ The event reaches the register domain by the same path as ``IRQ_STATUS[0]``. The
 
 Revision C changes the RTL only through its patch in ``eco/``, which applies on top of revision B's patched copy.
 
-Revision C is laid out from its RTL with revision A's settings, core and pins, so its outline, keep-out, pins, grid, feed points and forty spare clusters are revision A's. The metal-only change that made it on revision B's routed database through release 1.4 (``make eco-revc``, with its logic of five registers and twenty gates on the spare cells, the nets of revision B that it taps found by their function, and only the changed nets routed on met1 to met3) runs as it stands at commit 2e39385. On the layouts of run 040 three of the nets that it taps are no longer there to tap, so it is not part of the sign-off.
+Revision C is laid out from its RTL with revision A's settings, core and pins, so its outline, keep-out, pins, grid, feed points and forty spare clusters are revision A's. Its synthesis alone also gives the tracker's registers the period less the 1.0 ns tracker margin, because against the whole period it builds the compare of the registered bin's power with the next bin's as a ripple chain, which routing leaves under that margin. The metal-only change that made it on revision B's routed database through release 1.4 (``make eco-revc``, with its logic of five registers and twenty gates on the spare cells, the nets of revision B that it taps found by their function, and only the changed nets routed on met1 to met3) runs as it stands at commit 2e39385. On the layouts of run 040 three of the nets that it taps are no longer there to tap, so it is not part of the sign-off.
 
 Compact derivative
 ------------------

@@ -6,40 +6,39 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Release 1.5 is commit 20bd62f (run 041): one clean `make release` of the six configurations, each SIGNOFF PASS with the release bars, with every view read back in the same run. It holds run 040's peak tracker rule, under which bit 58 is judged against the arrival as it is reported, and the low-power derivative's insertion delay set against the new revision A. The low-power derivative draws 38.10 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 61.99 mW. Every figure below comes from run 041's release build. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Release 1.5 is commit 20bd62f (run 041): one clean `make release` of the six configurations, each SIGNOFF PASS with the release bars, with every view read back in the same run. It holds run 040's peak tracker rule, under which bit 58 is judged against the arrival as it is reported, and the low-power derivative's insertion delay set against the new revision A. The low-power derivative draws 38.10 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 62.29 mW. Every figure below comes from run 041's release build, except revision C's, which come from run 042: revision C laid out again on commit 1e535c0 with its tracker loop built to the 1.0 ns margin, and signed off with `--record` (SIGNOFF PASS). That layout is not yet in a release, and release 1.5's revision C keeps 0.905 ns on the tracker loop, under the target. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade | Low-power |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | core clock | 12.207 ns; 9.765 ns for the faster grade | 12.207 ns | 12.207 ns | 12.207 ns | 12.207 ns | 9.765 ns | 12.207 ns |
-| setup at ss, 5% OCV | 0.37 ns uncertainty | +0.950 ns † | +0.940 ns † | +0.592 ns † | +0.572 ns † | +0.220 ns † | +1.113 ns † |
-| hold, three corners | 50 ps uncertainty | +0.104 ns † | +0.104 ns † | +0.083 ns † | +0.110 ns † | +0.088 ns † | +0.091 ns † |
+| setup at ss, 5% OCV | 0.37 ns uncertainty | +0.950 ns † | +0.940 ns † | +1.266 ns † | +0.572 ns † | +0.220 ns † | +1.113 ns † |
+| hold, three corners | 50 ps uncertainty | +0.104 ns † | +0.104 ns † | +0.097 ns † | +0.110 ns † | +0.088 ns † | +0.091 ns † |
 | register and shift clocks, port budgets, pins, keep-out, layers, scan, DRC, LVS, antennas | specification, clean | met | met | met | met | met | met |
-| port skew; clock skew | 0.5 ns; none | 0.091; 0.592 ns | 0.092; 0.594 ns | 0.196; 0.541 ns | 0.218; 0.425 ns | 0.224; 0.370 ns | 0.121; 0.392 ns |
+| port skew; clock skew | 0.5 ns; none | 0.091; 0.592 ns | 0.092; 0.594 ns | 0.144; 0.405 ns | 0.218; 0.425 ns | 0.224; 0.370 ns | 0.121; 0.392 ns |
 | mean insertion at ss, clk; s_axi_aclk | within 0.3 ns of revision A's (low-power derivative) | 4.523; 4.711 ns |  |  |  |  | 4.407; 4.774 ns |
-| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns for revision A, 0.4 ns for the faster grade | 6,522; 1.928 ns | 6,522; 1.852 ns | 6,522; 0.905 ns | 6,522; 1.834 ns | 6,438; 1.206 ns | 6,522; 1.589 ns |
-| placed cells | 76,000 | 38,075, 680 of them spares | 38,252, 680 of them spares | 37,069, 680 of them spares | 39,011, 680 of them spares | 43,605, 680 of them spares | 38,868, 680 of them spares |
-| outline | aspect 1.0 to 1.2; start 45% (A to C), 55% (compact); die at most 6,300,000 / 5,200,000 um² | 6,291,082 um², aspect 1.20, 44.96% | same | same, 44.99% | 5,161,150 um², aspect 1.15, 54.99% | revision A's, 46.29% | revision A's, 45.04% |
+| report latency; tracker loop slack at ss | 7,200 cycles; 1.0 ns (0.4 ns for the faster grade) | 6,522; 1.928 ns | 6,522; 1.852 ns | 6,522; 1.996 ns | 6,522; 1.834 ns | 6,438; 1.206 ns | 6,522; 1.589 ns |
+| placed cells | 76,000 | 38,075, 680 of them spares | 38,252, 680 of them spares | 38,241, 680 of them spares | 39,011, 680 of them spares | 43,605, 680 of them spares | 38,868, 680 of them spares |
+| outline | aspect 1.0 to 1.2; start 45% (A to C), 55% (compact); die at most 6,300,000 / 5,200,000 um² | 6,291,082 um², aspect 1.20, 44.96% | same | same, 44.98% | 5,161,150 um², aspect 1.15, 54.99% | revision A's, 46.29% | revision A's, 45.04% |
 | ECO | 250 cells, clock tree frozen, equivalent |  | 196 added, 19 removed, none moved | laid out from its RTL |  |  |  |
-| Liberty power at ss (power less the drop analysis's SRAM figures) | 54.3 mW (low-power derivative) |  |  | 61.99 mW † |  |  | 38.10 mW † |
-| IR drop at ss | 3% per rail | 0.158% at 113.1 mW † | 0.158% at 113.1 mW † | 0.159% at 113.0 mW † | 0.191% at 113.9 mW † | 0.211% at 147.8 mW † | 0.135% at 89.1 mW † |
+| Liberty power at ss (power less the drop analysis's SRAM figures) | 54.3 mW (low-power derivative) |  |  | 62.29 mW † |  |  | 38.10 mW † |
+| IR drop at ss | 3% per rail | 0.158% at 113.1 mW † | 0.158% at 113.1 mW † | 0.158% at 113.3 mW † | 0.191% at 113.9 mW † | 0.211% at 147.8 mW † | 0.135% at 89.1 mW † |
 | mutants caught (all; control) | 85%; 70% | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 19 of 20 | 27 of 30; 20 of 20 | 26 of 30; 19 of 20 |
-| views read back | within 25 ps | 8.3 ps | 8.3 ps | 8.1 ps | 9.6 ps | 8.5 ps | 8.6 ps |
+| views read back | within 25 ps | 8.3 ps | 8.3 ps | 8.7 ps | 9.6 ps | 8.5 ps | 8.6 ps |
 
-The tracker loop slack is the flow's extracted timing at ss; revision A keeps 1.0 ns for revision B's window, which revisions B and C carry. The starting utilization of the faster grade, the low-power derivative and revision C is reported, not held, since they take revision A's core. The views were built and read back by `make release` itself. The routed layouts of the compact derivative, the faster grade and the low-power derivative are `doc/layout_compact.png`, `doc/layout_fast.png` and `doc/layout_low_power.png`.
+The tracker loop slack is the flow's extracted timing at ss. The starting utilization of the faster grade, the low-power derivative and revision C is reported, not held, since they take revision A's core. The views were built and read back by `make release` itself, and revision C's by `make views views-check` on run 042's build. The routed layouts of the compact derivative, the faster grade and the low-power derivative are `doc/layout_compact.png`, `doc/layout_fast.png` and `doc/layout_low_power.png`.
 
 ## Status
 
-Closed: the specification, model and cases, revision A's RTL (frozen at ba36710 and changed since only for the tracker's collided rule, run 040), the testbench, the flow to GDS with spare cells, revision B's ECO, the compact derivative, the faster grade, the low-power derivative, the hand-off views and their read-back, and releases 1.0 to 1.5. Run 040 made the collided flag follow the interface's definition (bit 58 judged against the arrival as it is reported) in every tracker and in the model, and laid every configuration out again. Run 041 set the low-power derivative's insertion delay against the new revision A, and made release 1.5. The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
+Closed: the specification, model and cases, revision A's RTL (frozen at ba36710 and changed since only for the tracker's collided rule, run 040), the testbench, the flow to GDS with spare cells, revision B's ECO, the compact derivative, the faster grade, the low-power derivative, the hand-off views and their read-back, and releases 1.0 to 1.5. Run 040 made the collided flag follow the interface's definition (bit 58 judged against the arrival as it is reported) in every tracker and in the model, and laid every configuration out again. Run 041 set the low-power derivative's insertion delay against the new revision A, and made release 1.5. Run 042 built revision C's tracker loop to its 1.0 ns margin in synthesis and laid revision C out again (1.996 ns). The floorplan check's scan chain rules, which let a chain pass through buffers and pairs of inverters, are seen failing on a chain with a single inverter at each end (`make placed-check`, commit 9053a09).
 
-Revision C is now laid out from its RTL in revision A's core (`make revc-route`). The metal-only change that made it on revision B's routed database through release 1.4 (`make eco-revc`, `make eco-revc-checks`, `make spare-rehearsal`, `eco/revc.eco`) runs as it stands at commit 2e39385 and is outside the sign-off, the release and CI, because three of the nets that it taps are not on met1 to met3 in the new layouts. Revision B is still made by its ECO on revision A's routed database.
+Revision C is now laid out from its RTL in revision A's core (`make revc-route`), and its synthesis alone gives the tracker's registers the period less the 1.0 ns margin (`flow/constraints/tracker_margin.sdc`). The metal-only change that made it on revision B's routed database through release 1.4 (`make eco-revc`, `make eco-revc-checks`, `make spare-rehearsal`, `eco/revc.eco`) runs as it stands at commit 2e39385 and is outside the sign-off, the release and CI, because three of the nets that it taps are not on met1 to met3 in the new layouts. Revision B is still made by its ECO on revision A's routed database.
 
 Open:
 
-- Revision C's tracker loop keeps 0.905 ns at ss in the flow's timing, under the 1.0 ns that revision A keeps for revision B's window; revision C carries the window, so no later change is planned on its loop.
 - Revision C's metal-only change does not run on the new layouts (three tapped nets are gone); revision C is laid out from its RTL, so revisions B and C no longer share their base layers.
 - Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and 26 of 30 in the low-power derivative, one above its bar; the compact derivative's and the faster grade's are in the table. Every survivor changes no output: the estimator's read request held high, a zero power's code bit and engine 0's gate enable held high (tb/README.rst), and engine 1's busy term in control logic. The low-power derivative's fourth opens P1's read gate in more cycles, which the project's gate check catches (`make low-power-gate-check-bad`) but sign-off's bench does not load (run 038).
-- Sign-off's rtl check is not a full proof in any configuration. It rests 429 to 580 of about 15,800 compare points (engine 1's product bits) in revisions A, B and C and the two derivatives, and 33 of 22,081 in the faster grade (each engine's write data), on 20,000 random cycles (run 041). The project's own proofs cover each placed netlist against its RTL: `make equiv`, revision B's ECO proof, `make revc-equiv`, `make compact-equiv`, `make fast-equiv` and `make low-power-equiv`. `make revc-equiv` was added after release 1.5 and run on its build.
+- Sign-off's rtl check is not a full proof in any configuration. It rests 429 to 580 of about 15,800 compare points (engine 1's product bits) in revisions A, B and C and the two derivatives, and 33 of 22,081 in the faster grade (each engine's write data), on 20,000 random cycles (runs 041 and 042). The project's own proofs cover each placed netlist against its RTL: `make equiv`, revision B's ECO proof, `make revc-equiv`, `make compact-equiv`, `make fast-equiv` and `make low-power-equiv`. `make revc-equiv` was added after release 1.5 and run on its build.
 - The low-power derivative's eighteen SRAM gate enable registers are admitted beyond the spare clusters' 300 um reach. Finer register gates and held multiplier operands were not tried.
 - The SRAM figures are estimates (typical-only views that charge an idle clock edge as much as an access), and the power counts each SRAM twice.
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
