@@ -36,9 +36,10 @@ Revision C is now laid out from its RTL in revision A's core (`make revc-route`)
 
 Open:
 
+- Release 1.5's revision C keeps 0.905 ns on the tracker loop, a miss of the 1.0 ns target. Revision C's layout of run 042 meets it (1.996 ns) and is signed off, but no release holds it yet.
 - Revision C's metal-only change does not run on the new layouts (three tapped nets are gone); revision C is laid out from its RTL, so revisions B and C no longer share their base layers.
 - Sign-off's mutant check catches 27 of 30 mutants in revisions A, B and C and 26 of 30 in the low-power derivative, one above its bar; the compact derivative's and the faster grade's are in the table. Every survivor changes no output: the estimator's read request held high, a zero power's code bit and engine 0's gate enable held high (tb/README.rst), and engine 1's busy term in control logic. The low-power derivative's fourth opens P1's read gate in more cycles, which the project's gate check catches (`make low-power-gate-check-bad`) but sign-off's bench does not load (run 038).
-- Sign-off's rtl check is not a full proof in any configuration. It rests 429 to 580 of about 15,800 compare points (engine 1's product bits) in revisions A, B and C and the two derivatives, and 33 of 22,081 in the faster grade (each engine's write data), on 20,000 random cycles (runs 041 and 042). The project's own proofs cover each placed netlist against its RTL: `make equiv`, revision B's ECO proof, `make revc-equiv`, `make compact-equiv`, `make fast-equiv` and `make low-power-equiv`. `make revc-equiv` was added after release 1.5 and run on its build.
+- Sign-off's rtl check is not a full proof in any configuration. It rests 429 to 580 of about 15,800 compare points (engine 1's product bits) in revisions A, B and C and the two derivatives, and 33 of 22,081 in the faster grade (each engine's write data), on 20,000 random cycles (runs 041 and 042). The project's own proofs cover each placed netlist against its RTL: `make equiv`, revision B's ECO proof, `make revc-equiv`, `make compact-equiv`, `make fast-equiv` and `make low-power-equiv`. `make revc-equiv` was added after release 1.5 and run on its build and in run 042.
 - The low-power derivative's eighteen SRAM gate enable registers are admitted beyond the spare clusters' 300 um reach. Finer register gates and held multiplier operands were not tried.
 - The SRAM figures are estimates (typical-only views that charge an idle clock edge as much as an access), and the power counts each SRAM twice.
 - Revision B's preamble case reads the reserved `IRQ_ENABLE[4]` on revision C.
@@ -49,7 +50,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C, the tracker cycle match, the back end's unit benches and a bounded proof of ten cycles that both tracker forms keep the same list, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative, the faster grade and the low-power derivative. It adds the faster grade's testbench runs, cycle match, back-end busy time, unit benches and mutant copies, and the low-power derivative's testbench runs, cycle match, busy time, its cycle-by-cycle comparison of every `mac_`, `s_axi_` and `irq` output with revision C's RTL, the SRAM ports' busy count and the check of each SRAM gate against its port's chip select. It took 17 minutes on a clean clone of commit ada7840 on seven cores, beside a release run on eight others.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C, the tracker cycle match, the back end's unit benches and a bounded proof of ten cycles that both tracker forms keep the same list, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative, the faster grade and the low-power derivative. It adds the faster grade's testbench runs, cycle match, back-end busy time, unit benches and mutant copies, and the low-power derivative's testbench runs, cycle match, busy time, its cycle-by-cycle comparison of every `mac_`, `s_axi_` and `irq` output with revision C's RTL, the SRAM ports' busy count and the check of each SRAM gate against its port's chip select. It took 17 minutes on a clean clone of commit a0fc51c on seven cores, beside other runs on the remaining eight.
 
 | Target | What it does |
 | --- | --- |
