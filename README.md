@@ -50,7 +50,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C, the tracker cycle match, the back end's unit benches and a bounded proof of ten cycles that both tracker forms keep the same list, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative, the faster grade and the low-power derivative. It adds the faster grade's testbench runs, cycle match, back-end busy time, unit benches and mutant copies, and the low-power derivative's testbench runs, cycle match, busy time, its cycle-by-cycle comparison of every `mac_`, `s_axi_` and `irq` output with revision C's RTL, the SRAM ports' busy count and the check of each SRAM gate against its port's chip select. It took 17 minutes on a clean clone of commit a0fc51c on seven cores, beside other runs on the remaining eight.
+It runs the model's checks, regenerates the cases and compares them, runs the testbenches of revisions A, B and C, revision B's cases on revision C, the tracker cycle match, the back end's unit benches and a bounded proof of ten cycles that both tracker forms keep the same list, runs sign-off's lock, design, bench, coverage and mutant checks, builds the layout through legal placement, proves the layout netlist equal to the RTL, runs sign-off's early checks on the placed design and holds it to the floorplan and scan targets, then does the same for the compact derivative, the faster grade and the low-power derivative. It adds the faster grade's testbench runs, cycle match, back-end busy time, unit benches and mutant copies, and the low-power derivative's testbench runs, cycle match, busy time, its cycle-by-cycle comparison of every `mac_`, `s_axi_` and `irq` output with revision C's RTL, the SRAM ports' busy count and the check of each SRAM gate against its port's chip select. It took 17 minutes on a clean clone of commit a0fc51c on seven cores, with the hand-off views being built on eight others for part of that time.
 
 | Target | What it does |
 | --- | --- |
