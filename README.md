@@ -6,7 +6,7 @@ The ranging detector serves the upstream OFDMA ranging of a cable headend receiv
 
 ## Targets and results
 
-Release 1.5 is commit 20bd62f (run 041): one clean `make release` of the six configurations, each SIGNOFF PASS with the release bars, with every view read back in the same run. It holds run 040's peak tracker rule, under which bit 58 is judged against the arrival as it is reported, and the low-power derivative's insertion delay set against the new revision A. The low-power derivative draws 38.10 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 62.29 mW. Every figure below comes from run 041's release build, except revision C's, which come from run 042: revision C laid out again on commit 1e535c0 with its tracker loop built to the 1.0 ns margin, and signed off with `--record` (SIGNOFF PASS). That layout is not yet in a release, and release 1.5's revision C keeps 0.905 ns on the tracker loop, under the target. Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
+Release 1.5 is commit 20bd62f (run 041): one clean `make release` of the six configurations, each SIGNOFF PASS with the release bars, with every view read back in the same run. It holds run 040's peak tracker rule, under which bit 58 is judged against the arrival as it is reported, and the low-power derivative's insertion delay set against the new revision A. The low-power derivative draws 38.10 mW of Liberty power on the sustained workload at ss, against the goal of 54.3 mW and revision C's 62.29 mW. Every figure below comes from run 041's release build, except revision C's, which come from run 042: revision C laid out again on commit 1e535c0 with its tracker loop built to the 1.0 ns margin, and signed off with `--record` (SIGNOFF PASS). That layout is not yet in a release (see Open). Release 1.4 is commit 33b61cd (run 039), with the earlier collided rule; release 1.3.2 is commit 05ee45f (run 036), release 1.3.1 is commit 206f4d2 (run 034), release 1.3 is commit b17d894 (run 033), release 1.2 is commit e44f27c (run 029), release 1.1 is commit 87a36df (run 020) and release 1.0 is commit a2b8922 (run 014). Figures marked † pass through the SRAMs, whose timing and power views are typical-corner only, and are estimates.
 
 | Target | Limit | Revision A | Revision B | Revision C | Compact | Faster grade | Low-power |
 | --- | --- | --- | --- | --- | --- | --- | --- |
